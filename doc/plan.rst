@@ -1,0 +1,292 @@
+MISMI-SAE plan
+==============
+
+MISMI-SAE is the token-pruning attention engine of one compute tile. It holds
+a 1,024-token key-value tile in eight hardened token slices (``token_slice``)
+placed in two rows of four on either side of a spine of top logic
+(``mismi_sae``). A query is scored against the high nibbles of every key, the
+tokens near the cut are refetched with their low nibbles, and the best 32
+tokens give the softmax-weighted sum of values. Each query also adds to the
+importance of the tokens it used and evicts the least important ones. What is
+seen at the ports, and the exact arithmetic, are in ``doc/interface.rst``.
+This document gives the structure, the boundary between the slices and the
+spine, the clocking and the floorplan.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - note
+   * - tokens
+     - 1,024 slots, 128 a slice, 64 a bank
+     - slot ``t``: slice ``t[9:7]``, bank ``t[0]``, entry ``t[6:1]``; local index ``t[6:0]``
+   * - key macros
+     - ``fakeram_256x64``, high and low nibble, two a bank
+     - address ``{entry, quarter}``, nibble ``i`` is element ``16*quarter + i``
+   * - value macro
+     - ``fakeram_256x128``, one a bank
+     - same address, byte ``i`` is element ``16*quarter + i``
+   * - token table
+     - ``fakeram7_64x28``, one a bank
+     - ``{importance[9:0], high score[17:0]}``
+   * - live bits
+     - 128 registers a slice
+     - read every pass, written by fill and eviction
+   * - lanes ``LANES``
+     - 16 (8 allowed)
+     - 4-bit by 8-bit products; elaboration stops at any other value
+   * - high pass
+     - 128 tokens x 4 words = 512 cycles at 16 lanes
+     - 1,024 at 8 lanes
+   * - candidates
+     - 2 a cycle over the tile at 16 lanes
+     - 1 at 8 lanes
+   * - list
+     - 32 entries of ``{valid, slot[9:0], score[21:0]}``
+     - two insertions a cycle
+   * - partial output bus
+     - 192 bits, 8 lanes of 24 bits
+     - added lane by lane in the spine
+
+The token table keeps no live or refetch bit. The live bits sit in registers,
+where the live map and eviction read all 128 at once, and the refetch decision
+is made from the stored high score during the refetch pass. That leaves 10
+bits for importance (``doc/interface.rst``, Importance and eviction).
+
+Query sequence
+--------------
+
+``pass_seq`` in the spine runs every query as a fixed sequence of commands to
+all slices. Every step has a fixed length, so the spine needs no handshake
+from the slices.
+
+1. Load. The four query beats are broadcast to the slices, and
+   ``query_bcast`` forms the margin ``M``.
+2. High pass (``OP_SCORE``). All slices read their high-nibble words from the
+   same cycle. Each live token's high score goes to the list as a candidate.
+3. Refetch pass (``OP_REFETCH``). The spine broadcasts ``T - M`` or
+   refetch-all. Each slice walks its tokens on the same schedule, reads the
+   low-nibble words of the tokens that qualify, and sends their exact scores
+   into the cleared list.
+4. Values (``OP_VALUE``). The final list is broadcast one entry every 4
+   cycles with ``max``. Each slice computes ``w`` for its own entries and
+   accumulates ``w * v`` and ``sum w``.
+5. Sum. The slices send their sums through the spine, and
+   ``softmax_global`` forms ``inv`` and ``e``.
+6. Results and importance (``OP_IMPORTANCE``). The list is broadcast again
+   with ``inv`` and ``e``. Each slice recomputes ``w`` for its entries and
+   adds the normalised weight to the importance. In parallel the spine asks
+   for the 8 value beats, scales them and queues them for output.
+7. Histogram (``OP_HIST``). Each slice sweeps its tables (halving if told
+   to), builds its histogram, and sends it through the spine.
+   ``evict_ctrl`` finds the threshold bin.
+8. Counts and quotas. Each slice sends its count in the threshold bin.
+   ``evict_ctrl`` gives each slice its quota, lowest slice first.
+9. Evict (``OP_EVICT``). Each slice clears the live bits of the tokens below
+   the bin and of at most its quota in the bin, lowest slot first.
+10. Live map. The spine asks for the 8 live-map beats and queues them behind
+    the results.
+
+Recomputing ``w`` in step 6 costs 128 cycles but saves a 32-entry store of
+weights in every slice.
+
+Slice boundary
+--------------
+
+Every slice input enters a register and every slice output leaves one. The
+spine delivers each broadcast to all eight slices in the same cycle. Times
+below are in ``core_clk`` cycles, counted from the cycle ``c`` in which a
+command is on the slice's input ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronous core reset from the spine, low active
+   * - ``slice_id``
+     - in
+     - 3
+     - tied at the top; column ``slice_id[1:0]``, row ``slice_id[2]``
+   * - ``qb_valid``
+     - in
+     - 1
+     - broadcast beat valid
+   * - ``qb_kind``
+     - in
+     - 1
+     - 0 query beat, 1 list entry
+   * - ``qb_index``
+     - in
+     - 5
+     - query beat 0 to 3, or list position 0 to 31
+   * - ``qb_data``
+     - in
+     - 128
+     - query beat, or list entry ``{valid[32], slot[31:22], score[21:0]}``
+   * - ``cmd_valid``
+     - in
+     - 1
+     - command valid
+   * - ``cmd_op``
+     - in
+     - 4
+     - command
+   * - ``cmd_arg``
+     - in
+     - 72
+     - command argument
+   * - ``cand_valid``
+     - out
+     - 1
+     - candidate valid
+   * - ``cand_slot``
+     - out
+     - 7
+     - local index of the candidate
+   * - ``cand_score``
+     - out
+     - 22
+     - high score (sign-extended) or exact score
+   * - ``po_valid``
+     - out
+     - 1
+     - partial-output beat valid
+   * - ``po_data``
+     - out
+     - 192
+     - partial-output beat
+   * - ``fb_valid``
+     - in
+     - 1
+     - fill write for this slice
+   * - ``fb_addr``
+     - in
+     - 10
+     - ``{local index[6:0], part[2:0]}``
+   * - ``fb_data``
+     - in
+     - 128
+     - fill data
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - two scan chains
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cmd_op``
+     - ``cmd_arg``
+     - what the slice does
+   * - ``OP_SCORE`` (1)
+     -
+     - high pass with the loaded query
+   * - ``OP_REFETCH`` (2)
+     - ``[17:0]`` threshold ``T - M`` (signed), ``[18]`` refetch all
+     - refetch pass
+   * - ``OP_VALUE`` (3)
+     - ``[21:0]`` ``max``, ``[26:22]`` ``exp_shift``
+     - clears the accumulators and the sum, then takes the 32 list entries that follow
+   * - ``OP_IMPORTANCE`` (4)
+     - ``[21:0]`` ``max``, ``[26:22]`` ``exp_shift``, ``[39:27]`` ``inv``, ``[44:40]`` ``e``
+     - takes the 32 list entries that follow and adds to the importance of its own
+   * - ``OP_HIST`` (5)
+     - ``[0]`` halve
+     - sweeps both tables, halving if told, and builds its histogram of live tokens
+   * - ``OP_EVICT`` (6)
+     - ``[63:0]`` quota of slice ``s`` in ``[8s+7:8s]``, ``[67:64]`` threshold bin
+     - clears live bits as ``doc/interface.rst`` defines
+   * - ``OP_SEND`` (7)
+     - ``[4:0]`` beat, ``[8:5]`` bin for ``SEND_COUNT``
+     - sends one partial-output beat
+
+Query beats (``qb_kind`` 0) load the slice's copy of the query and may come
+in any cycle while the slice is not in a pass. List entries (``qb_kind`` 1)
+follow ``OP_VALUE`` or ``OP_IMPORTANCE`` issued in cycle ``c``: entry ``i``
+is on the ports in cycle ``c + 1 + ENTRY_CYCLES*i``. A slice acts only on
+valid entries whose ``slot[9:7]`` equals its ``slice_id``.
+
+Timing contract
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - candidate of local token ``j`` after ``OP_SCORE`` or ``OP_REFETCH`` in ``c``
+     - exactly ``c + CAND_LAT + TOKEN_CYCLES*j + send slot``
+   * - beat asked by ``OP_SEND`` in ``c``
+     - exactly ``c + PO_LAT + (3 - column)``
+   * - accumulators, sum and importance final after ``OP_VALUE`` or ``OP_IMPORTANCE`` in ``c``
+     - by ``c + 1 + ENTRY_CYCLES*32 + LIST_LAT``
+   * - histogram final after ``OP_HIST`` in ``c``
+     - by ``c + HIST_LAT``
+   * - live bits final after ``OP_EVICT`` in ``c``
+     - by ``c + EVICT_LAT``
+   * - fill write in ``c`` done
+     - by ``c + FILL_LAT``
+   * - ready after the last cycle of ``core_rst_n`` low in ``c``
+     - from ``c + SWEEP_CYCLES``
+
+The constants are in ``rtl/mismi_pkg.sv``. ``TOKEN_CYCLES`` is ``64/LANES``.
+The send slot is the column ``slice_id[1:0]`` at 16 lanes and ``slice_id`` at
+8 lanes, so that at 16 lanes exactly the two slices of one column send in any
+cycle, and at 8 lanes exactly one slice. In a pass the slice sends a
+candidate only for a live token (and, in the refetch pass, only for one that
+qualifies). Commands for partial-output beats may be issued one a cycle, and
+the beats return in order. The spine issues no command while a pass, a sweep
+or a list broadcast is still running, except ``OP_SEND``.
+
+Partial-output beats
+~~~~~~~~~~~~~~~~~~~~
+
+Each beat is eight 24-bit lanes, and the spine adds the beats of all slices
+lane by lane. Every field is therefore either a sum that the top needs, or a
+field that one slice fills while the others send zeros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat (``cmd_arg[4:0]``)
+     - lane ``i`` (bits ``24i+23:24i``)
+   * - 0 to 7, ``SEND_VALUES + k``
+     - ``acc[8k+i]``, signed
+   * - 8, ``SEND_SUM``
+     - lane 0: the slice's ``sum w``; others 0
+   * - 9, ``SEND_HIST``
+     - bin ``2i`` in bits 10:0 and bin ``2i+1`` in bits 22:12 of the lane
+   * - 10, ``SEND_COUNT``
+     - lane ``slice_id``: the slice's count in bin ``cmd_arg[8:5]``; others 0
+   * - 16 to 23, ``SEND_MAP + s``
+     - slice ``s`` only: live bits ``16i+15:16i`` in bits 15:0 of lane ``i``; other slices send zeros
+
+Fill
+~~~~
+
+``fill_route`` decodes ``f_addr[12:10]`` and sends the write to that slice
+alone. In the slice, parts 0 to 3 write the high-nibble and low-nibble macros
+of the token's bank at ``{entry, part}``, and parts 4 to 7 the value macro at
+``{entry, part - 4}``. Part 0 clears the live bit. Part 7 sets it and writes
+``{importance 0, high score 0}`` to the token table.
