@@ -290,3 +290,58 @@ alone. In the slice, parts 0 to 3 write the high-nibble and low-nibble macros
 of the token's bank at ``{entry, part}``, and parts 4 to 7 the value macro at
 ``{entry, part - 4}``. Part 0 clears the live bit. Part 7 sets it and writes
 ``{importance 0, high score 0}`` to the token table.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - reaches
+   * - ``core_clk``
+     - 0.9375 ns (1.0667 GHz)
+     - 10 ns
+     - the spine, all eight slices and their SRAMs
+   * - ``ring_clk``
+     - 10 ns, asynchronous
+     - 10 ns
+     - ``cfg_ring`` at the top only
+
+The core clock is an eighth of the 8,533 MT/s fill rate, so one 128-bit fill
+quarter a cycle matches the memory fabric. Setup uncertainty is 28.1 ps (3%
+of the period) and hold uncertainty 8 ps, with 5% derate early and late on
+cells and nets and 10% on the SRAMs, whose only timing view is typical. Setup
+is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
+
+The only crossing is the settings transfer in ``cfg_ring``. The ring side
+holds the new settings in a register that nothing resets and raises a
+request. The core side synchronizes the request in two flops, copies the held
+settings, and answers with an acknowledge that the ring side synchronizes in
+two flops. The data is stable from before the request rises until the
+acknowledge has been seen, so the copy needs no synchronizer of its own. The
+status word travels back the same way, held by the core while the
+acknowledge is high.
+
+Both reset pins go through a ``reset_sync`` in their own domain, with
+asynchronous assertion and release on the clock. Every other register has a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+slices receive a registered copy of the synchronized core reset. A reset of
+one domain cannot start a transfer, because the core copies settings only on
+a rising synchronized request, and the ring raises the request only from an
+idle handshake.
+
+Test and scan
+-------------
+
+The scan ports are in the RTL with their outputs tied low, and the flow swaps
+every functional flop for a scan flop and stitches the chains by location
+after synthesis. Each slice has two chains, and the top has 16 chains on
+``core_clk``, chain ``2s`` and ``2s+1`` passing through slice ``s`` after a
+share of the spine's flops, and one chain on ``ring_clk``. The reset
+synchronizers and the first stage of every synchronizer are left out of the
+chains. In ``shift`` the scan ports have half the 10 ns period outside the
+block, ``scan_en`` is timed, and ``test_mode`` opens the clock gates and
+passes the reset pins straight through.
