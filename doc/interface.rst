@@ -401,8 +401,9 @@ sweep is done.
 
 ``q_ready`` is high when the block can take a beat, that is, when it is idle
 or assembling a query. ``f_ready`` is high
-when the block is idle and no query beat has been taken since the last
-query's evictions.
+when the block is idle and no query is being assembled. A beat that is
+dropped because no query has started does not start one, so it does not hold
+off fills.
 
 Resets
 ------
