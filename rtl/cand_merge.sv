@@ -1,0 +1,99 @@
+// Candidates from the slices to the list input register.
+// Each column registers the candidates of its north and south slice. The
+// timing contract lets only one column send in a cycle, so the list input
+// register simply ORs the columns. The global slot is {slice_id, local
+// index}. The module also measures the spread of the high pass.
+module cand_merge
+  import mismi_pkg::*;
+  import spine_pkg::*;
+#(
+  localparam int LOCAL_BITS = 7,
+  localparam int STATUS_COUNT_BITS = 11
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic [SLICES-1:0]            cand_valid,
+  input  logic [LOCAL_BITS-1:0]        cand_slot [SLICES],
+  input  logic [SCORE_BITS-1:0]        cand_score [SLICES],
+
+  output logic [ENTRY_BITS-1:0]        cand_x,
+  output logic [ENTRY_BITS-1:0]        cand_y,
+
+  input  logic                         measure_start,
+  input  logic                         measure_end,
+  output logic [STATUS_COUNT_BITS-1:0] score_pass_cycles
+);
+
+  // Column registers
+  logic [ENTRY_BITS-1:0] column_entry [SLICES];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!rst_n)
+        column_entry[s] <= '0;
+      else
+        column_entry[s] <= {cand_valid[s], 3'(s), cand_slot[s], cand_score[s]};
+    end
+  end
+
+  // List input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_x <= '0;
+      cand_y <= '0;
+    end else begin
+      logic [ENTRY_BITS-1:0] north, south;
+      north = '0;
+      south = '0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (column_entry[c][ENTRY_BITS-1])
+          north |= column_entry[c];
+        if (column_entry[c + COLUMNS][ENTRY_BITS-1])
+          south |= column_entry[c + COLUMNS];
+      end
+      cand_x <= north;
+      cand_y <= south;
+    end
+  end
+
+  // Cycles from the first to the last candidate of the high pass
+  logic measuring, started;
+  logic [STATUS_COUNT_BITS-1:0] elapsed, last_seen;
+  logic arrived;
+
+  assign arrived = cand_x[ENTRY_BITS-1] || cand_y[ENTRY_BITS-1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      measuring <= 1'b0;
+      started <= 1'b0;
+      elapsed <= '0;
+      last_seen <= '0;
+      score_pass_cycles <= '0;
+    end else if (measure_start) begin
+      measuring <= 1'b1;
+      started <= 1'b0;
+      elapsed <= '0;
+      last_seen <= '0;
+    end else if (measure_end) begin
+      measuring <= 1'b0;
+      score_pass_cycles <= last_seen;
+    end else if (measuring) begin
+      logic [STATUS_COUNT_BITS-1:0] now;
+      if (!started)
+        now = STATUS_COUNT_BITS'(1);
+      else if (elapsed == '1)
+        now = elapsed;
+      else
+        now = elapsed + 1'b1;
+      if (started || arrived) begin
+        started <= 1'b1;
+        elapsed <= now;
+      end
+      if (arrived)
+        last_seen <= now;
+    end
+  end
+
+endmodule

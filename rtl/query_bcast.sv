@@ -1,0 +1,240 @@
+// Query assembly and the broadcast to the slices.
+// Beats are taken while the block is idle or assembling; q_first always
+// restarts the query, and a beat without q_first outside a query is
+// dropped. Each beat is broadcast as it comes, the margin M is summed from
+// the beats, and pass_seq starts once the fourth beat is in. The broadcast
+// source merges query beats, commands and list entries, and then runs east
+// through one register a column. The western columns take extra delay
+// registers so that all slices see a broadcast in the same cycle.
+module query_bcast
+  import mismi_pkg::*;
+  import spine_pkg::*;
+#(
+  localparam int MARGIN_BITS = 13
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    q_valid,
+  input  logic                    q_first,
+  input  logic [PAYLOAD_BITS-1:0] q_data,
+  output logic                    q_ready,
+
+  input  logic                    slices_ready,
+  input  logic                    query_done,
+  output logic                    query_active_next,
+  output logic                    query_start,
+
+  input  logic [SHIFT_BITS-1:0]   exp_shift,
+  input  logic [BUDGET_BITS-1:0]  budget,
+  output logic [SHIFT_BITS-1:0]   query_exp_shift,
+  output logic [BUDGET_BITS-1:0]  query_budget,
+  output logic [MARGIN_BITS-1:0]  margin,
+
+  input  logic                    cmd_valid,
+  input  logic [3:0]              cmd_op,
+  input  logic [CMD_ARG_BITS-1:0] cmd_arg,
+  input  logic                    entry_valid,
+  input  logic [4:0]              entry_index,
+  input  logic [ENTRY_BITS-1:0]   entry,
+
+  output logic                    qb_valid [COLUMNS],
+  output logic                    qb_kind [COLUMNS],
+  output logic [4:0]              qb_index [COLUMNS],
+  output logic [PAYLOAD_BITS-1:0] qb_data [COLUMNS],
+  output logic                    slice_cmd_valid [COLUMNS],
+  output logic [3:0]              slice_cmd_op [COLUMNS],
+  output logic [CMD_ARG_BITS-1:0] slice_cmd_arg [COLUMNS]
+);
+
+  localparam int BEAT_BYTES = PAYLOAD_BITS / 8;
+  localparam int QUARTER_SUM_BITS = 10;
+  localparam int BEAT_SUM_BITS = 12;
+  localparam int QUERY_SUM_BITS = 14;
+
+  // Assembly
+  logic take, start_beat, next_beat, last_beat;
+  logic assembling, processing;
+  logic assembling_next, processing_next;
+  logic [1:0] beat_count;
+
+  assign take = q_valid && q_ready;
+  assign start_beat = take && q_first;
+  assign next_beat = take && !q_first && assembling;
+  assign last_beat = next_beat && beat_count == 2'd3;
+
+  always_comb begin
+    assembling_next = assembling;
+    if (start_beat)
+      assembling_next = 1'b1;
+    else if (last_beat)
+      assembling_next = 1'b0;
+
+    processing_next = processing;
+    if (last_beat)
+      processing_next = 1'b1;
+    else if (query_done)
+      processing_next = 1'b0;
+  end
+
+  assign query_active_next = assembling_next || processing_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assembling <= 1'b0;
+      processing <= 1'b0;
+      beat_count <= '0;
+      q_ready <= 1'b0;
+      query_start <= 1'b0;
+      query_exp_shift <= EXP_SHIFT_DEFAULT;
+      query_budget <= BUDGET_DEFAULT;
+    end else begin
+      assembling <= assembling_next;
+      processing <= processing_next;
+      q_ready <= slices_ready && !processing_next;
+      query_start <= last_beat;
+      if (start_beat)
+        beat_count <= 2'd1;
+      else if (next_beat)
+        beat_count <= beat_count + 1'b1;
+      if (last_beat) begin
+        query_exp_shift <= exp_shift;
+        query_budget <= budget;
+      end
+    end
+  end
+
+  // Beat register
+  logic beat_valid;
+  logic [1:0] beat_index;
+  logic [PAYLOAD_BITS-1:0] beat_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_index <= '0;
+      beat_data <= '0;
+    end else begin
+      beat_valid <= start_beat || next_beat;
+      beat_index <= start_beat ? 2'd0 : beat_count;
+      beat_data <= q_data;
+    end
+  end
+
+  // Margin: sum of |q| in two stages a beat, then (15 * sum + 15) >> 4
+  logic quarter_valid;
+  logic quarter_first;
+  logic [QUARTER_SUM_BITS-1:0] quarter_sum [4];
+  logic [QUERY_SUM_BITS-1:0] query_sum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quarter_valid <= 1'b0;
+      quarter_first <= 1'b0;
+      quarter_sum <= '{default: '0};
+    end else begin
+      quarter_valid <= beat_valid;
+      quarter_first <= beat_index == 2'd0;
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        logic [QUARTER_SUM_BITS-1:0] partial;
+        partial = '0;
+        for (int i = 0; i < BEAT_BYTES / 4; i++) begin
+          logic signed [7:0] element;
+          element = beat_data[8 * (4 * quarter + i) +: 8];
+          partial += QUARTER_SUM_BITS'(element < 0 ? -9'(element) : 9'(element));
+        end
+        quarter_sum[quarter] <= partial;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      query_sum <= '0;
+      margin <= '0;
+    end else begin
+      logic [BEAT_SUM_BITS-1:0] beat_sum;
+      beat_sum = BEAT_SUM_BITS'(quarter_sum[0]) + BEAT_SUM_BITS'(quarter_sum[1])
+               + BEAT_SUM_BITS'(quarter_sum[2]) + BEAT_SUM_BITS'(quarter_sum[3]);
+      if (quarter_valid)
+        query_sum <= (quarter_first ? '0 : query_sum) + QUERY_SUM_BITS'(beat_sum);
+      margin <= MARGIN_BITS'(((QUERY_SUM_BITS + 4)'(query_sum) * 15 + 15) >> 4);
+    end
+  end
+
+  // Broadcast source. Query beats, commands and list entries never meet,
+  // except an OP_SEND next to a list entry, which use separate fields.
+  typedef struct packed {
+    logic                    qb_valid;
+    logic                    qb_kind;
+    logic [4:0]              qb_index;
+    logic                    cmd_valid;
+    logic [3:0]              cmd_op;
+    logic [PAYLOAD_BITS-1:0] payload;
+  } bcast_t;
+
+  bcast_t source;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      source <= '0;
+    end else begin
+      source.qb_valid <= beat_valid || entry_valid;
+      source.qb_kind <= beat_valid ? QB_QUERY : QB_LIST;
+      source.qb_index <= beat_valid ? 5'(beat_index) : entry_index;
+      source.cmd_valid <= cmd_valid;
+      source.cmd_op <= cmd_op;
+      if (beat_valid)
+        source.payload <= beat_data;
+      else
+        source.payload <= {cmd_valid ? cmd_arg : '0,
+                           {(ARG_LSB - ENTRY_BITS){1'b0}},
+                           entry_valid ? entry : '0};
+    end
+  end
+
+  // One register a column going east, then delay registers so that every
+  // column sees the broadcast in the same cycle. Each set sits at its own
+  // column, so they are kept apart even where they hold the same value.
+  (* keep *) bcast_t chain [COLUMNS];
+  bcast_t port [COLUMNS];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (!rst_n)
+        chain[c] <= '0;
+      else
+        chain[c] <= (c == 0) ? source : chain[(c == 0) ? 0 : c - 1];
+    end
+  end
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : column
+    localparam int DEPTH = COLUMNS - 1 - c;
+
+    if (DEPTH == 0) begin : direct
+      assign port[c] = chain[c];
+    end else begin : delayed
+      (* keep *) bcast_t delay [DEPTH];
+
+      always_ff @(posedge clk) begin
+        for (int d = 0; d < DEPTH; d++) begin
+          if (!rst_n)
+            delay[d] <= '0;
+          else
+            delay[d] <= (d == 0) ? chain[c] : delay[(d == 0) ? 0 : d - 1];
+        end
+      end
+
+      assign port[c] = delay[DEPTH-1];
+    end
+
+    assign qb_valid[c] = port[c].qb_valid;
+    assign qb_kind[c] = port[c].qb_kind;
+    assign qb_index[c] = port[c].qb_index;
+    assign qb_data[c] = port[c].payload;
+    assign slice_cmd_valid[c] = port[c].cmd_valid;
+    assign slice_cmd_op[c] = port[c].cmd_op;
+    assign slice_cmd_arg[c] = port[c].payload[ARG_LSB+:CMD_ARG_BITS];
+  end
+
+endmodule

@@ -1,0 +1,196 @@
+// The best 32 candidates of a pass, kept sorted best first.
+// A pair of candidates enters the presort register, which orders it and
+// compares both candidates with the list as it will be in the next cycle.
+// The list then inserts the pair in one cycle: each entry keeps its value,
+// takes its upper neighbour's, the one two above, or a candidate.
+module topk_list
+  import mismi_pkg::*;
+  import spine_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  test_mode,
+
+  input  logic                  clear,
+  input  logic [ENTRY_BITS-1:0] cand_x,
+  input  logic [ENTRY_BITS-1:0] cand_y,
+
+  input  logic [LIST_ENTRIES-1:0] read_select,
+  output logic [ENTRY_BITS-1:0] read_entry,
+  output logic [ENTRY_BITS-1:0] first_entry,
+  output logic [ENTRY_BITS-1:0] last_entry
+);
+
+  localparam int KEY_BITS = SCORE_BITS + SLOT_BITS;
+  localparam int N = LIST_ENTRIES;
+
+  // A higher score wins and a lower slot breaks a tie, so the sort key is
+  // the score with its sign flipped followed by the inverted slot.
+  function automatic logic [KEY_BITS-1:0] rank_key(input logic [ENTRY_BITS-1:0] entry);
+    return {~entry[SCORE_BITS-1], entry[SCORE_BITS-2:0], ~entry[SCORE_BITS+:SLOT_BITS]};
+  endfunction
+
+  // True when cand ranks above entry. An invalid entry ranks below
+  // everything and an invalid candidate above nothing.
+  function automatic logic ranks_above(input logic [ENTRY_BITS-1:0] cand,
+                                       input logic [ENTRY_BITS-1:0] entry);
+    return cand[ENTRY_BITS-1] && (!entry[ENTRY_BITS-1] || rank_key(cand) > rank_key(entry));
+  endfunction
+
+  logic [ENTRY_BITS-1:0] entries [N];
+
+  // Presort stage, compared against the list of this cycle. The better of
+  // the pair ranks above an entry when either candidate does, and the
+  // worse one when both do, so the comparisons need no reordering.
+  logic swap;
+  logic [N-1:0] x_vs_list, y_vs_list;
+  logic [1:0] x_vs_pair, y_vs_pair;
+
+  logic [ENTRY_BITS-1:0] cand_a, cand_b;
+  logic [N-1:0] a_above, b_above;
+
+  always_comb begin
+    swap = ranks_above(cand_y, cand_x);
+    for (int i = 0; i < N; i++) begin
+      x_vs_list[i] = ranks_above(cand_x, entries[i]);
+      y_vs_list[i] = ranks_above(cand_y, entries[i]);
+    end
+    x_vs_pair = {ranks_above(cand_x, cand_b), ranks_above(cand_x, cand_a)};
+    y_vs_pair = {ranks_above(cand_y, cand_b), ranks_above(cand_y, cand_a)};
+  end
+
+  // Presort register
+  logic clear_last;
+  logic [N-1:0] a_old, b_old, a_above_last, b_above_last;
+  logic [1:0] a_pair, b_pair;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_a <= '0;
+      cand_b <= '0;
+      a_old <= '0;
+      b_old <= '0;
+      a_pair <= '0;
+      b_pair <= '0;
+      a_above_last <= '0;
+      b_above_last <= '0;
+      clear_last <= 1'b1;
+    end else begin
+      cand_a <= swap ? cand_y : cand_x;
+      cand_b <= swap ? cand_x : cand_y;
+      a_old <= x_vs_list | y_vs_list;
+      b_old <= x_vs_list & y_vs_list;
+      a_pair <= x_vs_pair | y_vs_pair;
+      b_pair <= x_vs_pair & y_vs_pair;
+      a_above_last <= a_above;
+      b_above_last <= b_above;
+      clear_last <= clear;
+    end
+  end
+
+  // Moves made by the previous insertion
+  logic [N-1:0] keep_last, take_a_last, up1_last, take_b_last, up2_last;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      logic a_prev, b_prev, b_prev2;
+      a_prev = (i >= 1) ? a_above_last[(i >= 1) ? i - 1 : 0] : 1'b0;
+      b_prev = (i >= 1) ? b_above_last[(i >= 1) ? i - 1 : 0] : 1'b0;
+      b_prev2 = (i >= 2) ? b_above_last[(i >= 2) ? i - 2 : 0] : 1'b0;
+      keep_last[i] = !a_above_last[i];
+      take_a_last[i] = a_above_last[i] && !a_prev;
+      up1_last[i] = a_prev && !b_prev;
+      take_b_last[i] = b_prev && !b_prev2;
+      up2_last[i] = b_prev2;
+    end
+  end
+
+  // Comparisons with the current list, formed by applying those moves to
+  // the comparisons made one cycle earlier
+  function automatic logic [N-1:0] follow_moves(input logic [N-1:0] old_bits,
+                                                input logic [1:0] pair_bits,
+                                                input logic cand_valid,
+                                                input logic cleared,
+                                                input logic [N-1:0] keep,
+                                                input logic [N-1:0] take_a,
+                                                input logic [N-1:0] up1,
+                                                input logic [N-1:0] take_b,
+                                                input logic [N-1:0] up2);
+    logic [N-1:0] bits;
+    for (int i = 0; i < N; i++) begin
+      bits[i] = (keep[i] && old_bits[i])
+             || (take_a[i] && pair_bits[0])
+             || (take_b[i] && pair_bits[1]);
+      if (i >= 1)
+        bits[i] = bits[i] || (up1[i] && old_bits[(i >= 1) ? i - 1 : 0]);
+      if (i >= 2)
+        bits[i] = bits[i] || (up2[i] && old_bits[(i >= 2) ? i - 2 : 0]);
+    end
+    return cleared ? {N{cand_valid}} : bits;
+  endfunction
+
+  assign a_above = follow_moves(a_old, a_pair, cand_a[ENTRY_BITS-1], clear_last,
+                                keep_last, take_a_last, up1_last, take_b_last, up2_last);
+  assign b_above = follow_moves(b_old, b_pair, cand_b[ENTRY_BITS-1], clear_last,
+                                keep_last, take_a_last, up1_last, take_b_last, up2_last);
+
+  // Insertion
+  logic [ENTRY_BITS-1:0] entries_next [N];
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      logic a_prev, b_prev, b_prev2;
+      logic keep, take_a, take_up1, take_b, take_up2;
+
+      a_prev = (i >= 1) ? a_above[(i >= 1) ? i - 1 : 0] : 1'b0;
+      b_prev = (i >= 1) ? b_above[(i >= 1) ? i - 1 : 0] : 1'b0;
+      b_prev2 = (i >= 2) ? b_above[(i >= 2) ? i - 2 : 0] : 1'b0;
+
+      keep = !a_above[i];
+      take_a = a_above[i] && !a_prev;
+      take_up1 = a_prev && !b_prev;
+      take_b = b_prev && !b_prev2;
+      take_up2 = b_prev2;
+
+      entries_next[i] = ({ENTRY_BITS{keep}} & entries[i])
+                      | ({ENTRY_BITS{take_a}} & cand_a)
+                      | ({ENTRY_BITS{take_b}} & cand_b);
+      if (i >= 1)
+        entries_next[i] |= {ENTRY_BITS{take_up1}} & entries[(i >= 1) ? i - 1 : 0];
+      if (i >= 2)
+        entries_next[i] |= {ENTRY_BITS{take_up2}} & entries[(i >= 2) ? i - 2 : 0];
+    end
+  end
+
+  // The list is clocked only when a candidate gets in, which is the case
+  // exactly when the better one ranks above the last entry
+  logic list_clk;
+
+  clock_gate list_gate (
+    .clk(clk),
+    .enable(a_above[N-1] || clear || !rst_n),
+    .test_enable(scan_en || test_mode),
+    .gated_clk(list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (!rst_n || clear)
+        entries[i] <= '0;
+      else
+        entries[i] <= entries_next[i];
+    end
+  end
+
+  // Read ports, with a one-hot select to keep the read mux shallow
+  always_comb begin
+    read_entry = '0;
+    for (int i = 0; i < N; i++)
+      read_entry |= {ENTRY_BITS{read_select[i]}} & entries[i];
+  end
+
+  assign first_entry = entries[0];
+  assign last_entry = entries[N-1];
+
+endmodule
