@@ -2,6 +2,7 @@
 """Writes the testbench cases for revisions A and B from the reference model."""
 
 import argparse
+import copy
 import math
 import random
 import sys
@@ -112,10 +113,10 @@ class Case:
 
     # Settings
 
-    def config(self, exp_shift, budget):
+    def config(self, exp_shift, budget, wait=True):
         self.settings = mm.settings_word(exp_shift, budget)
         self.model.configure(self.settings)
-        self.line(OP_CONFIG, 0, self.settings)
+        self.line(OP_CONFIG, 0 if wait else 1, self.settings)
 
     def status(self):
         value = self.model.read_status(self.settings)
@@ -272,6 +273,13 @@ def last_token(case):
     check(result.listed == slots[:32] and 1023 not in result.listed, "ties go to low slots")
 
 
+def beats_with(case, query, settings):
+    """Beats that the next query would give if the core held other settings."""
+    model = copy.deepcopy(case.model)
+    model.exp_shift, model.budget = mm.split_settings(settings)
+    return model.query(query).beats
+
+
 def ring_reset(case):
     source = Source(5)
     topics = Topics(source, count=4)
@@ -304,6 +312,33 @@ def ring_reset(case):
     check((fifth.exp_shift, fifth.budget) == (9, 1), "next query takes the update")
     check(len({tuple(r.results) for r in (first, second, third, fifth)}) == 4, "settings show")
 
+    # Rewriting the word the core holds makes the outcome the same whether the reset
+    # drops the transfer or not
+    case.comment("ring reset right behind an update of the word the core holds")
+    case.config(9, 1, wait=False)
+    case.ring_reset(5)
+    defaults = beats_with(case, query, mm.SETTINGS_DEFAULT)
+    sixth = case.query(query)
+    check((sixth.exp_shift, sixth.budget) == (9, 1), "held settings kept")
+    check(sixth.beats != defaults, "defaults would show")
+
+    case.comment("the same again, then a new word as soon as the ring leaves its reset")
+    case.config(9, 1, wait=False)
+    case.ring_reset(12)
+    case.config(11, 2)
+    others = [beats_with(case, query, word)
+              for word in (mm.settings_word(9, 1), mm.SETTINGS_DEFAULT)]
+    seventh = case.query(query)
+    check((seventh.exp_shift, seventh.budget) == (11, 2), "update after the reset taken")
+    check(seventh.beats not in others, "old settings or defaults would show")
+
+
+# Output beats in cycles after the fourth query beat, measured on the bench at 0.9375 ns
+# without stall. The bench asserts the reset one cycle after the wait ends.
+RESULT_BEATS_CYCLES = (1288, 1344)
+MAP_BEAT_CYCLES = 1647
+MESSAGE_RESET_WAIT = (RESULT_BEATS_CYCLES[1] + MAP_BEAT_CYCLES) // 2 - 1
+
 
 def core_reset(case):
     source = Source(6)
@@ -328,6 +363,15 @@ def core_reset(case):
     check(sum(refilled.live_map) == 24, "only refilled slots live")
     case.config(14, 3)
     case.query(topics.query())
+
+    case.comment("core reset with half of a message sent")
+    first, last = RESULT_BEATS_CYCLES
+    case.comment(f"reset at +{MESSAGE_RESET_WAIT + 1} cycles from the fourth beat, beats 0 to 7 "
+                 f"measured at +{first} to +{last} and beat 8 at +{MAP_BEAT_CYCLES}")
+    case.query(topics.query())
+    case.core_reset(MESSAGE_RESET_WAIT)
+    empty = case.query(topics.query())
+    check(not any(empty.results) and not any(empty.live_map), "empty after reset")
 
 
 def short_list(case):
@@ -385,28 +429,32 @@ def resync(case):
 
 def importance(case):
     source = Source(9)
-    first_slot, second_slot = 200, 600
-    slots = spread_slots(source, 4, extra=(first_slot, second_slot))
+    trigger_slot, fresh_slot, halved_slot = 200, 400, 600
+    slots = spread_slots(source, 4, extra=(trigger_slot, fresh_slot, halved_slot))
     keys = {}
     for slot in slots:
         keys[slot] = source.vector(30.0)
         case.fill_token(slot, keys[slot], source.uniform_vector())
     case.config(8, 0)
 
-    # second_slot ends above first_slot only if the halving happens when it should
-    case.comment("first_slot dominates twice, halving follows")
-    lead = [clip(1.5 * k) for k in keys[first_slot]]
-    other = [clip(1.5 * k) for k in keys[second_slot]]
-    history = [case.query(lead), case.query(lead), case.query(other), case.query(other)]
-    check(history[2].halved and not history[1].halved, "halving one query late")
-    check(int(case.model.importance[second_slot]) > int(case.model.importance[first_slot]),
-          "halving reorders")
+    # Each of these queries gives its token 256. The survivor of the budget below is
+    # fresh_slot with halving on time, trigger_slot without halving and halved_slot
+    # with halving one query early.
+    case.comment(f"slot {trigger_slot} reaches 512, slot {halved_slot} gains in the halving query "
+                 f"and slot {fresh_slot} after it")
+    order = (trigger_slot, trigger_slot, halved_slot, fresh_slot)
+    history = [case.query([clip(1.5 * k) for k in keys[slot]]) for slot in order]
+    check([(r.listed[0], r.adds[0]) for r in history] == [(s, 256) for s in order],
+          "one token takes each query")
+    check([r.halved for r in history] == [False, False, True, False], "halving one query late")
+    gained = [int(case.model.importance[s]) for s in (trigger_slot, fresh_slot, halved_slot)]
+    check(gained == [256, 256, 128], "halved importances")
 
-    case.comment("keep the single most important token")
+    case.comment("keep the single most important token, by bin and then the higher slot")
     case.config(16, len(slots) - 1)
     result = case.query(source.vector(30.0))
     survivors = [s for s in range(mm.SLOTS) if result.live_map[s]]
-    check(second_slot in survivors, "second_slot survives")
+    check(survivors == [fresh_slot], "fresh_slot survives")
 
     case.comment("32 equal tokens share a query, one token dominates another")
     twins = sorted(set(spread_slots(source, 4)) - set(survivors))[:32]

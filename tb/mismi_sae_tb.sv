@@ -365,12 +365,14 @@ module mismi_sae_tb;
     repeat (TRANSFER_RING_CYCLES) @(negedge ring_clk);
   endtask
 
-  task automatic write_settings(input logic [15:0] settings);
+  // With no_wait set the next line starts right after the update edge, so a
+  // ring reset can land while the transfer is in flight
+  task automatic write_settings(input logic [15:0] settings, input logic no_wait);
     logic [15:0] discard;
     wait_ring_ready();
     ring_shift(settings, discard);
     ring_update();
-    ring_settle();
+    if (!no_wait) ring_settle();
     @(negedge core_clk);
   endtask
 
@@ -524,7 +526,7 @@ module mismi_sae_tb;
         OP_FILL: send_fill(arg[12:0], word[127:0]);
         OP_CONFIG: begin
           last_settings = word[15:0];
-          write_settings(word[15:0]);
+          write_settings(word[15:0], arg[0]);
         end
         OP_QUERY: send_query(arg[0], word[127:0]);
         OP_EXPECT: ;
