@@ -1,8 +1,8 @@
 // Candidates from the slices to the list input register.
-// Each column registers the candidates of its north and south slice. The
-// timing contract lets only one column send in a cycle, so the list input
-// register simply ORs the columns. The global slot is {slice_id, local
-// index}. The module also measures the spread of the high pass.
+// Each column registers the candidates of its north and south slice, and
+// the list input register ORs the columns, because the timing contract
+// lets only one column send in a cycle. The module also measures the
+// spread of the high pass for the status word.
 module cand_merge
   import mismi_pkg::*;
   import spine_pkg::*;
@@ -17,8 +17,8 @@ module cand_merge
   input  logic [LOCAL_BITS-1:0]        cand_slot [SLICES],
   input  logic [SCORE_BITS-1:0]        cand_score [SLICES],
 
-  output logic [ENTRY_BITS-1:0]        cand_x,
-  output logic [ENTRY_BITS-1:0]        cand_y,
+  output logic [ENTRY_BITS-1:0]        cand_x [INPUT_COPIES],
+  output logic [ENTRY_BITS-1:0]        cand_y [INPUT_COPIES],
 
   input  logic                         measure_start,
   input  logic                         measure_end,
@@ -37,24 +37,37 @@ module cand_merge
     end
   end
 
-  // List input register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cand_x <= '0;
-      cand_y <= '0;
-    end else begin
-      logic [ENTRY_BITS-1:0] north, south;
-      north = '0;
-      south = '0;
-      for (int c = 0; c < COLUMNS; c++) begin
-        if (column_entry[c][ENTRY_BITS-1])
-          north |= column_entry[c];
-        if (column_entry[c + COLUMNS][ENTRY_BITS-1])
-          south |= column_entry[c + COLUMNS];
-      end
-      cand_x <= north;
-      cand_y <= south;
+  // List input register, built in copies that keep stops synthesis from
+  // merging
+  logic [ENTRY_BITS-1:0] north, south;
+
+  always_comb begin
+    north = '0;
+    south = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (column_entry[c][ENTRY_BITS-1])
+        north |= column_entry[c];
+      if (column_entry[c + COLUMNS][ENTRY_BITS-1])
+        south |= column_entry[c + COLUMNS];
     end
+  end
+
+  for (genvar copy = 0; copy < INPUT_COPIES; copy++) begin : list_input
+    logic [ENTRY_BITS-1:0] x, y;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        x <= '0;
+        y <= '0;
+      end else begin
+        x <= north;
+        y <= south;
+      end
+    end
+
+    assign cand_x[copy] = x;
+    assign cand_y[copy] = y;
   end
 
   // Cycles from the first to the last candidate of the high pass
@@ -62,7 +75,7 @@ module cand_merge
   logic [STATUS_COUNT_BITS-1:0] elapsed, last_seen;
   logic arrived;
 
-  assign arrived = cand_x[ENTRY_BITS-1] || cand_y[ENTRY_BITS-1];
+  assign arrived = cand_x[0][ENTRY_BITS-1] || cand_y[0][ENTRY_BITS-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,8 +1,8 @@
 // Settings ring on ring_clk and its crossing into the core.
 // An update hands the ring's contents to a four-phase request and
-// acknowledge: the core takes the settings when it sees the request and
-// returns its status word with the acknowledge. An update that comes while
-// a transfer is still open is kept and sent when that transfer ends.
+// acknowledge, in which the core takes the settings when it sees the
+// request and returns its status word with the acknowledge. An update that
+// comes while a transfer is still open is kept and sent when it ends.
 module cfg_ring
   import mismi_pkg::*;
 #(

@@ -1,8 +1,8 @@
-// Weight of a list entry, 2 to the power of minus its scaled distance from the
-// best score, built from shifts and adds only. An entry takes five stages.
-// Each stage loads only behind a valid entry, so the weight stays in the last
-// stage until the next own entry arrives, and the value MAC reads it there
-// for every word of the token.
+// This unit turns a list entry's distance from the best score into its
+// weight, 2 to the power of minus the scaled distance, with shifts and adds
+// only. An entry takes five stages, and each stage loads only behind a valid
+// entry. The weight therefore stays in the last stage until the next own
+// entry, and the value MAC reads it there for every word of the token.
 module exp2_unit
   import mismi_pkg::*;
 (
@@ -46,12 +46,25 @@ module exp2_unit
 
   always_ff @(posedge stage_clk[1]) distance <= max_score - score;
 
-  // E2 distance times about log2 e
+  // E2 distance times about log2 e. The three terms pass one carry-save row
+  // first, so the stage holds a single carry-propagate add. The +1 of the
+  // subtraction goes into the carry row's empty low bit.
+  logic [SCALED_BITS-1:0] whole;
+  logic [SCALED_BITS-1:0] half;
+  logic [SCALED_BITS-1:0] sixteenth_inverted;
+  logic [SCALED_BITS-1:0] row_sum;
+  logic [SCALED_BITS-1:0] row_carry;
   logic [SCALED_BITS-1:0] scaled;
 
-  always_ff @(posedge stage_clk[2])
-    scaled <= {1'b0, distance} + {2'b0, distance[SCORE_BITS-1:1]}
-            - {5'b0, distance[SCORE_BITS-1:4]};
+  assign whole              = {1'b0, distance};
+  assign half               = {2'b0, distance[SCORE_BITS-1:1]};
+  assign sixteenth_inverted = ~{5'b0, distance[SCORE_BITS-1:4]};
+  assign row_sum            = whole ^ half ^ sixteenth_inverted;
+  assign row_carry          = {(whole[SCALED_BITS-2:0] & half[SCALED_BITS-2:0])
+                            | (whole[SCALED_BITS-2:0] & sixteenth_inverted[SCALED_BITS-2:0])
+                            | (half[SCALED_BITS-2:0] & sixteenth_inverted[SCALED_BITS-2:0]), 1'b1};
+
+  always_ff @(posedge stage_clk[2]) scaled <= row_sum + row_carry;
 
   // E3 integer part and fraction. The weight is already zero from i = 12
   // on, so a flag for i >= 16 and a four-bit shift give p = 0 for i >= 17.
@@ -68,13 +81,14 @@ module exp2_unit
     vanishes     <= |fixed[SCALED_BITS+7:12];
   end
 
-  // E4 mantissa; its low seven bits are always zero and are not kept
+  // E4 mantissa in units of 128, since its low seven bits are always zero.
+  // 512 - f is formed as {1, ~f} + 1.
   logic [9:0] mantissa;
   logic [3:0] shift;
   logic       zero;
 
   always_ff @(posedge stage_clk[4]) begin
-    mantissa <= 10'd512 - {2'b0, fraction};
+    mantissa <= {2'b01, ~fraction} + 10'd1;
     shift    <= integer_part;
     zero     <= vanishes;
   end

@@ -29,12 +29,6 @@ module fill_route
 
   localparam int DRAIN_BITS = $clog2(FILL_DRAIN + 1);
 
-  typedef struct packed {
-    logic                      valid;
-    logic [FILL_ADDR_BITS-1:0] addr;
-    logic [FILL_DATA_BITS-1:0] data;
-  } fill_t;
-
   // f_ready drops in the cycle after a query beat is taken, so the write
   // taken together with beat 0 is the last one
   always_ff @(posedge clk) begin
@@ -45,34 +39,53 @@ module fill_route
   end
 
   // East edge input register
-  fill_t taken;
+  logic taken_valid;
+  logic [FILL_ADDR_BITS-1:0] taken_addr;
+  logic [FILL_DATA_BITS-1:0] taken_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      taken <= '0;
+      taken_valid <= 1'b0;
+      taken_addr <= '0;
+      taken_data <= '0;
     end else begin
-      taken.valid <= f_valid && f_ready;
-      taken.addr <= f_addr;
-      taken.data <= f_data;
+      taken_valid <= f_valid && f_ready;
+      taken_addr <= f_addr;
+      taken_data <= f_data;
     end
   end
 
   // Column registers, east to west
-  fill_t column [COLUMNS];
-  logic [COLUMNS-1:0] north_valid, south_valid;
+  logic [COLUMNS-1:0] column_valid, north_valid, south_valid;
+  logic [FILL_ADDR_BITS-1:0] column_addr [COLUMNS];
+  logic [FILL_DATA_BITS-1:0] column_data [COLUMNS];
 
   always_ff @(posedge clk) begin
     for (int c = COLUMNS - 1; c >= 0; c--) begin
-      fill_t from;
-      from = (c == COLUMNS - 1) ? taken : column[(c == COLUMNS - 1) ? 0 : c + 1];
+      logic from_valid;
+      logic [FILL_ADDR_BITS-1:0] from_addr;
+      logic [FILL_DATA_BITS-1:0] from_data;
+      if (c == COLUMNS - 1) begin
+        from_valid = taken_valid;
+        from_addr = taken_addr;
+        from_data = taken_data;
+      end else begin
+        from_valid = column_valid[(c == COLUMNS - 1) ? 0 : c + 1];
+        from_addr = column_addr[(c == COLUMNS - 1) ? 0 : c + 1];
+        from_data = column_data[(c == COLUMNS - 1) ? 0 : c + 1];
+      end
       if (!rst_n) begin
-        column[c] <= '0;
+        column_valid[c] <= 1'b0;
+        column_addr[c] <= '0;
+        column_data[c] <= '0;
         north_valid[c] <= 1'b0;
         south_valid[c] <= 1'b0;
       end else begin
-        column[c] <= from;
-        north_valid[c] <= from.valid && from.addr[12:10] == 3'(c);
-        south_valid[c] <= from.valid && from.addr[12:10] == 3'(c + COLUMNS);
+        column_valid[c] <= from_valid;
+        column_addr[c] <= from_addr;
+        column_data[c] <= from_data;
+        north_valid[c] <= from_valid && from_addr[12:10] == 3'(c);
+        south_valid[c] <= from_valid && from_addr[12:10] == 3'(c + COLUMNS);
       end
     end
   end
@@ -81,8 +94,8 @@ module fill_route
     for (int c = 0; c < COLUMNS; c++) begin
       fb_valid[c] = north_valid[c];
       fb_valid[c + COLUMNS] = south_valid[c];
-      fb_addr[c] = column[c].addr[SLICE_ADDR_BITS-1:0];
-      fb_data[c] = column[c].data;
+      fb_addr[c] = column_addr[c][SLICE_ADDR_BITS-1:0];
+      fb_data[c] = column_data[c];
     end
   end
 
@@ -92,12 +105,12 @@ module fill_route
   always_ff @(posedge clk) begin
     if (!rst_n)
       drain <= '0;
-    else if (taken.valid)
+    else if (taken_valid)
       drain <= DRAIN_BITS'(FILL_DRAIN);
     else if (drain != 0)
       drain <= drain - 1'b1;
   end
 
-  assign fill_busy = taken.valid || drain != 0;
+  assign fill_busy = taken_valid || drain != 0;
 
 endmodule

@@ -1,7 +1,8 @@
-// Token state of the slice: live bits, importance updates, the histogram and
-// eviction. Halving after OP_HIST is kept as a pending flag. The sweeps apply
-// it when they form bins, and the next high pass, which rewrites every table
-// word anyway, writes the halved importances back and clears the flag.
+// This unit keeps the token state of the slice, that is the live bits,
+// importance updates, the histogram and eviction. Halving after OP_HIST is
+// kept as a pending flag. The sweeps apply it when they form bins, and the
+// next high pass, which rewrites every table word anyway, writes the halved
+// importances back and clears the flag.
 module importance_unit
   import mismi_pkg::*;
 (
@@ -54,13 +55,58 @@ module importance_unit
     else if (hist_start && halve) pending <= 1'b1;
     else if (score_pass_done)    pending <= 1'b0;
 
-  // share = (w * inv) >> (e + 4), over three stages
-  logic                        share_clk;
-  logic [PROB_BITS+6:0]        product_low;
-  logic [PROB_BITS+5:0]        product_high;
-  logic [PROB_BITS+INV_BITS-1:0] product;
-  logic [PROB_BITS+INV_BITS-1:0] product_shifted;
-  logic [IMPORTANCE_BITS-1:0]  share;
+  // share = (w * inv) >> (e + 4) over three stages: a carry-save reduction of
+  // the thirteen partial products, one add, then the shift and saturation
+  localparam int PRODUCT_BITS = PROB_BITS + INV_BITS;
+
+  function automatic logic [2*PRODUCT_BITS-1:0] compress(
+    input logic [PRODUCT_BITS-1:0] a,
+    input logic [PRODUCT_BITS-1:0] b,
+    input logic [PRODUCT_BITS-1:0] c
+  );
+    logic [PRODUCT_BITS-2:0] carry;
+
+    carry = (a[PRODUCT_BITS-2:0] & b[PRODUCT_BITS-2:0])
+          | (a[PRODUCT_BITS-2:0] & c[PRODUCT_BITS-2:0])
+          | (b[PRODUCT_BITS-2:0] & c[PRODUCT_BITS-2:0]);
+    return {carry, 1'b0, a ^ b ^ c};
+  endfunction
+
+  logic [PRODUCT_BITS-1:0] row [INV_BITS];
+  logic [PRODUCT_BITS-1:0] first_sum [4];
+  logic [PRODUCT_BITS-1:0] first_carry [4];
+  logic [PRODUCT_BITS-1:0] second_sum [3];
+  logic [PRODUCT_BITS-1:0] second_carry [3];
+  logic [PRODUCT_BITS-1:0] third_sum [2];
+  logic [PRODUCT_BITS-1:0] third_carry [2];
+  logic [PRODUCT_BITS-1:0] fourth_sum;
+  logic [PRODUCT_BITS-1:0] fourth_carry;
+  logic [PRODUCT_BITS-1:0] last_sum;
+  logic [PRODUCT_BITS-1:0] last_carry;
+
+  for (genvar bit_index = 0; bit_index < INV_BITS; bit_index++) begin : g_rows
+    assign row[bit_index] = inv[bit_index] ? PRODUCT_BITS'(weight) << bit_index : '0;
+  end
+
+  // thirteen rows to two in five levels
+  for (genvar group = 0; group < 4; group++) begin : g_first
+    assign {first_carry[group], first_sum[group]} =
+      compress(row[3*group], row[3*group+1], row[3*group+2]);
+  end
+  assign {second_carry[0], second_sum[0]} = compress(first_sum[0], first_carry[0], first_sum[1]);
+  assign {second_carry[1], second_sum[1]} = compress(first_carry[1], first_sum[2], first_carry[2]);
+  assign {second_carry[2], second_sum[2]} = compress(first_sum[3], first_carry[3], row[12]);
+  assign {third_carry[0], third_sum[0]}   = compress(second_sum[0], second_carry[0], second_sum[1]);
+  assign {third_carry[1], third_sum[1]}   = compress(second_carry[1], second_sum[2], second_carry[2]);
+  assign {fourth_carry, fourth_sum}       = compress(third_sum[0], third_carry[0], third_sum[1]);
+  assign {last_carry, last_sum}           = compress(fourth_sum, fourth_carry, third_carry[1]);
+
+  logic                       share_clk;
+  logic [PRODUCT_BITS-1:0]    partial_sum;
+  logic [PRODUCT_BITS-1:0]    partial_carry;
+  logic [PRODUCT_BITS-1:0]    product;
+  logic [PRODUCT_BITS-1:0]    product_shifted;
+  logic [IMPORTANCE_BITS-1:0] share;
 
   clock_gate share_gate (
     .clk        (clk),
@@ -72,13 +118,12 @@ module importance_unit
   assign product_shifted = product >> (6'(inv_exponent) + 6'd4);
 
   always_ff @(posedge share_clk) begin
-    product_low  <= weight * inv[6:0];
-    product_high <= weight * inv[INV_BITS-1:7];
-    product      <= (PROB_BITS+INV_BITS)'(product_low)
-                  + ((PROB_BITS+INV_BITS)'(product_high) << 7);
-    share        <= |product_shifted[PROB_BITS+INV_BITS-1:IMPORTANCE_BITS]
-                  ? IMPORTANCE_BITS'(MAX_IMPORTANCE)
-                  : product_shifted[IMPORTANCE_BITS-1:0];
+    partial_sum   <= last_sum;
+    partial_carry <= last_carry;
+    product       <= partial_sum + partial_carry;
+    share         <= |product_shifted[PRODUCT_BITS-1:IMPORTANCE_BITS]
+                   ? IMPORTANCE_BITS'(MAX_IMPORTANCE)
+                   : product_shifted[IMPORTANCE_BITS-1:0];
   end
 
   // table write data
@@ -110,13 +155,36 @@ module importance_unit
   assign live_even = live[{sweep_entry, 1'b0}];
   assign live_odd  = live[{sweep_entry, 1'b1}];
 
+  // Both tokens are registered before they are counted or evicted, which
+  // keeps the live-bit select apart from the quota chain.
+  logic       swept;
+  logic       swept_evict;
+  logic [5:0] swept_entry;
+  logic       swept_live_even;
+  logic       swept_live_odd;
+  logic [3:0] swept_bin_even;
+  logic [3:0] swept_bin_odd;
+
+  always_ff @(posedge clk)
+    if (!rst_n) swept <= 1'b0;
+    else        swept <= sweep_valid;
+
+  always_ff @(posedge clk) begin
+    swept_evict     <= sweep_evict;
+    swept_entry     <= sweep_entry;
+    swept_live_even <= live_even;
+    swept_live_odd  <= live_odd;
+    swept_bin_even  <= bin_even;
+    swept_bin_odd   <= bin_odd;
+  end
+
   // histogram
   logic       hist_clk;
   logic [7:0] bin_count [16];
 
   clock_gate hist_gate (
     .clk        (clk),
-    .enable     (hist_start || (sweep_valid && !sweep_evict)),
+    .enable     (hist_start || (swept && !swept_evict)),
     .test_enable(test_enable),
     .gated_clk  (hist_clk)
   );
@@ -124,7 +192,8 @@ module importance_unit
   for (genvar bin = 0; bin < 16; bin++) begin : g_bins
     logic [1:0] hits;
 
-    assign hits = 2'(live_even && bin_even == bin) + 2'(live_odd && bin_odd == bin);
+    assign hits = 2'(swept_live_even && swept_bin_even == bin)
+                + 2'(swept_live_odd && swept_bin_odd == bin);
 
     always_ff @(posedge hist_clk)
       if (hist_start) bin_count[bin] <= '0;
@@ -142,15 +211,16 @@ module importance_unit
   logic       evict_odd;
   logic [7:0] quota_after_even;
 
-  assign take_even        = live_even && bin_even == threshold_bin && quota != '0;
-  assign evict_even       = (live_even && bin_even < threshold_bin) || take_even;
+  assign take_even        = swept_live_even && swept_bin_even == threshold_bin && quota != '0;
+  assign evict_even       = (swept_live_even && swept_bin_even < threshold_bin) || take_even;
   assign quota_after_even = quota - 8'(take_even);
-  assign take_odd         = live_odd && bin_odd == threshold_bin && quota_after_even != '0;
-  assign evict_odd        = (live_odd && bin_odd < threshold_bin) || take_odd;
+  assign take_odd         = swept_live_odd && swept_bin_odd == threshold_bin
+                         && quota_after_even != '0;
+  assign evict_odd        = (swept_live_odd && swept_bin_odd < threshold_bin) || take_odd;
 
   always_ff @(posedge clk)
-    if (evict_start)                     quota <= quotas[8*slice_id +: 8];
-    else if (sweep_valid && sweep_evict) quota <= quota_after_even - 8'(take_odd);
+    if (evict_start)                quota <= quotas[8*slice_id +: 8];
+    else if (swept && swept_evict) quota <= quota_after_even - 8'(take_odd);
 
   // live bits
   logic [SLICE_TOKENS-1:0] live_next;
@@ -162,9 +232,9 @@ module importance_unit
 
   always_comb begin
     live_next = live;
-    if (sweep_valid && sweep_evict) begin
-      if (evict_even) live_next[{sweep_entry, 1'b0}] = 1'b0;
-      if (evict_odd)  live_next[{sweep_entry, 1'b1}] = 1'b0;
+    if (swept && swept_evict) begin
+      if (evict_even) live_next[{swept_entry, 1'b0}] = 1'b0;
+      if (evict_odd)  live_next[{swept_entry, 1'b1}] = 1'b0;
     end
     if (fill_valid && fill_part == 3'd0) live_next[fill_token] = 1'b0;
     if (fill_valid && fill_part == 3'd7) live_next[fill_token] = 1'b1;

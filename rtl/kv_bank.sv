@@ -1,6 +1,6 @@
-// One bank of a slice: the high and low key macros, the value macro and the
-// token table. Every macro input comes from a register here, and every read
-// lands in an output register three cycles after the request.
+// A bank holds the high and low key macros, the value macro and the token
+// table. Every macro input comes from a register here, and every read lands
+// in an output register three cycles after the request.
 module kv_bank (
   input  logic         clk,
   input  logic         rst_n,

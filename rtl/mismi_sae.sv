@@ -95,7 +95,8 @@ module mismi_sae
   beat_kind_t beat_kind;
   logic list_clear, list_send, measure_start, measure_end;
 
-  logic [ENTRY_BITS-1:0] cand_x, cand_y;
+  logic [ENTRY_BITS-1:0] cand_x [INPUT_COPIES];
+  logic [ENTRY_BITS-1:0] cand_y [INPUT_COPIES];
   logic [LIST_ENTRIES-1:0] read_select;
   logic [ENTRY_BITS-1:0] read_entry, first_entry, last_entry;
   logic entry_valid;

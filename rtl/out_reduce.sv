@@ -1,10 +1,9 @@
 // Partial-output beats from the slices to their users.
-// The adder chain adds the beats of the two slices of each column lane by
-// lane, one register a column from east to west, so the summed beat is at
-// the west end PO_RETURN cycles after its OP_SEND left pass_seq. A tag line
-// of the same length says what the beat is. Value beats are scaled one lane
-// a cycle and queued for output, live-map beats are queued as they are, and
-// the sum, histogram and count beats go to softmax_global and evict_ctrl.
+// The adder chain sums the beats of both slices of each column lane by
+// lane, one register a column from east to west, and a tag line of the same
+// length says what each summed beat is. Value beats are scaled one lane a
+// cycle and queued for output with the live-map beats behind them, and the
+// sum, histogram and count beats go to softmax_global and evict_ctrl.
 module out_reduce
   import mismi_pkg::*;
   import spine_pkg::*;
@@ -41,34 +40,61 @@ module out_reduce
 
   localparam int PRODUCT_BITS = ACC_BITS + INV_BITS + 1;
 
-  function automatic logic [PO_BITS-1:0] add_lanes(input logic [PO_BITS-1:0] a,
-                                                   input logic [PO_BITS-1:0] b);
-    logic [PO_BITS-1:0] total;
+  // Adder chain, east to west. The chain stays in carry-save form, with a
+  // sum and a carry vector a column, so that a column costs only two
+  // full-adder levels. Carries move left within a lane and drop out of its
+  // top bit. The carry-propagate add has a register stage of its own at the
+  // west end.
+  function automatic logic [PO_BITS-1:0] lane_carries(input logic [PO_BITS-1:0] a,
+                                                      input logic [PO_BITS-1:0] b,
+                                                      input logic [PO_BITS-1:0] c);
+    logic [PO_BITS-1:0] majority, shifted;
+    majority = (a & b) | (a & c) | (b & c);
     for (int lane = 0; lane < VALUE_LANES; lane++)
-      total[ACC_BITS*lane+:ACC_BITS] = a[ACC_BITS*lane+:ACC_BITS] + b[ACC_BITS*lane+:ACC_BITS];
-    return total;
+      shifted[ACC_BITS*lane+:ACC_BITS] = {majority[ACC_BITS*lane+:ACC_BITS-1], 1'b0};
+    return shifted;
   endfunction
 
-  // Adder chain, east to west
-  logic [PO_BITS-1:0] chain [COLUMNS];
+  logic [PO_BITS-1:0] chain_sum [COLUMNS];
+  logic [PO_BITS-1:0] chain_carry [COLUMNS];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < COLUMNS; c++) begin
-      logic [PO_BITS-1:0] column_sum;
-      column_sum = add_lanes(po_data[c], po_data[c + COLUMNS]);
+      logic [PO_BITS-1:0] sum_in, carry_in, partial_sum, partial_carry;
+      if (c == COLUMNS - 1) begin
+        sum_in = '0;
+        carry_in = '0;
+      end else begin
+        sum_in = chain_sum[(c == COLUMNS - 1) ? 0 : c + 1];
+        carry_in = chain_carry[(c == COLUMNS - 1) ? 0 : c + 1];
+      end
+      partial_sum = sum_in ^ carry_in ^ po_data[c];
+      partial_carry = lane_carries(sum_in, carry_in, po_data[c]);
+      if (!rst_n) begin
+        chain_sum[c] <= '0;
+        chain_carry[c] <= '0;
+      end else begin
+        chain_sum[c] <= partial_sum ^ partial_carry ^ po_data[c + COLUMNS];
+        chain_carry[c] <= lane_carries(partial_sum, partial_carry, po_data[c + COLUMNS]);
+      end
+    end
+  end
+
+  logic [PO_BITS-1:0] beat;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < VALUE_LANES; lane++) begin
       if (!rst_n)
-        chain[c] <= '0;
-      else if (c == COLUMNS - 1)
-        chain[c] <= column_sum;
+        beat[ACC_BITS*lane+:ACC_BITS] <= '0;
       else
-        chain[c] <= add_lanes(chain[(c == COLUMNS - 1) ? 0 : c + 1], column_sum);
+        beat[ACC_BITS*lane+:ACC_BITS] <= chain_sum[0][ACC_BITS*lane+:ACC_BITS]
+                                       + chain_carry[0][ACC_BITS*lane+:ACC_BITS];
     end
   end
 
   // What the beat at the west end is
   beat_kind_t tag_line [PO_RETURN];
   beat_kind_t arrived;
-  logic [PO_BITS-1:0] beat;
 
   always_ff @(posedge clk) begin
     for (int stage = 0; stage < PO_RETURN; stage++) begin
@@ -80,7 +106,6 @@ module out_reduce
   end
 
   assign arrived = tag_line[PO_RETURN-1];
-  assign beat = chain[0];
 
   // Beats for softmax_global and evict_ctrl
   assign sum_valid = arrived == BEAT_SUM;
@@ -113,22 +138,90 @@ module out_reduce
     end
   end
 
-  // Scaling: (acc * inv) >> (e + 4), limited to 16 bits
+  // Scaling: (acc * inv) >> (e + 4), limited to 16 bits. The 13 partial
+  // products go through a carry-save tree over two register stages, the
+  // carry-propagate add is split in halves over two more, and the shift and
+  // the limit take one each.
+  localparam int HALF_BITS = PRODUCT_BITS / 2;
+
+  function automatic logic [2*PRODUCT_BITS-1:0] compress(input logic [PRODUCT_BITS-1:0] a,
+                                                          input logic [PRODUCT_BITS-1:0] b,
+                                                          input logic [PRODUCT_BITS-1:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
   logic lane_valid, lane_last;
   logic signed [ACC_BITS-1:0] lane_acc;
+
+  logic [PRODUCT_BITS-1:0] terms [INV_BITS];
+  logic [PRODUCT_BITS-1:0] level1 [9];
+  logic [PRODUCT_BITS-1:0] level2 [6];
+  logic [PRODUCT_BITS-1:0] level3 [4];
+  logic [PRODUCT_BITS-1:0] level4 [3];
+  logic [PRODUCT_BITS-1:0] level5 [2];
+
+  logic tree_valid, tree_last;
+  logic [PRODUCT_BITS-1:0] tree [6];
+  logic pair_valid, pair_last;
+  logic [PRODUCT_BITS-1:0] pair [2];
+  logic low_valid, low_last, low_carry;
+  logic [HALF_BITS-1:0] low_half;
+  logic [PRODUCT_BITS-HALF_BITS-1:0] high_sum, high_carry;
   logic product_valid, product_last;
   logic signed [PRODUCT_BITS-1:0] product;
+  logic shifted_valid, shifted_last;
+  logic signed [PRODUCT_BITS-1:0] shifted;
   logic result_valid, result_last;
   logic signed [RESULT_BITS-1:0] result;
+
+  // First two tree levels
+  always_comb begin
+    for (int i = 0; i < INV_BITS; i++)
+      terms[i] = inv[i] ? PRODUCT_BITS'(lane_acc) << i : '0;
+    for (int group = 0; group < 4; group++)
+      {level1[2 * group + 1], level1[2 * group]} = compress(terms[3 * group], terms[3 * group + 1],
+                                                            terms[3 * group + 2]);
+    level1[8] = terms[12];
+    for (int group = 0; group < 3; group++)
+      {level2[2 * group + 1], level2[2 * group]} = compress(level1[3 * group], level1[3 * group + 1],
+                                                            level1[3 * group + 2]);
+  end
+
+  // Last three tree levels
+  always_comb begin
+    for (int group = 0; group < 2; group++)
+      {level3[2 * group + 1], level3[2 * group]} = compress(tree[3 * group], tree[3 * group + 1],
+                                                            tree[3 * group + 2]);
+    {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_valid <= 1'b0;
       lane_last <= 1'b0;
       lane_acc <= '0;
+      tree_valid <= 1'b0;
+      tree_last <= 1'b0;
+      for (int i = 0; i < 6; i++)
+        tree[i] <= '0;
+      pair_valid <= 1'b0;
+      pair_last <= 1'b0;
+      pair[0] <= '0;
+      pair[1] <= '0;
+      low_valid <= 1'b0;
+      low_last <= 1'b0;
+      low_carry <= 1'b0;
+      low_half <= '0;
+      high_sum <= '0;
+      high_carry <= '0;
       product_valid <= 1'b0;
       product_last <= 1'b0;
       product <= '0;
+      shifted_valid <= 1'b0;
+      shifted_last <= 1'b0;
+      shifted <= '0;
       result_valid <= 1'b0;
       result_last <= 1'b0;
       result <= '0;
@@ -137,13 +230,34 @@ module out_reduce
       lane_last <= lanes_left == 4'd1;
       lane_acc <= value_hold[ACC_BITS-1:0];
 
-      product_valid <= lane_valid;
-      product_last <= lane_last;
-      product <= PRODUCT_BITS'(lane_acc) * $signed({1'b0, inv});
+      tree_valid <= lane_valid;
+      tree_last <= lane_last;
+      for (int i = 0; i < 6; i++)
+        tree[i] <= level2[i];
 
-      result_valid <= product_valid;
-      result_last <= product_last;
-      result <= saturate(product >>> (e + SHIFT_BITS'(4)));
+      pair_valid <= tree_valid;
+      pair_last <= tree_last;
+      pair[0] <= level5[0];
+      pair[1] <= level5[1];
+
+      low_valid <= pair_valid;
+      low_last <= pair_last;
+      {low_carry, low_half} <= (HALF_BITS + 1)'(pair[0][HALF_BITS-1:0])
+                             + (HALF_BITS + 1)'(pair[1][HALF_BITS-1:0]);
+      high_sum <= pair[0][PRODUCT_BITS-1:HALF_BITS];
+      high_carry <= pair[1][PRODUCT_BITS-1:HALF_BITS];
+
+      product_valid <= low_valid;
+      product_last <= low_last;
+      product <= {high_sum + high_carry + (PRODUCT_BITS - HALF_BITS)'(low_carry), low_half};
+
+      shifted_valid <= product_valid;
+      shifted_last <= product_last;
+      shifted <= product >>> (e + SHIFT_BITS'(4));
+
+      result_valid <= shifted_valid;
+      result_last <= shifted_last;
+      result <= saturate(shifted);
     end
   end
 

@@ -1,10 +1,10 @@
-// Query sequencer: a fixed series of commands to all slices.
+// Query sequencer, a fixed series of commands to all slices.
 // Each step starts when its command is in the command register and lasts a
-// fixed number of cycles taken from the slice timing contract and the spine
-// pipeline depths, so no handshake comes back from the slices. Only two
-// waits depend on traffic: the high pass waits for fills in flight, and the
-// importance step waits until the output buffer has room for the whole
-// message. The module also holds the slices in reset and times their sweep.
+// fixed count taken from the slice timing contract and the spine pipeline
+// depths, so nothing comes back from the slices. Only the high pass waits
+// for fills still in flight, and only the importance step waits for room
+// for the whole message in the output buffer. The module also holds the
+// slices in reset and times their sweep.
 module pass_seq
   import mismi_pkg::*;
   import spine_pkg::*;
@@ -47,21 +47,30 @@ module pass_seq
   localparam int TIMER_BITS = 12;
   localparam int SWEEP_BITS = $clog2(SWEEP_CYCLES + 1);
   localparam int MESSAGE_BEATS = 16;
+
+  // Output buffer rows and its output register
   localparam int BUFFER_BEATS = 16 + 1;
   localparam int OCCUPANCY_LIMIT = BUFFER_BEATS - MESSAGE_BEATS;
 
-  // Slice reset and sweep. The reset copies stay one a column.
-  (* keep *) logic [COLUMNS-1:0] slice_reset_copy;
-  logic [SWEEP_BITS-1:0] sweep_count;
+  // Slice reset copies, one a column. Keep stops synthesis from merging
+  // them, and each is a single variable because the attribute is lost when
+  // a vector or array is turned into registers.
+  for (genvar c = 0; c < COLUMNS; c++) begin : reset_copy
+    logic copy;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      slice_reset_copy <= '0;
-    else
-      slice_reset_copy <= '1;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        copy <= 1'b0;
+      else
+        copy <= 1'b1;
+    end
+
+    assign slice_rst_n[c] = copy;
   end
 
-  assign slice_rst_n = slice_reset_copy;
+  // Sweep
+  logic [SWEEP_BITS-1:0] sweep_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,7 +132,7 @@ module pass_seq
     end_measure = 1'b0;
     done = 1'b0;
 
-    unique case (step)
+    case (step)
       IDLE: begin
         if (query_start)
           step_next = FILL_WAIT;
@@ -245,7 +254,10 @@ module pass_seq
           issue = 1'b1;
           op = OP_SEND;
           arg = send_arg(SEND_MAP + 5'(timer) + 1'b1, '0);
-          kind = (timer == TIMER_BITS'(SLICES - 2)) ? BEAT_MAP_LAST : BEAT_MAP;
+          if (timer == TIMER_BITS'(SLICES - 2))
+            kind = BEAT_MAP_LAST;
+          else
+            kind = BEAT_MAP;
         end
         if (timer == TIMER_BITS'(SLICES - 1 + PO_RETURN)) begin
           done = 1'b1;

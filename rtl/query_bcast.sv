@@ -1,11 +1,10 @@
 // Query assembly and the broadcast to the slices.
-// Beats are taken while the block is idle or assembling; q_first always
-// restarts the query, and a beat without q_first outside a query is
-// dropped. Each beat is broadcast as it comes, the margin M is summed from
-// the beats, and pass_seq starts once the fourth beat is in. The broadcast
-// source merges query beats, commands and list entries, and then runs east
-// through one register a column. The western columns take extra delay
-// registers so that all slices see a broadcast in the same cycle.
+// Beats are taken while the block is idle or assembling, q_first always
+// restarts a query, and the fourth beat starts pass_seq. Each beat is
+// broadcast as it comes and summed into the margin M. The broadcast source
+// merges query beats, commands and list entries and runs east one register
+// a column, with delay registers in the western columns so that every
+// slice sees it in the same cycle.
 module query_bcast
   import mismi_pkg::*;
   import spine_pkg::*;
@@ -52,7 +51,7 @@ module query_bcast
   localparam int BEAT_SUM_BITS = 12;
   localparam int QUERY_SUM_BITS = 14;
 
-  // Assembly
+  // Assembly. A beat without q_first outside a query is taken and dropped.
   logic take, start_beat, next_beat, last_beat;
   logic assembling, processing;
   logic assembling_next, processing_next;
@@ -121,7 +120,7 @@ module query_bcast
     end
   end
 
-  // Margin: sum of |q| in two stages a beat, then (15 * sum + 15) >> 4
+  // Margin: sum of |q| in three stages a beat, then (15 * sum + 15) >> 4
   logic quarter_valid;
   logic quarter_first;
   logic [QUARTER_SUM_BITS-1:0] quarter_sum [4];
@@ -131,7 +130,8 @@ module query_bcast
     if (!rst_n) begin
       quarter_valid <= 1'b0;
       quarter_first <= 1'b0;
-      quarter_sum <= '{default: '0};
+      for (int quarter = 0; quarter < 4; quarter++)
+        quarter_sum[quarter] <= '0;
     end else begin
       quarter_valid <= beat_valid;
       quarter_first <= beat_index == 2'd0;
@@ -148,16 +148,23 @@ module query_bcast
     end
   end
 
+  logic beat_sum_valid, beat_sum_first;
+  logic [BEAT_SUM_BITS-1:0] beat_sum;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      beat_sum_valid <= 1'b0;
+      beat_sum_first <= 1'b0;
+      beat_sum <= '0;
       query_sum <= '0;
       margin <= '0;
     end else begin
-      logic [BEAT_SUM_BITS-1:0] beat_sum;
-      beat_sum = BEAT_SUM_BITS'(quarter_sum[0]) + BEAT_SUM_BITS'(quarter_sum[1])
-               + BEAT_SUM_BITS'(quarter_sum[2]) + BEAT_SUM_BITS'(quarter_sum[3]);
-      if (quarter_valid)
-        query_sum <= (quarter_first ? '0 : query_sum) + QUERY_SUM_BITS'(beat_sum);
+      beat_sum_valid <= quarter_valid;
+      beat_sum_first <= quarter_first;
+      beat_sum <= BEAT_SUM_BITS'(quarter_sum[0]) + BEAT_SUM_BITS'(quarter_sum[1])
+                + BEAT_SUM_BITS'(quarter_sum[2]) + BEAT_SUM_BITS'(quarter_sum[3]);
+      if (beat_sum_valid)
+        query_sum <= (beat_sum_first ? '0 : query_sum) + QUERY_SUM_BITS'(beat_sum);
       margin <= MARGIN_BITS'(((QUERY_SUM_BITS + 4)'(query_sum) * 15 + 15) >> 4);
     end
   end
@@ -194,47 +201,67 @@ module query_bcast
   end
 
   // One register a column going east, then delay registers so that every
-  // column sees the broadcast in the same cycle. Each set sits at its own
-  // column, so they are kept apart even where they hold the same value.
-  (* keep *) bcast_t chain [COLUMNS];
-  bcast_t port [COLUMNS];
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      if (!rst_n)
-        chain[c] <= '0;
-      else
-        chain[c] <= (c == 0) ? source : chain[(c == 0) ? 0 : c - 1];
-    end
-  end
-
+  // column sees the broadcast in the same cycle. Each register sits at its
+  // own column, so keep stops synthesis from merging the ones that hold
+  // the same value. They are single variables, not arrays, because the
+  // attribute is lost when an array is turned into registers.
   for (genvar c = 0; c < COLUMNS; c++) begin : column
     localparam int DEPTH = COLUMNS - 1 - c;
+    bcast_t hop, port;
 
-    if (DEPTH == 0) begin : direct
-      assign port[c] = chain[c];
-    end else begin : delayed
-      (* keep *) bcast_t delay [DEPTH];
-
+    if (c == 0) begin : first
+      (* keep *)
       always_ff @(posedge clk) begin
-        for (int d = 0; d < DEPTH; d++) begin
-          if (!rst_n)
-            delay[d] <= '0;
-          else
-            delay[d] <= (d == 0) ? chain[c] : delay[(d == 0) ? 0 : d - 1];
-        end
+        if (!rst_n)
+          hop <= '0;
+        else
+          hop <= source;
       end
-
-      assign port[c] = delay[DEPTH-1];
+    end else begin : next
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          hop <= '0;
+        else
+          hop <= column[c - 1].hop;
+      end
     end
 
-    assign qb_valid[c] = port[c].qb_valid;
-    assign qb_kind[c] = port[c].qb_kind;
-    assign qb_index[c] = port[c].qb_index;
-    assign qb_data[c] = port[c].payload;
-    assign slice_cmd_valid[c] = port[c].cmd_valid;
-    assign slice_cmd_op[c] = port[c].cmd_op;
-    assign slice_cmd_arg[c] = port[c].payload[ARG_LSB+:CMD_ARG_BITS];
+    for (genvar d = 0; d < DEPTH; d++) begin : delay
+      bcast_t value;
+
+      if (d == 0) begin : first
+        (* keep *)
+        always_ff @(posedge clk) begin
+          if (!rst_n)
+            value <= '0;
+          else
+            value <= hop;
+        end
+      end else begin : next
+        (* keep *)
+        always_ff @(posedge clk) begin
+          if (!rst_n)
+            value <= '0;
+          else
+            value <= delay[d - 1].value;
+        end
+      end
+    end
+
+    if (DEPTH == 0) begin : direct
+      assign port = hop;
+    end else begin : delayed
+      assign port = delay[DEPTH - 1].value;
+    end
+
+    assign qb_valid[c] = port.qb_valid;
+    assign qb_kind[c] = port.qb_kind;
+    assign qb_index[c] = port.qb_index;
+    assign qb_data[c] = port.payload;
+    assign slice_cmd_valid[c] = port.cmd_valid;
+    assign slice_cmd_op[c] = port.cmd_op;
+    assign slice_cmd_arg[c] = port.payload[ARG_LSB+:CMD_ARG_BITS];
   end
 
 endmodule

@@ -1,8 +1,8 @@
-// Score lanes: the slice's copy of the query, LANES products of a key nibble
-// with a query byte, a two-stage adder tree and the per-token sum. High
-// nibbles are signed and low nibbles unsigned. A word issued in cycle I
-// reaches the products in I+3, with the key word from the bank's output
-// register, and the token's sum is ready in I+7 after its last word.
+// The score lanes hold the slice's copy of the query and form LANES products
+// of a key nibble with a query byte, a two-stage adder tree and the per-token
+// sum. High nibbles are signed and low nibbles unsigned. A word issued in
+// cycle I meets its key word at the products in I+3, and the token's sum is
+// ready in I+7 after its last word.
 module score_lanes
   import mismi_pkg::*;
 (

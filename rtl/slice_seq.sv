@@ -1,8 +1,8 @@
-// Slice sequencer: turns commands, list entries and fill writes into macro
-// requests and the tags that the datapath units carry along. A pass runs on
-// one counter, from which every token's table reads, key words and ready
-// point follow at fixed offsets, so a candidate leaves at an exact cycle.
-// After a reset the sequencer writes zeros to both token tables.
+// The sequencer turns commands, list entries and fill writes into macro
+// requests and into the tags that the datapath units carry along. A pass runs
+// on one counter, and every token's table reads, key words and ready point
+// follow at fixed offsets, so a candidate leaves at an exact cycle. After a
+// reset we write zeros to both token tables.
 module slice_seq
   import mismi_pkg::*;
 (
@@ -86,7 +86,6 @@ module slice_seq
   localparam int WORD_START = TABLE_LATENCY;
   localparam int READY_START = WORD_START + TC - 1 + LANE_DEPTH;
   localparam int LATE_START = READY_START - TABLE_LATENCY;
-  localparam int PASS_END = PASS_CYCLES - TC + READY_START;
 
   // Counter value in the cycle after the command, so that the candidate of
   // token 0 leaves CAND_LAT cycles after the command plus the send slot.
@@ -116,20 +115,29 @@ module slice_seq
   phase_t                        phase;
   list_t                         list_mode;
   logic signed [COUNT_BITS-1:0]  count;
+  logic signed [COUNT_BITS-1:0]  word_step;
+  logic signed [COUNT_BITS-1:0]  late_step;
+  logic signed [COUNT_BITS-1:0]  ready_step;
+  logic signed [COUNT_BITS-1:0]  start;
   logic [2:0]                    send_slot;
   logic                          phase_done;
 
+  // passes start late by the lead and the send slot, sweeps at once
   assign send_slot = LANES == 16 ? {1'b0, slice_id[1:0]} : slice_id;
+  assign start     = cmd_op == OP_SCORE || cmd_op == OP_REFETCH
+                   ? -COUNT_BITS'(PASS_LEAD) - COUNT_BITS'(send_slot) : '0;
 
   always_comb
     case (phase)
       PHASE_CLEAR:                phase_done = count == COUNT_BITS'(BANK_ENTRIES - 1);
-      PHASE_SCORE, PHASE_REFETCH: phase_done = count == COUNT_BITS'(PASS_END);
+      PHASE_SCORE, PHASE_REFETCH: phase_done = ready_step == COUNT_BITS'(PASS_CYCLES - TC);
       PHASE_HIST, PHASE_EVICT:    phase_done = count == COUNT_BITS'(BANK_ENTRIES - 1 + TABLE_LATENCY);
       default:                    phase_done = 1'b0;
     endcase
 
-  // phase and counter
+  // Phase and counters. The word, late-read and ready steps are the counter
+  // minus fixed offsets, kept in their own registers so that no subtraction
+  // sits in front of the macro requests.
   always_ff @(posedge clk)
     if (!rst_n) begin
       phase     <= PHASE_CLEAR;
@@ -138,16 +146,10 @@ module slice_seq
     end else if (cmd_valid && cmd_op != OP_SEND) begin
       phase     <= PHASE_IDLE;
       list_mode <= LIST_NONE;
-      count     <= '0;
+      count     <= start;
       case (cmd_op)
-        OP_SCORE: begin
-          phase <= PHASE_SCORE;
-          count <= -COUNT_BITS'(PASS_LEAD) - COUNT_BITS'(send_slot);
-        end
-        OP_REFETCH: begin
-          phase <= PHASE_REFETCH;
-          count <= -COUNT_BITS'(PASS_LEAD) - COUNT_BITS'(send_slot);
-        end
+        OP_SCORE:      phase <= PHASE_SCORE;
+        OP_REFETCH:    phase <= PHASE_REFETCH;
         OP_VALUE:      list_mode <= LIST_VALUE;
         OP_IMPORTANCE: list_mode <= LIST_IMPORTANCE;
         OP_HIST:       phase <= PHASE_HIST;
@@ -157,6 +159,17 @@ module slice_seq
     end else if (phase != PHASE_IDLE) begin
       count <= count + 1'b1;
       if (phase_done) phase <= PHASE_IDLE;
+    end
+
+  always_ff @(posedge clk)
+    if (cmd_valid && cmd_op != OP_SEND) begin
+      word_step  <= start - COUNT_BITS'(WORD_START);
+      late_step  <= start - COUNT_BITS'(LATE_START);
+      ready_step <= start - COUNT_BITS'(READY_START);
+    end else if (phase != PHASE_IDLE) begin
+      word_step  <= word_step + 1'b1;
+      late_step  <= late_step + 1'b1;
+      ready_step <= ready_step + 1'b1;
     end
 
   assign accumulate_clear = cmd_valid && cmd_op == OP_VALUE;
@@ -169,23 +182,17 @@ module slice_seq
   assign score_pass_done  = phase == PHASE_SCORE && phase_done;
 
   // pass events
-  logic                         in_pass;
-  logic signed [COUNT_BITS-1:0] word_step;
-  logic signed [COUNT_BITS-1:0] late_step;
-  logic signed [COUNT_BITS-1:0] ready_step;
-  logic                         early_read;
-  logic                         word_active;
-  logic                         late_read;
-  logic                         token_ready;
-  logic [6:0]                   early_token;
-  logic [6:0]                   word_token;
-  logic [TC_BITS-1:0]           word_sub;
-  logic [6:0]                   late_token;
+  logic               in_pass;
+  logic               early_read;
+  logic               word_active;
+  logic               late_read;
+  logic               token_ready;
+  logic [6:0]         early_token;
+  logic [6:0]         word_token;
+  logic [TC_BITS-1:0] word_sub;
+  logic [6:0]         late_token;
 
-  assign in_pass    = phase == PHASE_SCORE || phase == PHASE_REFETCH;
-  assign word_step  = count - COUNT_BITS'(WORD_START);
-  assign late_step  = count - COUNT_BITS'(LATE_START);
-  assign ready_step = count - COUNT_BITS'(READY_START);
+  assign in_pass = phase == PHASE_SCORE || phase == PHASE_REFETCH;
 
   assign early_read  = phase == PHASE_REFETCH && count >= 0 && count < PASS_LIMIT
                     && count[TC_BITS-1:0] == '0;
@@ -237,8 +244,8 @@ module slice_seq
 
   always_ff @(posedge clk) entry_token <= entry_slot[6:0];
 
-  // Fetch of an own entry: value words from the third cycle after the entry
-  // is registered, so that they meet its weight at the products.
+  // Fetch of an own entry. Value words start in the third cycle after the
+  // entry is registered, so that they meet its weight at the products.
   logic               fetch_active;
   logic [6:0]         fetch_slot;
   logic [TC_BITS-1:0] fetch_sub;
@@ -262,8 +269,8 @@ module slice_seq
   assign value_bank    = fetch_slot[0];
 
   // Importance read-modify-write. The read leaves in the fetch's fourth
-  // cycle and the write follows three cycles later, when the added share is
-  // ready; entries come at least four cycles apart, so they never collide.
+  // cycle and the write three cycles later, when the added share is ready.
+  // Entries come at least four cycles apart, so the two never collide.
   logic       importance_read;
   logic [2:0] importance_wait;
   logic [6:0] importance_slot;
@@ -279,14 +286,15 @@ module slice_seq
 
   assign write_importance = importance_wait[2];
 
-  // sweeps of both tables
+  // Sweeps of both tables. Entries are read on the counter and processed
+  // on the word step, which trails it by the table latency.
   logic sweep_phase;
   logic sweep_read;
 
   assign sweep_phase = phase == PHASE_HIST || phase == PHASE_EVICT;
   assign sweep_read  = sweep_phase && count < COUNT_BITS'(BANK_ENTRIES);
-  assign sweep_valid = sweep_phase && count >= COUNT_BITS'(TABLE_LATENCY);
-  assign sweep_entry = 6'(count - COUNT_BITS'(TABLE_LATENCY));
+  assign sweep_valid = sweep_phase && word_step >= 0;
+  assign sweep_entry = word_step[5:0];
   assign sweep_evict = phase == PHASE_EVICT;
 
   // fill writes
@@ -296,7 +304,7 @@ module slice_seq
   assign fill_token = fill_addr[9:3];
   assign fill_part  = fill_addr[2:0];
 
-  // macro requests; the sources never overlap
+  // macro requests, whose sources never overlap
   assign write_score = phase == PHASE_SCORE && token_ready;
 
   always_comb begin

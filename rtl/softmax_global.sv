@@ -32,9 +32,19 @@ module softmax_global
   localparam int PRODUCT_BITS = 17;
 
   // C[j] = round(32768 / (8 + j))
-  localparam logic [INV_BITS-1:0] RECIPROCAL [9] = '{
-    13'd4096, 13'd3641, 13'd3277, 13'd2979, 13'd2731, 13'd2521, 13'd2341, 13'd2185, 13'd2048
-  };
+  function automatic logic [INV_BITS-1:0] reciprocal_point(input logic [3:0] j);
+    case (j)
+      4'd0: return 13'd4096;
+      4'd1: return 13'd3641;
+      4'd2: return 13'd3277;
+      4'd3: return 13'd2979;
+      4'd4: return 13'd2731;
+      4'd5: return 13'd2521;
+      4'd6: return 13'd2341;
+      4'd7: return 13'd2185;
+      default: return 13'd2048;
+    endcase
+  endfunction
 
   // An empty list has max 0
   assign max_score = first_entry[ENTRY_BITS-1] ? first_entry[SCORE_BITS-1:0] : '0;
@@ -67,57 +77,70 @@ module softmax_global
     end
   end
 
-  // Reciprocal pipeline
+  // Reciprocal pipeline. sum is held until the next one arrives, and the
+  // stages after it are recomputed every cycle from the held value.
+  localparam int STAGES = SOFTMAX_LAT - 1;
+
   logic [SUM_BITS-1:0] sum_held, sum_delayed;
-  logic [SHIFT_BITS-1:0] lead, lead_delayed, lead_out;
-  logic zero, zero_delayed, zero_out;
+  logic [SHIFT_BITS-1:0] top_bit, top_bit_delayed, top_bit_out;
+  logic [STAGES-1:1] zero;
   logic [FRACTION_BITS-1:5] fraction;
-  logic [INV_BITS-1:0] base;
-  logic [PRODUCT_BITS-1:0] product;
+  logic [INV_BITS-1:0] base [3:STAGES-1];
+  logic [INV_BITS-1:0] step;
+  logic [7:0] weight;
+  logic [PRODUCT_BITS-1:0] product_high, product_low, product;
 
   always_comb begin
-    lead = '0;
+    top_bit = '0;
     for (int bit_index = 0; bit_index < SUM_BITS; bit_index++)
       if (sum_held[bit_index])
-        lead = SHIFT_BITS'(bit_index);
+        top_bit = SHIFT_BITS'(bit_index);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_held <= '0;
       sum_delayed <= '0;
-      lead_delayed <= '0;
-      zero <= 1'b1;
+      top_bit_delayed <= '0;
+      top_bit_out <= '0;
+      zero <= '1;
       fraction <= '0;
-      zero_delayed <= 1'b1;
-      lead_out <= '0;
-      base <= '0;
+      for (int stage = 3; stage < STAGES; stage++)
+        base[stage] <= '0;
+      step <= '0;
+      weight <= '0;
+      product_high <= '0;
+      product_low <= '0;
       product <= '0;
-      zero_out <= 1'b1;
       inv <= '0;
       e <= '0;
     end else begin
       if (sum_valid)
         sum_held <= sum;
 
+      zero <= {zero[STAGES-2:1], sum_held == '0};
+      for (int stage = 4; stage < STAGES; stage++)
+        base[stage] <= base[stage - 1];
+
       // leading one
       sum_delayed <= sum_held;
-      lead_delayed <= lead;
-      zero <= sum_held == '0;
+      top_bit_delayed <= top_bit;
 
       // bits below it, left-aligned
-      fraction <= 11'(((33'(sum_delayed) << FRACTION_BITS) >> lead_delayed) >> 5);
-      zero_delayed <= zero;
-      lead_out <= lead_delayed;
+      fraction <= 11'(((33'(sum_delayed) << FRACTION_BITS) >> top_bit_delayed) >> 5);
+      top_bit_out <= top_bit_delayed;
 
-      // interpolation between table points
-      base <= RECIPROCAL[4'(fraction[15:13])];
-      product <= PRODUCT_BITS'(RECIPROCAL[4'(fraction[15:13])] - RECIPROCAL[4'(fraction[15:13]) + 1'b1])
-               * PRODUCT_BITS'(fraction[12:5]);
-      zero_out <= zero_delayed;
-      e <= zero_delayed ? '0 : lead_out;
+      // table points
+      base[3] <= reciprocal_point(4'(fraction[15:13]));
+      step <= reciprocal_point(4'(fraction[15:13])) - reciprocal_point(4'(fraction[15:13]) + 1'b1);
+      weight <= fraction[12:5];
+      e <= zero[2] ? '0 : top_bit_out;
 
-      inv <= zero_out ? '0 : base - INV_BITS'(product >> 8);
+      // interpolation, the product in two halves of the weight
+      product_high <= PRODUCT_BITS'(step) * PRODUCT_BITS'(weight[7:4]);
+      product_low <= PRODUCT_BITS'(step) * PRODUCT_BITS'(weight[3:0]);
+      product <= (product_high << 4) + product_low;
+      inv <= zero[STAGES-1] ? '0 : base[STAGES-1] - INV_BITS'(product >> 8);
     end
   end
 

@@ -9,8 +9,9 @@ package spine_pkg;
   // Slice port to list: column, list input and presort registers
   localparam int CAND_PIPE = 4;
 
-  // Command register to the summed beat at the west end of the adder chain
-  localparam int PO_RETURN = BCAST_LAT + PO_LAT + COLUMNS;
+  // Command register to the summed beat at the west end of the adder
+  // chain: one register a column and the carry-propagate register
+  localparam int PO_RETURN = BCAST_LAT + PO_LAT + COLUMNS + 1;
 
   // Command register to the cycle in which the last candidate of a pass
   // is in the list
@@ -22,7 +23,7 @@ package spine_pkg;
 
   // Spine arithmetic, counted from the cycle in which the beat it needs is
   // at the west end of the adder chain to the cycle its result is valid
-  localparam int SOFTMAX_LAT = 5;
+  localparam int SOFTMAX_LAT = 7;
   localparam int BIN_LAT = 17;
   localparam int QUOTA_LAT = 9;
 
@@ -33,13 +34,17 @@ package spine_pkg;
   // A fill taken at the east edge is written by then
   localparam int FILL_DRAIN = 1 + COLUMNS + FILL_LAT;
 
+  // The list input register is built twice, each copy feeding the
+  // comparators of half of the list
+  localparam int INPUT_COPIES = 2;
+
   // List entry {valid, slot, score}
   localparam int SLOT_BITS = 10;
   localparam int ENTRY_BITS = 1 + SLOT_BITS + SCORE_BITS;
 
-  // Broadcast payload: query beats fill all of it, list entries use the
-  // bottom and command arguments the top, so an OP_SEND can go out in the
-  // same cycle as a list entry
+  // Query beats fill the whole broadcast payload. List entries use its
+  // bottom and command arguments its top, so an OP_SEND can go out in the
+  // same cycle as a list entry.
   localparam int PAYLOAD_BITS = 128;
   localparam int ARG_LSB = PAYLOAD_BITS - CMD_ARG_BITS;
 

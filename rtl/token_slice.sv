@@ -1,8 +1,8 @@
-// Token slice: 128 tokens in two banks, scored against the query, weighted
-// and evicted under commands from the spine. Every input is registered on
-// entry and every output leaves a register. The sequencer walks a pass in
-// local token order, and partial-output beats return after a delay that
-// depends on the slice's column, so all timing seen by the spine is fixed.
+// The token slice holds 128 tokens in two banks and scores, weights and
+// evicts them under commands from the spine. Every input is registered on
+// entry and every output leaves a register. We walk a pass in local token
+// order and return partial-output beats after a delay set by the column, so
+// every time the spine sees is fixed.
 module token_slice
   import mismi_pkg::*;
 (
@@ -40,6 +40,7 @@ module token_slice
     $fatal(1, "token_slice: LANES must be 8 or 16");
   end
 
+  // arguments end at the eviction threshold bin, bit 67
   localparam int ARG_BITS = 68;
   localparam int LANE_BITS = PO_BITS / 8;
 
@@ -407,7 +408,7 @@ module token_slice
 
   always_comb begin
     beat_data = '0;
-    if (beat[4:3] == 2'b00) begin
+    if (beat[4:3] == SEND_VALUES[4:3]) begin
       for (int lane = 0; lane < 8; lane++)
         beat_data[LANE_BITS*lane +: LANE_BITS] = accumulators[ACC_BITS*(8*beat[2:0] + lane) +: ACC_BITS];
     end else if (beat == SEND_SUM) begin
@@ -419,7 +420,7 @@ module token_slice
       end
     end else if (beat == SEND_COUNT) begin
       beat_data[LANE_BITS*slice +: LANE_BITS] = LANE_BITS'(bin_counts[8*count_bin +: 8]);
-    end else if (beat[4:3] == 2'b10 && beat[2:0] == slice) begin
+    end else if (beat[4:3] == SEND_MAP[4:3] && beat[2:0] == slice) begin
       for (int lane = 0; lane < 8; lane++)
         beat_data[LANE_BITS*lane +: 16] = live[16*lane +: 16];
     end

@@ -1,25 +1,25 @@
 // The best 32 candidates of a pass, kept sorted best first.
-// A pair of candidates enters the presort register, which orders it and
-// compares both candidates with the list as it will be in the next cycle.
-// The list then inserts the pair in one cycle: each entry keeps its value,
+// A pair of candidates enters the presort register, which compares the two
+// with each other and with the list as it will be in the next cycle. The
+// list then inserts the pair in one cycle: each entry keeps its value,
 // takes its upper neighbour's, the one two above, or a candidate.
 module topk_list
   import mismi_pkg::*;
   import spine_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
-  input  logic                  test_mode,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    test_mode,
 
-  input  logic                  clear,
-  input  logic [ENTRY_BITS-1:0] cand_x,
-  input  logic [ENTRY_BITS-1:0] cand_y,
+  input  logic                    clear,
+  input  logic [ENTRY_BITS-1:0]   cand_x [INPUT_COPIES],
+  input  logic [ENTRY_BITS-1:0]   cand_y [INPUT_COPIES],
 
   input  logic [LIST_ENTRIES-1:0] read_select,
-  output logic [ENTRY_BITS-1:0] read_entry,
-  output logic [ENTRY_BITS-1:0] first_entry,
-  output logic [ENTRY_BITS-1:0] last_entry
+  output logic [ENTRY_BITS-1:0]   read_entry,
+  output logic [ENTRY_BITS-1:0]   first_entry,
+  output logic [ENTRY_BITS-1:0]   last_entry
 );
 
   localparam int KEY_BITS = SCORE_BITS + SLOT_BITS;
@@ -40,35 +40,46 @@ module topk_list
 
   logic [ENTRY_BITS-1:0] entries [N];
 
-  // Presort stage, compared against the list of this cycle. The better of
-  // the pair ranks above an entry when either candidate does, and the
-  // worse one when both do, so the comparisons need no reordering.
+  // Presort stage, compared against the list of this cycle and the pair
+  // now being inserted. The better of two candidates ranks above an entry
+  // when either does and the worse one when both do, so none of the
+  // comparisons waits for the pair to be ordered. By the same rule a
+  // candidate ranks above the better of the inserted pair when it ranks
+  // above both.
   logic swap;
   logic [N-1:0] x_vs_list, y_vs_list;
   logic [1:0] x_vs_pair, y_vs_pair;
-
+  logic [ENTRY_BITS-1:0] x_last, y_last;
   logic [ENTRY_BITS-1:0] cand_a, cand_b;
   logic [N-1:0] a_above, b_above;
 
   always_comb begin
-    swap = ranks_above(cand_y, cand_x);
+    logic x_vs_x, x_vs_y, y_vs_x, y_vs_y;
+    swap = ranks_above(cand_y[0], cand_x[0]);
     for (int i = 0; i < N; i++) begin
-      x_vs_list[i] = ranks_above(cand_x, entries[i]);
-      y_vs_list[i] = ranks_above(cand_y, entries[i]);
+      x_vs_list[i] = ranks_above(cand_x[i * INPUT_COPIES / N], entries[i]);
+      y_vs_list[i] = ranks_above(cand_y[i * INPUT_COPIES / N], entries[i]);
     end
-    x_vs_pair = {ranks_above(cand_x, cand_b), ranks_above(cand_x, cand_a)};
-    y_vs_pair = {ranks_above(cand_y, cand_b), ranks_above(cand_y, cand_a)};
+    x_vs_x = ranks_above(cand_x[0], x_last);
+    x_vs_y = ranks_above(cand_x[0], y_last);
+    y_vs_x = ranks_above(cand_y[0], x_last);
+    y_vs_y = ranks_above(cand_y[0], y_last);
+    x_vs_pair = {x_vs_x || x_vs_y, x_vs_x && x_vs_y};
+    y_vs_pair = {y_vs_x || y_vs_y, y_vs_x && y_vs_y};
   end
 
-  // Presort register
+  // Presort register. The pair is kept in arrival order with a swap bit,
+  // so the swap compare does not also have to steer the data.
   logic clear_last;
+  logic swap_last;
   logic [N-1:0] a_old, b_old, a_above_last, b_above_last;
   logic [1:0] a_pair, b_pair;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cand_a <= '0;
-      cand_b <= '0;
+      x_last <= '0;
+      y_last <= '0;
+      swap_last <= 1'b0;
       a_old <= '0;
       b_old <= '0;
       a_pair <= '0;
@@ -77,8 +88,9 @@ module topk_list
       b_above_last <= '0;
       clear_last <= 1'b1;
     end else begin
-      cand_a <= swap ? cand_y : cand_x;
-      cand_b <= swap ? cand_x : cand_y;
+      x_last <= cand_x[INPUT_COPIES - 1];
+      y_last <= cand_y[INPUT_COPIES - 1];
+      swap_last <= swap;
       a_old <= x_vs_list | y_vs_list;
       b_old <= x_vs_list & y_vs_list;
       a_pair <= x_vs_pair | y_vs_pair;
@@ -88,6 +100,9 @@ module topk_list
       clear_last <= clear;
     end
   end
+
+  assign cand_a = swap_last ? y_last : x_last;
+  assign cand_b = swap_last ? x_last : y_last;
 
   // Moves made by the previous insertion
   logic [N-1:0] keep_last, take_a_last, up1_last, take_b_last, up2_last;
