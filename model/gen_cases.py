@@ -12,6 +12,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import mismi_model as mm  # noqa: E402
 
+# Lanes of the built design; the status word and the reset timing depend on it
+LANES = 8
+
 OP_FILL = 0x01
 OP_CONFIG = 0x02
 OP_QUERY = 0x03
@@ -84,7 +87,7 @@ class Topics:
 class Case:
     def __init__(self, name, revision):
         self.name = name
-        self.model = mm.MismiModel(revision)
+        self.model = mm.MismiModel(revision, LANES)
         self.lines = [HEADER]
         self.counts = {}
         self.queries = 0
@@ -199,7 +202,7 @@ def workload(case):
                 case.fill_token(slot, *topics.token())
 
     status = case.status()
-    check(status == mm.status_word(512, 16), "full pass takes 512 cycles")
+    check(status == mm.status_word(8192 // LANES, LANES), "a full pass takes 8,192 lane cycles")
 
 
 def evict_map(case):
@@ -334,9 +337,9 @@ def ring_reset(case):
 
 
 # Output beats in cycles after the fourth query beat, measured on the bench at 0.9375 ns
-# without stall. The bench asserts the reset one cycle after the wait ends.
-RESULT_BEATS_CYCLES = (1288, 1344)
-MAP_BEAT_CYCLES = 1647
+# and 8 lanes without stall. The bench asserts the reset one cycle after the wait ends.
+RESULT_BEATS_CYCLES = (2448, 2504)
+MAP_BEAT_CYCLES = 2933
 MESSAGE_RESET_WAIT = (RESULT_BEATS_CYCLES[1] + MAP_BEAT_CYCLES) // 2 - 1
 
 

@@ -2,10 +2,10 @@
 package mismi_pkg;
 
 `ifndef MISMI_LANES
-`define MISMI_LANES 16
+`define MISMI_LANES 8
 `endif
 
-  // Lanes per slice, 8 or 16
+  // Lanes per slice, 8 or 16; 8 came nearer the planned slice size
   localparam int LANES = `MISMI_LANES;
 
   // Tile geometry
