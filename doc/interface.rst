@@ -355,7 +355,7 @@ when the query's fourth beat is taken.
      - meaning
    * - 10:0
      - ``score_pass_cycles``
-     - cycles from the first to the last candidate of the last high pass, inclusive (512 at 16 lanes with slots 0 and 1,023 live)
+     - cycles from the first to the last candidate of the last high pass, inclusive (1,024 at 8 lanes and 512 at 16 lanes, with slots 0 and 1,023 live)
    * - 15:11
      - ``lanes``
      - lanes per slice (8 or 16)
@@ -409,9 +409,11 @@ Resets
 ------
 
 Both resets are asynchronous when asserted and are released through a
-synchronizer in their own domain. Every register of the core domain is reset
-synchronously by the synchronized core reset, and likewise in the ring
-domain.
+synchronizer in their own domain. Every control register of the core domain
+(states, counters, valid bits, live bits and settings) is reset synchronously
+by the synchronized core reset, and likewise in the ring domain. Registers
+that hold only data are always written before they are read, so they have no
+reset and their value after a reset is not defined.
 
 .. list-table::
    :header-rows: 1

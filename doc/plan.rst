@@ -37,14 +37,14 @@ Sizes
      - 128 registers a slice
      - read every pass, written by fill and eviction
    * - lanes ``LANES``
-     - 16 (8 allowed)
+     - 8 (16 allowed)
      - 4-bit by 8-bit products; elaboration stops at any other value
    * - high pass
-     - 128 tokens x 4 words = 512 cycles at 16 lanes
-     - 1,024 at 8 lanes
+     - 128 tokens x 64 elements / 8 lanes = 1,024 cycles
+     - 512 at 16 lanes
    * - candidates
-     - 2 a cycle over the tile at 16 lanes
-     - 1 at 8 lanes
+     - 1 a cycle over the tile at 8 lanes
+     - 2 at 16 lanes
    * - list
      - 32 entries of ``{valid, slot[9:0], score[21:0]}``
      - two insertions a cycle
