@@ -419,7 +419,12 @@ module token_slice
         beat_data[LANE_BITS*lane + 12 +: 11] = 11'(bin_counts[8*(2*lane+1) +: 8]);
       end
     end else if (beat == SEND_COUNT) begin
-      beat_data[LANE_BITS*slice +: LANE_BITS] = LANE_BITS'(bin_counts[8*count_bin +: 8]);
+      // Pick the lane by compare, not by a part-select at LANE_BITS*slice.
+      // Yosys writes that select as a shift with a negative base, and the
+      // netlist then reads as zero in Verilator for slices 1 to 7.
+      for (int lane = 0; lane < 8; lane++)
+        if (lane == slice)
+          beat_data[LANE_BITS*lane +: LANE_BITS] = LANE_BITS'(bin_counts[8*count_bin +: 8]);
     end else if (beat[4:3] == SEND_MAP[4:3] && beat[2:0] == slice) begin
       for (int lane = 0; lane < 8; lane++)
         beat_data[LANE_BITS*lane +: 16] = live[16*lane +: 16];
