@@ -1,0 +1,17 @@
+# MISMI-SAE implementation
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+MAKEFLAGS += --no-builtin-rules
+.SUFFIXES:
+.DEFAULT_GOAL := help
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: help FORCE
+help:
+	@echo "targets: $(sort $(HELP_TARGETS))"
+FORCE:
+
+include flow/token_slice.mk
+-include flow/mismi_sae.mk

@@ -1,0 +1,107 @@
+# mismi_sae: ORFS synthesis, then one OpenROAD script a stage, each saving its own database
+
+TOP_ROOT := $(CURDIR)
+TOP_BUILD ?= build/mismi_sae
+TOP_THREADS := 4
+TOP_LANES ?= $(shell sed -n 's/^`define MISMI_LANES \([0-9]*\).*/\1/p' rtl/mismi_pkg.sv)
+TOP_VIEWS ?= build/token_slice$(if $(filter-out 16,$(TOP_LANES)),/lanes$(TOP_LANES))/views
+TOP_SLICE_LEF ?= $(TOP_VIEWS)/token_slice.lef
+TOP_SLICE_LIB_SS ?= $(TOP_VIEWS)/token_slice_ss.lib
+TOP_SLICE_LIB_TT ?= $(TOP_VIEWS)/token_slice_tt.lib
+TOP_SLICE_LIB_FF ?= $(TOP_VIEWS)/token_slice_ff.lib
+
+# The spine's RTL with the packages first, and the slice as a black box
+TOP_PACKAGES := rtl/mismi_pkg.sv rtl/spine_pkg.sv
+TOP_SLICE_RTL := $(addprefix rtl/,token_slice.sv slice_seq.sv kv_bank.sv score_lanes.sv \
+  exp2_unit.sv value_mac.sv importance_unit.sv sram_256x64.sv sram_256x128.sv sram_64x28.sv)
+TOP_RTL ?= $(TOP_PACKAGES) \
+  $(filter-out $(TOP_PACKAGES) $(TOP_SLICE_RTL),$(sort $(wildcard rtl/*.sv)))
+
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_ROOT)/flow/mismi_sae/config.mk \
+  WORK_HOME=$(TOP_ROOT)/$(TOP_BUILD)/orfs FLOW_VARIANT=lanes$(TOP_LANES) \
+  VERILOG_DEFINES=-DMISMI_LANES=$(TOP_LANES) NUM_CORES=$(TOP_THREADS) \
+  DONT_USE_CELLS="$(TOP_DONT_USE)" TOP_ROOT=$(TOP_ROOT) \
+  TOP_RTL="$(addprefix $(TOP_ROOT)/,$(TOP_RTL))" \
+  TOP_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) TOP_SLICE_LIB_SS=$(abspath $(TOP_SLICE_LIB_SS))
+TOP_SYNTH_DIR = $(TOP_BUILD)/orfs/results/asap7/mismi_sae/lanes$(TOP_LANES)
+
+export TOP_BUILD TOP_THREADS TOP_LANES TOP_SLICE_LEF TOP_SLICE_LIB_SS TOP_SLICE_LIB_TT TOP_SLICE_LIB_FF
+
+TOP_OPENROAD = openroad -exit -no_init -threads $(TOP_THREADS)
+HELP_TARGETS += mismi_sae-synth mismi_sae-floorplan mismi_sae-slices mismi_sae-pins mismi_sae-pdn \
+  mismi_sae-taps mismi_sae-spares mismi_sae-scan mismi_sae-place mismi_sae-report mismi_sae-check \
+  mismi_sae-check-test
+
+# A stage's key holds the hashes of its inputs and is rewritten only when they change, so a
+# fresh checkout with new dates rebuilds nothing that is up to date.
+define top_key
+$(TOP_BUILD)/$(1).key: mismi_sae-force $(3)
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@sha1sum $(2) > $$@.new 2>/dev/null || true
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+# Synthesis
+$(eval $(call top_key,synth_lanes$(TOP_LANES),$(TOP_RTL) flow/mismi_sae/config.mk \
+  constraints/mismi_sae.func.sdc $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS)))
+$(TOP_BUILD)/1_synth_lanes$(TOP_LANES).v: $(TOP_BUILD)/synth_lanes$(TOP_LANES).key
+	rm -rf $(TOP_BUILD)/orfs/*/asap7/mismi_sae/lanes$(TOP_LANES)
+	$(TOP_ORFS) synth > $(TOP_BUILD)/logs/synth_lanes$(TOP_LANES).log 2>&1
+	cp $(TOP_SYNTH_DIR)/1_2_yosys.v $@
+	cp $(TOP_SYNTH_DIR)/1_synth.odb $(TOP_BUILD)/1_synth_lanes$(TOP_LANES).odb
+	awk '/design hierarchy/ { found = 1 } found && $$3 == "mismi_sae" { total = $$1 } \
+	  found && $$3 == "token_slice" { slices = $$1 } \
+	  END { print "mismi_sae at $(TOP_LANES) lanes:", total - slices, "cells without the slices" }' \
+	  $(TOP_BUILD)/orfs/reports/asap7/mismi_sae/lanes$(TOP_LANES)/synth_stat.txt
+
+mismi_sae-synth: $(TOP_BUILD)/1_synth_lanes$(TOP_LANES).v
+
+# Placement stages, each from the database of the one before
+TOP_STAGES := 2_1_floorplan 2_2_slices 2_3_pins 2_4_pdn 2_5_taps 2_6_spares 2_7_scan 3_place
+TOP_SCRIPT_2_1_floorplan := floorplan
+TOP_SCRIPT_2_2_slices := slices
+TOP_SCRIPT_2_3_pins := pins
+TOP_SCRIPT_2_4_pdn := pdn
+TOP_SCRIPT_2_5_taps := taps
+TOP_SCRIPT_2_6_spares := spares
+TOP_SCRIPT_2_7_scan := scan
+TOP_SCRIPT_3_place := place
+TOP_INPUT_2_1_floorplan := $(TOP_BUILD)/1_synth_lanes$(TOP_LANES).v
+TOP_INPUT_2_2_slices := $(TOP_BUILD)/2_1_floorplan.odb
+TOP_INPUT_2_3_pins := $(TOP_BUILD)/2_2_slices.odb
+TOP_INPUT_2_4_pdn := $(TOP_BUILD)/2_3_pins.odb
+TOP_INPUT_2_5_taps := $(TOP_BUILD)/2_4_pdn.odb
+TOP_INPUT_2_6_spares := $(TOP_BUILD)/2_5_taps.odb
+TOP_INPUT_2_7_scan := $(TOP_BUILD)/2_6_spares.odb
+TOP_INPUT_3_place := $(TOP_BUILD)/2_7_scan.odb
+TOP_EXTRA_2_1_floorplan := $(TOP_SLICE_LEF)
+TOP_EXTRA_3_place := constraints/mismi_sae.func.sdc $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF)
+
+define top_stage
+$(eval $(call top_key,$(1),$(TOP_INPUT_$(1)) flow/mismi_sae/$(TOP_SCRIPT_$(1)).tcl \
+  flow/mismi_sae/settings.tcl $(TOP_EXTRA_$(1)),$(TOP_INPUT_$(1))))
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).key
+	$(TOP_OPENROAD) flow/mismi_sae/$(TOP_SCRIPT_$(1)).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1)
+mismi_sae-$(TOP_SCRIPT_$(1)): $(TOP_BUILD)/$(1).odb
+endef
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
+
+# Placed timing in both modes
+mismi_sae-report: $(TOP_BUILD)/3_place.odb
+	for mode in func shift; do \
+	  TOP_MODE=$$mode $(TOP_OPENROAD) flow/mismi_sae/report.tcl > $(TOP_BUILD)/logs/3_report_$$mode.log 2>&1 \
+	    || exit 1; grep -E "^(mode|max|min) |^Net  |^Percentage" $(TOP_BUILD)/logs/3_report_$$mode.log; done
+
+# The placed layout against the plan, and that check's own test
+mismi_sae-check: $(TOP_BUILD)/3_place.odb
+	CHECK_DB=$(TOP_BUILD)/3_place.odb CHECK_SETTINGS=flow/mismi_sae/settings.tcl \
+	  $(TOP_OPENROAD) scripts/check_floorplan.tcl
+
+mismi_sae-check-test: $(TOP_BUILD)/3_place.odb
+	scripts/test_check_floorplan.sh $(TOP_BUILD)/3_place.odb flow/mismi_sae/settings.tcl $(TOP_BUILD)/check_test
+
+.PHONY: mismi_sae-force mismi_sae-synth mismi_sae-report mismi_sae-check mismi_sae-check-test \
+  $(foreach stage,$(TOP_STAGES),mismi_sae-$(TOP_SCRIPT_$(stage)))

@@ -1,0 +1,91 @@
+# Settings of the mismi_sae stages, read by every stage script
+
+set build $::env(TOP_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set slice_lef $::env(TOP_SLICE_LEF)
+set_thread_count $::env(TOP_THREADS)
+
+# Floorplan
+set slice_master token_slice
+set slice_channel 8.0
+set spine_height 30.0
+set core_margin 4.32
+set slice_halo 2.0
+set site asap7sc7p5t
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Pins
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set west_pins {q_* o_* cfg_* core_clk ring_clk core_rst_n ring_rst_n scan_* test_mode}
+set east_pins {f_*}
+
+# Power
+set m7_width 0.544
+set m7_pitch 5.4
+set m89_width 1.6
+set m89_pitch 10.8
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Spares
+set spare_pitch 21.0
+set spare_share 0.025
+set spare_masters {INVx2 NAND2x1 NOR2x1 XOR2x1 AOI21x1 AO22x1 SDFHx1}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_clock core_clk
+
+# Scan
+set scan_exclude {*sync*}
+set scan_ring_chain 16
+
+# Placement
+set place_density 0.65
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Liberty of one corner: the three flavours and the slice view
+proc corner_libs {corner} {
+  global platform
+  set libs {}
+  foreach vt {L R SL} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend libs $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$date.lib.gz
+    }
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  lappend libs $::env(TOP_SLICE_LIB_$corner)
+  return $libs
+}
+
+# Slices by number, from their tied slice_id pins
+proc slice_numbers {} {
+  global slice_master
+  set slices {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} continue
+    set id 0
+    for {set bit 0} {$bit < 3} {incr bit} {
+      set net [[$inst findITerm "slice_id\[$bit\]"] getNet]
+      set level ""
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} continue
+          switch -glob [[[$iterm getInst] getMaster] getName] {
+            TIEHI* { set level 1 }
+            TIELO* { set level 0 }
+          }
+        }
+      }
+      if {$level eq ""} { error "[$inst getName]: slice_id\[$bit\] is not tied" }
+      incr id [expr {$level << $bit}]
+    }
+    dict set slices $id $inst
+  }
+  if {[dict size $slices] != 8} { error "found [dict size $slices] slices with distinct slice_id, not 8" }
+  return $slices
+}

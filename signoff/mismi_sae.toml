@@ -1,0 +1,82 @@
+include = "signoff/mismi_sae.limits.toml"
+design = "design.json"
+
+# layout = "3_place" judges the placed database while the flow ends there
+[vars]
+lanes = "8"
+layout = "6_final"
+slice_build = "build/token_slice/lanes8"
+
+[files]
+synth = "build/mismi_sae/1_synth_lanes$lanes.v"
+odb = "build/mismi_sae/$layout.odb"
+gds = "build/mismi_sae/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mismi_sae.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mismi_sae.shift.sdc"]
+
+# The tester drives and samples the links at half the shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# The chains carry nothing in the functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# Memories inside the slices
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/sim/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "token_slice"
+lef = "$slice_build/views/token_slice.lef"
+gds = "$slice_build/final.gds"
+lib = { slow = "$slice_build/views/token_slice_ss.lib", typical = "$slice_build/views/token_slice_tt.lib", fast = "$slice_build/views/token_slice_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by the flow after synthesis, and scan_en is low in the functional mode"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode hands both reset pins to every register's reset logic, and the tester holds them steady while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through reset_sync in their own domain"
+
+# Settings crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["settings/request", "settings/acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["settings/request_data", "settings/status_core"]
+reason = "held while the request (or the acknowledge) is up, and taken only on the synchronized strobe"
