@@ -4,7 +4,7 @@
 TS_PACKAGE_LANES := $(shell sed -n 's/^`define MISMI_LANES \([0-9]*\).*/\1/p' rtl/mismi_pkg.sv)
 TS_LANES ?= $(TS_PACKAGE_LANES)
 TS_THREADS := 8
-TS_BUILD := build/token_slice$(if $(filter-out 16,$(TS_LANES)),/lanes$(TS_LANES))
+TS_BUILD := build/token_slice$(if $(filter-out 8,$(TS_LANES)),/lanes$(TS_LANES))
 TS_FLOW := flow/token_slice
 TS_FUNC_SDC := constraints/token_slice.func.sdc
 TS_SHIFT_SDC := constraints/token_slice.shift.sdc

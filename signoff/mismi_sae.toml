@@ -5,7 +5,7 @@ design = "design.json"
 [vars]
 lanes = "8"
 layout = "6_final"
-slice_build = "build/token_slice/lanes8"
+slice_build = "build/token_slice"
 
 [files]
 synth = "build/mismi_sae/1_synth_lanes$lanes.v"

@@ -2,10 +2,10 @@ include = "signoff/token_slice.limits.toml"
 design = "designs/token_slice.json"
 
 # layout = "10_place" judges the placed database while the flow ends there, and
-# slice_build = "build/token_slice" the slice at 16 lanes
+# slice_build = "build/token_slice/lanes16" the slice at 16 lanes
 [vars]
 layout = "final"
-slice_build = "build/token_slice/lanes8"
+slice_build = "build/token_slice"
 
 [files]
 synth = "$slice_build/1_synth.v"
