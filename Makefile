@@ -15,3 +15,9 @@ FORCE:
 
 include flow/token_slice.mk
 -include flow/mismi_sae.mk
+
+# Checks of every landing (.ci/run calls this)
+.PHONY: ci
+HELP_TARGETS += ci
+ci:
+	bash scripts/ci.sh
