@@ -3,8 +3,9 @@
 TOP_ROOT := $(CURDIR)
 TOP_BUILD ?= build/mismi_sae
 TOP_THREADS := 4
-TOP_LANES ?= $(shell sed -n 's/^`define MISMI_LANES \([0-9]*\).*/\1/p' rtl/mismi_pkg.sv)
-TOP_VIEWS ?= build/token_slice$(if $(filter-out 8,$(TOP_LANES)),/lanes$(TOP_LANES))/views
+TOP_PACKAGE_LANES := $(shell sed -n 's/^`define MISMI_LANES \([0-9]*\).*/\1/p' rtl/mismi_pkg.sv)
+TOP_LANES ?= $(TOP_PACKAGE_LANES)
+TOP_VIEWS ?= build/token_slice$(if $(filter-out $(TOP_PACKAGE_LANES),$(TOP_LANES)),/lanes$(TOP_LANES))/views
 TOP_SLICE_LEF ?= $(TOP_VIEWS)/token_slice.lef
 TOP_SLICE_LIB_SS ?= $(TOP_VIEWS)/token_slice_ss.lib
 TOP_SLICE_LIB_TT ?= $(TOP_VIEWS)/token_slice_tt.lib

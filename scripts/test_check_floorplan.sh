@@ -4,7 +4,7 @@
 set -u -o pipefail
 db=${1:-build/mismi_sae/3_place.odb}
 settings=${2:-flow/mismi_sae/settings.tcl}
-scratch=${3:-build/check_floorplan_test/$(basename "$db" .odb)}
+scratch=${3:-build/mismi_sae/check_test/$(basename "$db" .odb)}
 mkdir -p "$scratch"
 status=0
 

@@ -52,3 +52,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by the flow after synthesis, and scan_en is low in the functional mode"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_arg[68]", "cmd_arg[69]", "cmd_arg[70]", "cmd_arg[71]", "qb_index[2]", "qb_index[3]", "qb_index[4]"]
+reason = "no command uses cmd_arg[71:68], and list entries come on a fixed schedule, so the slice reads only the query beat number qb_index[1:0]"
