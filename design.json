@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=evict_map",
@@ -73,7 +73,9 @@
       "+test=short_list",
       "+test=resync",
       "+test=importance",
-      "+test=ordering +stall=40"
+      "+test=ordering +stall=40",
+      "+test=workload +stall=70",
+      "+test=importance +stall=20 +burst=2500"
     ]
   },
   "spec": "doc/interface.rst",

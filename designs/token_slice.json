@@ -50,7 +50,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "instance": "dut.slice[0].tile",
     "plusargs": [
       "+test=workload",
@@ -62,7 +62,9 @@
       "+test=short_list",
       "+test=resync",
       "+test=importance",
-      "+test=ordering +stall=40"
+      "+test=ordering +stall=40",
+      "+test=workload +stall=70",
+      "+test=importance +stall=20 +burst=2500"
     ]
   },
   "spec": "doc/plan.rst",

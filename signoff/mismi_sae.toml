@@ -80,3 +80,7 @@ reason = "four-phase request and acknowledge, each through a two-flop synchroniz
 scheme = "qualified"
 from = ["settings/request_data", "settings/status_core"]
 reason = "held while the request (or the acknowledge) is up, and taken only on the synchronized strobe"
+
+# Two runs carry "workload" in their names; power comes from the plain one
+[power]
+workload = "test=workload"

@@ -57,3 +57,7 @@ reason = "the chains are stitched by the flow after synthesis, and scan_en is lo
 what = "unread_input"
 names = ["cmd_arg[68]", "cmd_arg[69]", "cmd_arg[70]", "cmd_arg[71]", "qb_index[2]", "qb_index[3]", "qb_index[4]"]
 reason = "no command uses cmd_arg[71:68], and list entries come on a fixed schedule, so the slice reads only the query beat number qb_index[1:0]"
+
+# Two runs carry "workload" in their names; power comes from the plain one
+[power]
+workload = "test=workload"
