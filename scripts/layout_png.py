@@ -14,10 +14,13 @@ units = [
     ("seq", "#8d99ae"),
     ("g_banks", "#6a4c93"),
     ("list", "#2a9d8f"),
+    ("merge", "#264653"),
     ("reduce", "#e9c46a"),
     ("query", "#f4a261"),
+    ("softmax", "#e76f51"),
+    ("evict", "#9b5de5"),
     ("fill", "#8d99ae"),
-    ("sequence", "#e76f51"),
+    ("sequencer", "#6a4c93"),
 ]
 other = "#4a6fa5"
 
@@ -47,7 +50,7 @@ with open(globals()["boxes"]) as handle:
         elif kind == "tap":
             key = "tap"
         else:
-            key = next((color for prefix, color in units if prefix in name.split("/")[0] or name.startswith(prefix)), other)
+            key = next((color for prefix, color in units if name.startswith(prefix)), other)
         top.shapes(layer_for(key)).insert(box)
 
 gds = globals()["png"] + ".gds"
