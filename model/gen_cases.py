@@ -232,9 +232,12 @@ def evict_map(case):
 def budget_one(case):
     source = Source(3)
     topics = Topics(source)
-    case.comment("every slot, all importance 0")
+    # One odd slot a slice stays empty, so the sweeps also count a single hit in a cycle
+    case.comment("every slot but one a slice, all importance 0")
+    empty = {s * mm.SLICE_TOKENS + 101 for s in range(mm.SLICES)}
     for slot in range(mm.SLOTS):
-        case.fill_token(slot, *topics.token())
+        if slot not in empty:
+            case.fill_token(slot, *topics.token())
     case.config(12, 1)
 
     first = case.query(topics.query())
@@ -242,6 +245,13 @@ def budget_one(case):
     check(first.counts[0] > 1000, "nearly every token in bin 0")
     second = case.query(topics.query())
     check(second.evicted == [protected(case) + 1], "then the next lowest slot")
+
+    # A budget that reaches the last slice makes every slice's bin count matter
+    case.comment("budget 1,000 takes whole slices, lowest first")
+    case.config(12, 1000)
+    third = case.query(topics.query())
+    check(len(third.evicted) == 1000, "budget met")
+    check(max(third.evicted) >= 7 * mm.SLICE_TOKENS, "the quota reaches slice 7")
 
 
 def last_token(case):
@@ -432,7 +442,8 @@ def resync(case):
 
 def importance(case):
     source = Source(9)
-    trigger_slot, fresh_slot, halved_slot = 200, 400, 600
+    # The three tokens sit in slices 5, 6 and 7, and the shared ones below in all slices
+    trigger_slot, fresh_slot, halved_slot = 700, 800, 950
     slots = spread_slots(source, 4, extra=(trigger_slot, fresh_slot, halved_slot))
     keys = {}
     for slot in slots:
