@@ -15,6 +15,7 @@ FORCE:
 
 include flow/token_slice.mk
 -include flow/mismi_sae.mk
+-include flow/checks.mk
 
 # Checks of every landing (.ci/run calls this)
 .PHONY: ci
