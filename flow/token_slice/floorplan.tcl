@@ -10,13 +10,16 @@ set_kit_rc
 set_kit_dont_use
 
 # Die and core
-# The width holds two banks of 53.44 um with 23 um between them. The height
-# gives 56% utilization at the first synthesis of each lane count, which
-# leaves a strip of 47 um (8 lanes) or 60 um (16 lanes) for the lanes and the
-# MAC under the banks. Both are whole sites (0.054 um) and rows (0.27 um).
-# The margin keeps the port pins clear of the rows and straps.
-set core_width 130.032
-set core_height [dict get {8 137.43 16 149.85} $::env(LANES)]
+# The area gives 56% utilization at the first synthesis of each lane count.
+# The shape makes the top level 2:1: with four slices and three 8 um
+# channels across, and two slices and a 30 um spine down, the slice must be
+# about 11 um wider than tall. The width holds two banks of 53.44 um with
+# 32.5 um between them, and the height leaves a strip of 38 um (8 lanes) or
+# 50 um (16 lanes) under the banks for the lanes and the MAC. Both are whole
+# sites (0.054 um) and rows (0.27 um). The margin keeps the port pins clear
+# of the rows and straps.
+set core_width 139.428
+set core_height [dict get {8 128.25 16 139.86} $::env(LANES)]
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
