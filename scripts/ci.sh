@@ -43,6 +43,10 @@ step model python3 -m unittest discover -s tests/model
 signoff_step mismi_sae.function signoff/mismi_sae.toml --only lock,design,bench,mutants -j 8
 signoff_step token_slice.function signoff/token_slice.toml --only lock,design
 
+# Four-state reset check of the RTL, and its broken input
+step reset_x make check-reset
+step reset_x.test make check-reset-test
+
 # Slice through placement, then its early sign-off on the placed database
 step token_slice.place make token_slice-place token_slice-views
 signoff_step token_slice.early signoff/token_slice.toml --early build/token_slice/10_place.odb
@@ -53,6 +57,10 @@ step token_slice.floorplan env CHECK_DB=build/token_slice/10_place.odb \
     openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 step check_floorplan.test bash scripts/test_check_floorplan.sh \
     build/token_slice/10_place.odb flow/token_slice/setup.tcl build/ci/check_floorplan_test
+
+# Scan shift through both chains of the placed slice, and its broken inputs
+step scan_shift.slice bash scripts/scan_shift.sh check slice
+step scan_shift.slice.test bash scripts/scan_shift.sh test slice
 
 # Top level: synthesis against the slice views, then its early sign-off on the netlist
 step mismi_sae.synth make mismi_sae-synth
