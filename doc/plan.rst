@@ -91,8 +91,14 @@ from the slices.
 10. Live map. The spine asks for the 8 live-map beats and queues them behind
     the results.
 
-Recomputing ``w`` in step 6 costs 128 cycles but saves a 32-entry store of
-weights in every slice.
+Recomputing ``w`` in step 6 costs 256 cycles at 8 lanes but saves a
+32-entry store of weights in every slice.
+
+The list compares scores and, on equal scores, only the slice number. That
+is enough for the ranking by slot, because every pass starts on a cleared
+list and each slice sends its candidates in slot order, so an entry that is
+already in the list has a lower slot than an equal candidate from its own
+slice.
 
 Slice boundary
 --------------
@@ -326,8 +332,9 @@ status word travels back the same way, held by the core while the
 acknowledge is high.
 
 Both reset pins go through a ``reset_sync`` in their own domain, with
-asynchronous assertion and release on the clock. Every other register has a
-synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+asynchronous assertion and release on the clock. Every control register has
+a synchronous reset, because no ASAP7 scan flop has an asynchronous one, and
+registers that hold only data have none (``doc/interface.rst``, Resets). The
 slices receive a registered copy of the synchronized core reset. A reset of
 one domain cannot start a transfer, because the core copies settings only on
 a rising synchronized request, and the ring raises the request only from an

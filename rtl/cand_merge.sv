@@ -30,10 +30,9 @@ module cand_merge
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
+      column_entry[s] <= {cand_valid[s], 3'(s), cand_slot[s], cand_score[s]};
       if (!rst_n)
-        column_entry[s] <= '0;
-      else
-        column_entry[s] <= {cand_valid[s], 3'(s), cand_slot[s], cand_score[s]};
+        column_entry[s][ENTRY_BITS-1] <= 1'b0;
     end
   end
 
@@ -57,12 +56,11 @@ module cand_merge
 
     (* keep *)
     always_ff @(posedge clk) begin
+      x <= north;
+      y <= south;
       if (!rst_n) begin
-        x <= '0;
-        y <= '0;
-      end else begin
-        x <= north;
-        y <= south;
+        x[ENTRY_BITS-1] <= 1'b0;
+        y[ENTRY_BITS-1] <= 1'b0;
       end
     end
 

@@ -45,9 +45,7 @@ module cfg_ring
       ring <= DEFAULTS;
       status_ring <= STATUS_RESET;
       request <= 1'b0;
-      request_data <= DEFAULTS;
       pending <= 1'b0;
-      pending_data <= DEFAULTS;
     end else begin
       if (cfg_shift)
         ring <= {cfg_in, ring[SETTINGS_BITS-1:1]};
@@ -103,15 +101,15 @@ module cfg_ring
       acknowledge <= 1'b0;
       exp_shift <= EXP_SHIFT_DEFAULT;
       budget <= BUDGET_DEFAULT;
-      status_core <= STATUS_RESET;
     end else if (request_core && !acknowledge) begin
       acknowledge <= 1'b1;
       exp_shift <= request_data[SHIFT_BITS-1:0];
       budget <= request_data[SHIFT_BITS+:BUDGET_BITS];
-      status_core <= {LANES_FIELD, score_pass_cycles};
     end else if (!request_core) begin
       acknowledge <= 1'b0;
     end
+    if (request_core && !acknowledge)
+      status_core <= {LANES_FIELD, score_pass_cycles};
   end
 
 endmodule

@@ -15,6 +15,8 @@ module evict_ctrl
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        test_mode,
 
   input  logic [BUDGET_BITS-1:0]      budget,
 
@@ -32,77 +34,111 @@ module evict_ctrl
   // bins so far have not used, so a step compares and subtracts side by
   // side. Whatever is left at the threshold bin is shared out in that bin.
   logic [BIN_COUNT_BITS-1:0] stored_bins [BINS];
+  logic [BIN_COUNT_BITS-1:0] bin_count;
   logic [BIN_BITS-1:0] step;
-  logic searching, found;
+  logic searching, found, stop;
   logic [BUDGET_BITS-1:0] left, bin_share;
+  logic bins_clk;
+
+  clock_gate bins_gate (
+    .clk(clk),
+    .enable(hist_valid),
+    .test_enable(scan_en || test_mode),
+    .gated_clk(bins_clk)
+  );
+
+  always_ff @(posedge bins_clk)
+    for (int index = 0; index < BINS; index++)
+      stored_bins[index] <= hist[index];
+
+  // The bin of the next step is read a cycle ahead, to keep the bin mux
+  // out of the compare
+  always_ff @(posedge clk)
+    bin_count <= hist_valid ? hist[0] : stored_bins[BIN_BITS'(step + 1'b1)];
+
+  assign stop = step == BIN_BITS'(BINS - 1) || bin_count >= left;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int index = 0; index < BINS; index++)
-        stored_bins[index] <= '0;
       step <= '0;
       searching <= 1'b0;
       found <= 1'b0;
-      left <= '0;
-      bin_share <= '0;
-      threshold_bin <= '0;
       halve <= 1'b0;
     end else if (hist_valid) begin
       logic upper;
       upper = 1'b0;
       for (int index = BINS / 2; index < BINS; index++)
         upper |= hist[index] != 0;
-      for (int index = 0; index < BINS; index++)
-        stored_bins[index] <= hist[index];
       halve <= upper;
       step <= '0;
       searching <= 1'b1;
       found <= 1'b0;
-      left <= budget;
     end else if (searching) begin
-      if (!found) begin
-        if (step == BIN_BITS'(BINS - 1) || stored_bins[0] >= left) begin
-          found <= 1'b1;
-          threshold_bin <= step;
-          bin_share <= left;
-        end else begin
-          left <= left - stored_bins[0];
-        end
-      end
-      for (int index = 0; index < BINS - 1; index++)
-        stored_bins[index] <= stored_bins[index + 1];
+      if (stop)
+        found <= 1'b1;
       step <= step + 1'b1;
       if (step == BIN_BITS'(BINS - 1))
         searching <= 1'b0;
+    end
+
+    if (hist_valid) begin
+      left <= budget;
+    end else if (searching && !found) begin
+      if (stop) begin
+        threshold_bin <= step;
+        bin_share <= left;
+      end else begin
+        left <= left - bin_count;
+      end
     end
   end
 
   // Quotas, lowest slice first
   logic [BIN_COUNT_BITS-1:0] counts [SLICES];
   logic [$clog2(SLICES+1)-1:0] slices_left;
-  logic [BUDGET_BITS-1:0] remaining;
+  logic [BUDGET_BITS-1:0] remaining, quota;
+  logic [BIN_COUNT_BITS-1:0] slice_count;
+  logic counts_clk, quotas_clk;
+
+  clock_gate counts_gate (
+    .clk(clk),
+    .enable(count_valid),
+    .test_enable(scan_en || test_mode),
+    .gated_clk(counts_clk)
+  );
+
+  always_ff @(posedge counts_clk)
+    for (int s = 0; s < SLICES; s++)
+      counts[s] <= count[s];
+
+  // Read a cycle ahead, as for the bins
+  always_ff @(posedge clk)
+    slice_count <= count_valid ? count[0] : counts[$clog2(SLICES)'(SLICES + 1 - slices_left)];
+
+  assign quota = (slice_count < remaining) ? slice_count : remaining;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int s = 0; s < SLICES; s++)
-        counts[s] <= '0;
+    if (!rst_n)
       slices_left <= '0;
-      remaining <= '0;
-      quotas <= '0;
-    end else if (count_valid) begin
-      for (int s = 0; s < SLICES; s++)
-        counts[s] <= count[s];
+    else if (count_valid)
       slices_left <= ($clog2(SLICES+1))'(SLICES);
-      remaining <= bin_share;
-    end else if (slices_left != 0) begin
-      logic [BUDGET_BITS-1:0] quota;
-      quota = (counts[0] < remaining) ? counts[0] : remaining;
-      quotas <= {QUOTA_BITS'(quota), quotas[SLICES*QUOTA_BITS-1:QUOTA_BITS]};
-      remaining <= remaining - quota;
-      for (int s = 0; s < SLICES - 1; s++)
-        counts[s] <= counts[s + 1];
+    else if (slices_left != 0)
       slices_left <= slices_left - 1'b1;
-    end
+
+    if (count_valid)
+      remaining <= bin_share;
+    else if (slices_left != 0)
+      remaining <= remaining - quota;
   end
+
+  clock_gate quotas_gate (
+    .clk(clk),
+    .enable(slices_left != 0),
+    .test_enable(scan_en || test_mode),
+    .gated_clk(quotas_clk)
+  );
+
+  always_ff @(posedge quotas_clk)
+    quotas <= {QUOTA_BITS'(quota), quotas[SLICES*QUOTA_BITS-1:QUOTA_BITS]};
 
 endmodule

@@ -44,15 +44,12 @@ module fill_route
   logic [FILL_DATA_BITS-1:0] taken_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       taken_valid <= 1'b0;
-      taken_addr <= '0;
-      taken_data <= '0;
-    end else begin
+    else
       taken_valid <= f_valid && f_ready;
-      taken_addr <= f_addr;
-      taken_data <= f_data;
-    end
+    taken_addr <= f_addr;
+    taken_data <= f_data;
   end
 
   // Column registers, east to west
@@ -76,17 +73,15 @@ module fill_route
       end
       if (!rst_n) begin
         column_valid[c] <= 1'b0;
-        column_addr[c] <= '0;
-        column_data[c] <= '0;
         north_valid[c] <= 1'b0;
         south_valid[c] <= 1'b0;
       end else begin
         column_valid[c] <= from_valid;
-        column_addr[c] <= from_addr;
-        column_data[c] <= from_data;
         north_valid[c] <= from_valid && from_addr[12:10] == 3'(c);
         south_valid[c] <= from_valid && from_addr[12:10] == 3'(c + COLUMNS);
       end
+      column_addr[c] <= from_addr;
+      column_data[c] <= from_data;
     end
   end
 

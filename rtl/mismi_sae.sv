@@ -221,6 +221,8 @@ module mismi_sae
   softmax_global softmax (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .first_entry(first_entry),
     .max_score(max_score),
     .list_send(list_send),
@@ -260,6 +262,8 @@ module mismi_sae
   evict_ctrl evict (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .budget(query_budget),
     .hist_valid(hist_valid),
     .hist(hist),

@@ -1,9 +1,10 @@
 // Partial-output beats from the slices to their users.
 // The adder chain sums the beats of both slices of each column lane by
 // lane, one register a column from east to west, and a tag line of the same
-// length says what each summed beat is. Value beats are scaled one lane a
-// cycle and queued for output with the live-map beats behind them, and the
-// sum, histogram and count beats go to softmax_global and evict_ctrl.
+// length says what each summed beat is. Value beats are scaled one lane
+// every SCALE_STEPS cycles and queued for output with the live-map beats
+// behind them, and the sum, histogram and count beats go to softmax_global
+// and evict_ctrl.
 module out_reduce
   import mismi_pkg::*;
   import spine_pkg::*;
@@ -38,13 +39,11 @@ module out_reduce
   output logic [OCCUPANCY_BITS-1:0] occupancy
 );
 
-  localparam int PRODUCT_BITS = ACC_BITS + INV_BITS + 1;
-
   // Adder chain, east to west. The chain stays in carry-save form, with a
   // sum and a carry vector a column, so that a column costs only two
   // full-adder levels. Carries move left within a lane and drop out of its
-  // top bit. The carry-propagate add has a register stage of its own at the
-  // west end.
+  // top bit. The east column registers its two beats as they are, and the
+  // carry-propagate add has a register stage of its own at the west end.
   function automatic logic [PO_BITS-1:0] lane_carries(input logic [PO_BITS-1:0] a,
                                                       input logic [PO_BITS-1:0] b,
                                                       input logic [PO_BITS-1:0] c);
@@ -60,20 +59,15 @@ module out_reduce
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < COLUMNS; c++) begin
-      logic [PO_BITS-1:0] sum_in, carry_in, partial_sum, partial_carry;
       if (c == COLUMNS - 1) begin
-        sum_in = '0;
-        carry_in = '0;
+        chain_sum[c] <= po_data[c];
+        chain_carry[c] <= po_data[c + COLUMNS];
       end else begin
+        logic [PO_BITS-1:0] sum_in, carry_in, partial_sum, partial_carry;
         sum_in = chain_sum[(c == COLUMNS - 1) ? 0 : c + 1];
         carry_in = chain_carry[(c == COLUMNS - 1) ? 0 : c + 1];
-      end
-      partial_sum = sum_in ^ carry_in ^ po_data[c];
-      partial_carry = lane_carries(sum_in, carry_in, po_data[c]);
-      if (!rst_n) begin
-        chain_sum[c] <= '0;
-        chain_carry[c] <= '0;
-      end else begin
+        partial_sum = sum_in ^ carry_in ^ po_data[c];
+        partial_carry = lane_carries(sum_in, carry_in, po_data[c]);
         chain_sum[c] <= partial_sum ^ partial_carry ^ po_data[c + COLUMNS];
         chain_carry[c] <= lane_carries(partial_sum, partial_carry, po_data[c + COLUMNS]);
       end
@@ -83,13 +77,9 @@ module out_reduce
   logic [PO_BITS-1:0] beat;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < VALUE_LANES; lane++) begin
-      if (!rst_n)
-        beat[ACC_BITS*lane+:ACC_BITS] <= '0;
-      else
-        beat[ACC_BITS*lane+:ACC_BITS] <= chain_sum[0][ACC_BITS*lane+:ACC_BITS]
-                                       + chain_carry[0][ACC_BITS*lane+:ACC_BITS];
-    end
+    for (int lane = 0; lane < VALUE_LANES; lane++)
+      beat[ACC_BITS*lane+:ACC_BITS] <= chain_sum[0][ACC_BITS*lane+:ACC_BITS]
+                                     + chain_carry[0][ACC_BITS*lane+:ACC_BITS];
   end
 
   // What the beat at the west end is
@@ -121,145 +111,51 @@ module out_reduce
     end
   end
 
-  // Value beats, one lane a cycle
-  logic [PO_BITS-1:0] value_hold;
-  logic [3:0] lanes_left;
+  // Scaling: (acc * inv) >> (e + 4), limited to 16 bits. A lane takes
+  // SCALE_STEPS cycles. Each step adds acc times one digit of inv, lowest
+  // digit first, to a running product kept in carry-save form, and a small
+  // adder settles the digit's low bits, which then shift out. The loop
+  // works on acc + 2^23, which is never negative, so the two vectors can be
+  // shifted apart, and 2^23 * inv is taken off again when the carry-save
+  // pair is added up. The shift and the limit take one more stage.
+  localparam int DIGIT_BITS = (INV_BITS + SCALE_STEPS - 1) / SCALE_STEPS;
+  localparam int LOW_BITS = DIGIT_BITS * SCALE_STEPS;
+  localparam int PART_BITS = ACC_BITS + DIGIT_BITS + 1;
+  localparam int TERMS = DIGIT_BITS + 2;
+  localparam int OFFSET_SHIFT = ACC_BITS - 1 - LOW_BITS;
+  localparam int PRODUCT_BITS = ACC_BITS + INV_BITS + 1;
+  localparam int STEP_COUNT_BITS = (SCALE_STEPS > 1) ? $clog2(SCALE_STEPS) : 1;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      value_hold <= '0;
-      lanes_left <= '0;
-    end else if (arrived == BEAT_VALUE) begin
-      value_hold <= beat;
-      lanes_left <= 4'(VALUE_LANES);
-    end else if (lanes_left != 0) begin
-      value_hold <= value_hold >> ACC_BITS;
-      lanes_left <= lanes_left - 1'b1;
-    end
-  end
-
-  // Scaling: (acc * inv) >> (e + 4), limited to 16 bits. The 13 partial
-  // products go through a carry-save tree over two register stages, the
-  // carry-propagate add is split in halves over two more, and the shift and
-  // the limit take one each.
-  localparam int HALF_BITS = PRODUCT_BITS / 2;
-
-  function automatic logic [2*PRODUCT_BITS-1:0] compress(input logic [PRODUCT_BITS-1:0] a,
-                                                          input logic [PRODUCT_BITS-1:0] b,
-                                                          input logic [PRODUCT_BITS-1:0] c);
+  function automatic logic [2*PART_BITS-1:0] compress(input logic [PART_BITS-1:0] a,
+                                                       input logic [PART_BITS-1:0] b,
+                                                       input logic [PART_BITS-1:0] c);
     return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
-  logic lane_valid, lane_last;
-  logic signed [ACC_BITS-1:0] lane_acc;
-
-  logic [PRODUCT_BITS-1:0] terms [INV_BITS];
-  logic [PRODUCT_BITS-1:0] level1 [9];
-  logic [PRODUCT_BITS-1:0] level2 [6];
-  logic [PRODUCT_BITS-1:0] level3 [4];
-  logic [PRODUCT_BITS-1:0] level4 [3];
-  logic [PRODUCT_BITS-1:0] level5 [2];
-
-  logic tree_valid, tree_last;
-  logic [PRODUCT_BITS-1:0] tree [6];
-  logic pair_valid, pair_last;
-  logic [PRODUCT_BITS-1:0] pair [2];
-  logic low_valid, low_last, low_carry;
-  logic [HALF_BITS-1:0] low_half;
-  logic [PRODUCT_BITS-HALF_BITS-1:0] high_sum, high_carry;
-  logic product_valid, product_last;
-  logic signed [PRODUCT_BITS-1:0] product;
-  logic shifted_valid, shifted_last;
-  logic signed [PRODUCT_BITS-1:0] shifted;
-  logic result_valid, result_last;
-  logic signed [RESULT_BITS-1:0] result;
-
-  // First two tree levels
-  always_comb begin
-    for (int i = 0; i < INV_BITS; i++)
-      terms[i] = inv[i] ? PRODUCT_BITS'(lane_acc) << i : '0;
-    for (int group = 0; group < 4; group++)
-      {level1[2 * group + 1], level1[2 * group]} = compress(terms[3 * group], terms[3 * group + 1],
-                                                            terms[3 * group + 2]);
-    level1[8] = terms[12];
-    for (int group = 0; group < 3; group++)
-      {level2[2 * group + 1], level2[2 * group]} = compress(level1[3 * group], level1[3 * group + 1],
-                                                            level1[3 * group + 2]);
-  end
-
-  // Last three tree levels
-  always_comb begin
-    for (int group = 0; group < 2; group++)
-      {level3[2 * group + 1], level3[2 * group]} = compress(tree[3 * group], tree[3 * group + 1],
-                                                            tree[3 * group + 2]);
-    {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
-    level4[2] = level3[3];
-    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_valid <= 1'b0;
-      lane_last <= 1'b0;
-      lane_acc <= '0;
-      tree_valid <= 1'b0;
-      tree_last <= 1'b0;
-      for (int i = 0; i < 6; i++)
-        tree[i] <= '0;
-      pair_valid <= 1'b0;
-      pair_last <= 1'b0;
-      pair[0] <= '0;
-      pair[1] <= '0;
-      low_valid <= 1'b0;
-      low_last <= 1'b0;
-      low_carry <= 1'b0;
-      low_half <= '0;
-      high_sum <= '0;
-      high_carry <= '0;
-      product_valid <= 1'b0;
-      product_last <= 1'b0;
-      product <= '0;
-      shifted_valid <= 1'b0;
-      shifted_last <= 1'b0;
-      shifted <= '0;
-      result_valid <= 1'b0;
-      result_last <= 1'b0;
-      result <= '0;
-    end else begin
-      lane_valid <= lanes_left != 0;
-      lane_last <= lanes_left == 4'd1;
-      lane_acc <= value_hold[ACC_BITS-1:0];
-
-      tree_valid <= lane_valid;
-      tree_last <= lane_last;
-      for (int i = 0; i < 6; i++)
-        tree[i] <= level2[i];
-
-      pair_valid <= tree_valid;
-      pair_last <= tree_last;
-      pair[0] <= level5[0];
-      pair[1] <= level5[1];
-
-      low_valid <= pair_valid;
-      low_last <= pair_last;
-      {low_carry, low_half} <= (HALF_BITS + 1)'(pair[0][HALF_BITS-1:0])
-                             + (HALF_BITS + 1)'(pair[1][HALF_BITS-1:0]);
-      high_sum <= pair[0][PRODUCT_BITS-1:HALF_BITS];
-      high_carry <= pair[1][PRODUCT_BITS-1:HALF_BITS];
-
-      product_valid <= low_valid;
-      product_last <= low_last;
-      product <= {high_sum + high_carry + (PRODUCT_BITS - HALF_BITS)'(low_carry), low_half};
-
-      shifted_valid <= product_valid;
-      shifted_last <= product_last;
-      shifted <= product >>> (e + SHIFT_BITS'(4));
-
-      result_valid <= shifted_valid;
-      result_last <= shifted_last;
-      result <= saturate(shifted);
+  // Carry-save tree, three terms to two at each level
+  function automatic logic [2*PART_BITS-1:0] reduce(input logic [TERMS-1:0][PART_BITS-1:0] terms);
+    logic [TERMS-1:0][PART_BITS-1:0] work;
+    int remaining;
+    work = terms;
+    remaining = TERMS;
+    while (remaining > 2) begin
+      int next, index;
+      next = 0;
+      index = 0;
+      while (index + 3 <= remaining) begin
+        {work[next + 1], work[next]} = compress(work[index], work[index + 1], work[index + 2]);
+        next += 2;
+        index += 3;
+      end
+      while (index < remaining) begin
+        work[next] = work[index];
+        next++;
+        index++;
+      end
+      remaining = next;
     end
-  end
+    return {work[1], work[0]};
+  endfunction
 
   function automatic logic signed [RESULT_BITS-1:0] saturate(input logic signed [PRODUCT_BITS-1:0] value);
     if (value > PRODUCT_BITS'(32767))
@@ -270,15 +166,127 @@ module out_reduce
       return RESULT_BITS'(value);
   endfunction
 
-  // Results gather into one output beat, lane 0 at the bottom
-  logic [OUT_BITS-RESULT_BITS-1:0] gathered;
+  // Lane and step counters. The digit and the first-step flag are
+  // registered a cycle ahead to keep the step counter out of the loop.
+  logic [3:0] lanes_left;
+  logic [STEP_COUNT_BITS-1:0] step, step_next;
+  logic value_arrived, lane_done;
+  logic [LOW_BITS-1:0] inv_digits;
+  logic [DIGIT_BITS-1:0] digit;
+  logic first;
+
+  assign value_arrived = arrived == BEAT_VALUE;
+  assign lane_done = lanes_left != 0 && step == STEP_COUNT_BITS'(SCALE_STEPS - 1);
+  assign inv_digits = LOW_BITS'(inv);
+
+  always_comb begin
+    if (value_arrived || lane_done)
+      step_next = '0;
+    else if (lanes_left != 0)
+      step_next = step + 1'b1;
+    else
+      step_next = step;
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      gathered <= '0;
-    else if (result_valid)
-      gathered <= {result, gathered[OUT_BITS-RESULT_BITS-1:RESULT_BITS]};
+    if (!rst_n) begin
+      lanes_left <= '0;
+      step <= '0;
+    end else begin
+      if (value_arrived)
+        lanes_left <= 4'(VALUE_LANES);
+      else if (lane_done)
+        lanes_left <= lanes_left - 1'b1;
+      step <= step_next;
+    end
+    digit <= inv_digits[DIGIT_BITS*step_next +: DIGIT_BITS];
+    first <= step_next == 0;
   end
+
+  // Value beat, shifted down a lane as each lane is done
+  logic [PO_BITS-1:0] value_hold;
+  logic value_clk;
+
+  clock_gate value_gate (
+    .clk(clk),
+    .enable(value_arrived || lane_done),
+    .test_enable(scan_en || test_mode),
+    .gated_clk(value_clk)
+  );
+
+  always_ff @(posedge value_clk)
+    value_hold <= value_arrived ? beat : value_hold >> ACC_BITS;
+
+  // Product step
+  logic [PART_BITS-1:0] part_sum, part_carry;
+  logic part_bit;
+  logic [LOW_BITS-1:0] low;
+  logic [TERMS-1:0][PART_BITS-1:0] terms;
+  logic [PART_BITS-1:0] step_sum, step_carry;
+  logic [DIGIT_BITS:0] settled;
+
+  always_comb begin
+    logic [PART_BITS-1:0] offset_acc;
+    offset_acc = PART_BITS'({~value_hold[ACC_BITS-1], value_hold[ACC_BITS-2:0]});
+    terms[0] = first ? '0 : part_sum;
+    terms[1] = first ? '0 : part_carry;
+    for (int i = 0; i < DIGIT_BITS; i++)
+      terms[i + 2] = digit[i] ? offset_acc << i : '0;
+    {step_carry, step_sum} = reduce(terms);
+    settled = (DIGIT_BITS + 1)'(step_sum[DIGIT_BITS-1:0]) + (DIGIT_BITS + 1)'(step_carry[DIGIT_BITS-1:0])
+            + (DIGIT_BITS + 1)'(!first && part_bit);
+  end
+
+  // The finished product is read in the cycle after its last step, so the
+  // step registers run every cycle without an enable
+  always_ff @(posedge clk) begin
+    part_sum <= step_sum >> DIGIT_BITS;
+    part_carry <= step_carry >> DIGIT_BITS;
+    part_bit <= settled[DIGIT_BITS];
+    low <= {settled[DIGIT_BITS-1:0], low[LOW_BITS-1:DIGIT_BITS]};
+  end
+
+  // Carry-propagate add with the offset taken off, then shift and limit
+  logic finish, finish_last;
+  logic product_valid, product_last;
+  logic signed [PRODUCT_BITS-1:0] product;
+  logic result_valid, result_last;
+  logic signed [RESULT_BITS-1:0] result;
+
+  always_ff @(posedge clk) begin
+    logic signed [PART_BITS:0] high;
+    if (!rst_n) begin
+      finish <= 1'b0;
+      product_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      finish <= lane_done;
+      product_valid <= finish;
+      result_valid <= product_valid;
+    end
+    finish_last <= lanes_left == 4'd1;
+    product_last <= finish_last;
+    result_last <= product_last;
+
+    high = (PART_BITS + 1)'(part_sum) + (PART_BITS + 1)'(part_carry) + (PART_BITS + 1)'(part_bit)
+         - ((PART_BITS + 1)'(inv) << OFFSET_SHIFT);
+    product <= PRODUCT_BITS'({high, low});
+    result <= saturate(product >>> (e + SHIFT_BITS'(4)));
+  end
+
+  // Results gather into one output beat, lane 0 at the bottom
+  logic [OUT_BITS-RESULT_BITS-1:0] gathered;
+  logic gather_clk;
+
+  clock_gate gather_gate (
+    .clk(clk),
+    .enable(result_valid),
+    .test_enable(scan_en || test_mode),
+    .gated_clk(gather_clk)
+  );
+
+  always_ff @(posedge gather_clk)
+    gathered <= {result, gathered[OUT_BITS-RESULT_BITS-1:RESULT_BITS]};
 
   // Output buffer
   logic push, push_last;

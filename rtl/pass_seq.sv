@@ -276,8 +276,6 @@ module pass_seq
       step <= IDLE;
       timer <= '0;
       cmd_valid <= 1'b0;
-      cmd_op <= '0;
-      cmd_arg <= '0;
       beat_kind <= BEAT_NONE;
       list_clear <= 1'b0;
       list_send <= 1'b0;
@@ -291,8 +289,6 @@ module pass_seq
       else if (timer != '1)
         timer <= timer + 1'b1;
       cmd_valid <= issue;
-      cmd_op <= op;
-      cmd_arg <= arg;
       beat_kind <= kind;
       list_clear <= clear;
       list_send <= send;
@@ -300,6 +296,8 @@ module pass_seq
       measure_end <= end_measure;
       query_done <= done;
     end
+    cmd_op <= op;
+    cmd_arg <= arg;
   end
 
 endmodule

@@ -3,7 +3,7 @@
 // restarts a query, and the fourth beat starts pass_seq. Each beat is
 // broadcast as it comes and summed into the margin M. The broadcast source
 // merges query beats, commands and list entries and runs east one register
-// a column, with delay registers in the western columns so that every
+// a column, and the western ports load from it on the way so that every
 // slice sees it in the same cycle.
 module query_bcast
   import mismi_pkg::*;
@@ -109,15 +109,12 @@ module query_bcast
   logic [PAYLOAD_BITS-1:0] beat_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       beat_valid <= 1'b0;
-      beat_index <= '0;
-      beat_data <= '0;
-    end else begin
+    else
       beat_valid <= start_beat || next_beat;
-      beat_index <= start_beat ? 2'd0 : beat_count;
-      beat_data <= q_data;
-    end
+    beat_index <= start_beat ? 2'd0 : beat_count;
+    beat_data <= q_data;
   end
 
   // Margin: sum of |q| in three stages a beat, then (15 * sum + 15) >> 4
@@ -127,24 +124,20 @@ module query_bcast
   logic [QUERY_SUM_BITS-1:0] query_sum;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       quarter_valid <= 1'b0;
-      quarter_first <= 1'b0;
-      for (int quarter = 0; quarter < 4; quarter++)
-        quarter_sum[quarter] <= '0;
-    end else begin
+    else
       quarter_valid <= beat_valid;
-      quarter_first <= beat_index == 2'd0;
-      for (int quarter = 0; quarter < 4; quarter++) begin
-        logic [QUARTER_SUM_BITS-1:0] partial;
-        partial = '0;
-        for (int i = 0; i < BEAT_BYTES / 4; i++) begin
-          logic signed [7:0] element;
-          element = beat_data[8 * (4 * quarter + i) +: 8];
-          partial += QUARTER_SUM_BITS'(element < 0 ? -9'(element) : 9'(element));
-        end
-        quarter_sum[quarter] <= partial;
+    quarter_first <= beat_index == 2'd0;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      logic [QUARTER_SUM_BITS-1:0] partial;
+      partial = '0;
+      for (int i = 0; i < BEAT_BYTES / 4; i++) begin
+        logic signed [7:0] element;
+        element = beat_data[8 * (4 * quarter + i) +: 8];
+        partial += QUARTER_SUM_BITS'(element < 0 ? -9'(element) : 9'(element));
       end
+      quarter_sum[quarter] <= partial;
     end
   end
 
@@ -152,25 +145,21 @@ module query_bcast
   logic [BEAT_SUM_BITS-1:0] beat_sum;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       beat_sum_valid <= 1'b0;
-      beat_sum_first <= 1'b0;
-      beat_sum <= '0;
-      query_sum <= '0;
-      margin <= '0;
-    end else begin
+    else
       beat_sum_valid <= quarter_valid;
-      beat_sum_first <= quarter_first;
-      beat_sum <= BEAT_SUM_BITS'(quarter_sum[0]) + BEAT_SUM_BITS'(quarter_sum[1])
-                + BEAT_SUM_BITS'(quarter_sum[2]) + BEAT_SUM_BITS'(quarter_sum[3]);
-      if (beat_sum_valid)
-        query_sum <= (beat_sum_first ? '0 : query_sum) + QUERY_SUM_BITS'(beat_sum);
-      margin <= MARGIN_BITS'(((QUERY_SUM_BITS + 4)'(query_sum) * 15 + 15) >> 4);
-    end
+    beat_sum_first <= quarter_first;
+    beat_sum <= BEAT_SUM_BITS'(quarter_sum[0]) + BEAT_SUM_BITS'(quarter_sum[1])
+              + BEAT_SUM_BITS'(quarter_sum[2]) + BEAT_SUM_BITS'(quarter_sum[3]);
+    if (beat_sum_valid)
+      query_sum <= (beat_sum_first ? '0 : query_sum) + QUERY_SUM_BITS'(beat_sum);
+    margin <= MARGIN_BITS'(((QUERY_SUM_BITS + 4)'(query_sum) * 15 + 15) >> 4);
   end
 
   // Broadcast source. Query beats, commands and list entries never meet,
   // except an OP_SEND next to a list entry, which use separate fields.
+  // Payload bits that the present kind does not use are left as they come.
   typedef struct packed {
     logic                    qb_valid;
     logic                    qb_kind;
@@ -184,77 +173,82 @@ module query_bcast
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      source <= '0;
+      source.qb_valid <= 1'b0;
+      source.cmd_valid <= 1'b0;
     end else begin
       source.qb_valid <= beat_valid || entry_valid;
-      source.qb_kind <= beat_valid ? QB_QUERY : QB_LIST;
-      source.qb_index <= beat_valid ? 5'(beat_index) : entry_index;
       source.cmd_valid <= cmd_valid;
-      source.cmd_op <= cmd_op;
-      if (beat_valid)
-        source.payload <= beat_data;
-      else
-        source.payload <= {cmd_valid ? cmd_arg : '0,
-                           {(ARG_LSB - ENTRY_BITS){1'b0}},
-                           entry_valid ? entry : '0};
+    end
+    source.qb_kind <= beat_valid ? QB_QUERY : QB_LIST;
+    source.qb_index <= beat_valid ? 5'(beat_index) : entry_index;
+    source.cmd_op <= cmd_op;
+    source.payload <= {beat_valid ? beat_data[PAYLOAD_BITS-1:ARG_LSB] : cmd_arg,
+                       beat_data[ARG_LSB-1:ENTRY_BITS],
+                       beat_valid ? beat_data[ENTRY_BITS-1:0] : entry};
+  end
+
+  // Every column must see the broadcast in the same cycle, COLUMNS cycles
+  // after the source, and each register may load only from its own column
+  // or the next one. Eight registers do it. The hops run east one column a
+  // cycle, the hop of column 2 also loads the ports of columns 1 and 2, and
+  // column 0 loads from a register at column 1 that holds the broadcast for
+  // one more cycle. Each register sits at its own column, so keep stops
+  // synthesis from merging the ones that hold the same value. They are
+  // single variables, not arrays, because the attribute is lost when an
+  // array is turned into registers.
+  localparam int STAGES = 8;
+  localparam int SOURCE = -1;
+
+  // Register each stage loads from
+  function automatic int stage_from(input int stage);
+    case (stage)
+      0: return SOURCE;
+      1: return 0;
+      2, 6: return 1;
+      3, 4, 5: return 2;
+      default: return 6;
+    endcase
+  endfunction
+
+  // Stage at each column's port
+  function automatic int port_stage(input int column);
+    case (column)
+      0: return 7;
+      1: return 5;
+      2: return 4;
+      default: return 3;
+    endcase
+  endfunction
+
+  if (COLUMNS != 4) begin : column_check
+    $error("query_bcast: the broadcast registers are laid out for four columns");
+  end
+
+  for (genvar r = 0; r < STAGES; r++) begin : stage
+    localparam int FROM = stage_from(r);
+    bcast_t value, from;
+
+    if (FROM == SOURCE) begin : first
+      assign from = source;
+    end else begin : next
+      assign from = stage[FROM].value;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      value <= from;
+      if (!rst_n) begin
+        value.qb_valid <= 1'b0;
+        value.cmd_valid <= 1'b0;
+      end
     end
   end
 
-  // One register a column going east, then delay registers so that every
-  // column sees the broadcast in the same cycle. Each register sits at its
-  // own column, so keep stops synthesis from merging the ones that hold
-  // the same value. They are single variables, not arrays, because the
-  // attribute is lost when an array is turned into registers.
   for (genvar c = 0; c < COLUMNS; c++) begin : column
-    localparam int DEPTH = COLUMNS - 1 - c;
-    bcast_t hop, port;
+    localparam int PORT = port_stage(c);
+    bcast_t port;
 
-    if (c == 0) begin : first
-      (* keep *)
-      always_ff @(posedge clk) begin
-        if (!rst_n)
-          hop <= '0;
-        else
-          hop <= source;
-      end
-    end else begin : next
-      (* keep *)
-      always_ff @(posedge clk) begin
-        if (!rst_n)
-          hop <= '0;
-        else
-          hop <= column[c - 1].hop;
-      end
-    end
-
-    for (genvar d = 0; d < DEPTH; d++) begin : delay
-      bcast_t value;
-
-      if (d == 0) begin : first
-        (* keep *)
-        always_ff @(posedge clk) begin
-          if (!rst_n)
-            value <= '0;
-          else
-            value <= hop;
-        end
-      end else begin : next
-        (* keep *)
-        always_ff @(posedge clk) begin
-          if (!rst_n)
-            value <= '0;
-          else
-            value <= delay[d - 1].value;
-        end
-      end
-    end
-
-    if (DEPTH == 0) begin : direct
-      assign port = hop;
-    end else begin : delayed
-      assign port = delay[DEPTH - 1].value;
-    end
-
+    assign port = stage[PORT].value;
     assign qb_valid[c] = port.qb_valid;
     assign qb_kind[c] = port.qb_kind;
     assign qb_index[c] = port.qb_index;

@@ -10,6 +10,8 @@ module softmax_global
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    test_mode,
 
   input  logic [ENTRY_BITS-1:0]   first_entry,
   output logic [SCORE_BITS-1:0]   max_score,
@@ -53,6 +55,9 @@ module softmax_global
   logic sending;
   logic [PHASE_BITS-1:0] phase;
   logic [4:0] next_index;
+  logic read;
+
+  assign read = list_send || (sending && phase == 0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -61,14 +66,9 @@ module softmax_global
       next_index <= '0;
       read_select <= LIST_ENTRIES'(1);
       entry_valid <= 1'b0;
-      entry_index <= '0;
-      entry <= '0;
     end else begin
-      entry_valid <= 1'b0;
-      if (list_send || (sending && phase == 0)) begin
-        entry_valid <= 1'b1;
-        entry_index <= list_send ? 5'd0 : next_index;
-        entry <= read_entry;
+      entry_valid <= read;
+      if (read) begin
         read_select <= {read_select[LIST_ENTRIES-2:0], read_select[LIST_ENTRIES-1]};
         next_index <= (list_send ? 5'd0 : next_index) + 1'b1;
         sending <= !(next_index == 5'(LIST_ENTRIES - 1) && !list_send);
@@ -77,16 +77,43 @@ module softmax_global
     end
   end
 
-  // Reciprocal pipeline. sum is held until the next one arrives, and the
-  // stages after it are recomputed every cycle from the held value.
-  localparam int STAGES = SOFTMAX_LAT - 1;
+  // Entry register, clocked only on a read
+  logic entry_clk;
 
-  logic [SUM_BITS-1:0] sum_held, sum_delayed;
-  logic [SHIFT_BITS-1:0] top_bit, top_bit_delayed, top_bit_out;
-  logic [STAGES-1:1] zero;
+  clock_gate entry_gate (
+    .clk(clk),
+    .enable(read),
+    .test_enable(scan_en || test_mode),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_index <= list_send ? 5'd0 : next_index;
+    entry <= read_entry;
+  end
+
+  // Reciprocal pipeline. sum is held until the next one arrives, and every
+  // stage is recomputed each cycle from the held value and the stages
+  // before it. Nothing has to be delayed alongside, because each input
+  // stays steady once it has settled, and inv and e are final SOFTMAX_LAT
+  // cycles after the sum beat.
+  logic [SUM_BITS-1:0] sum_held;
+  logic sum_clk;
+
+  clock_gate sum_gate (
+    .clk(clk),
+    .enable(sum_valid),
+    .test_enable(scan_en || test_mode),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk)
+    sum_held <= sum;
+
+  logic [SHIFT_BITS-1:0] top_bit, top_bit_held;
+  logic zero;
   logic [FRACTION_BITS-1:5] fraction;
-  logic [INV_BITS-1:0] base [3:STAGES-1];
-  logic [INV_BITS-1:0] step;
+  logic [INV_BITS-1:0] base, step;
   logic [7:0] weight;
   logic [PRODUCT_BITS-1:0] product_high, product_low, product;
 
@@ -98,50 +125,24 @@ module softmax_global
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum_held <= '0;
-      sum_delayed <= '0;
-      top_bit_delayed <= '0;
-      top_bit_out <= '0;
-      zero <= '1;
-      fraction <= '0;
-      for (int stage = 3; stage < STAGES; stage++)
-        base[stage] <= '0;
-      step <= '0;
-      weight <= '0;
-      product_high <= '0;
-      product_low <= '0;
-      product <= '0;
-      inv <= '0;
-      e <= '0;
-    end else begin
-      if (sum_valid)
-        sum_held <= sum;
+    // leading one
+    top_bit_held <= top_bit;
+    zero <= sum_held == '0;
 
-      zero <= {zero[STAGES-2:1], sum_held == '0};
-      for (int stage = 4; stage < STAGES; stage++)
-        base[stage] <= base[stage - 1];
+    // bits below it, left-aligned
+    fraction <= 11'(((33'(sum_held) << FRACTION_BITS) >> top_bit_held) >> 5);
 
-      // leading one
-      sum_delayed <= sum_held;
-      top_bit_delayed <= top_bit;
+    // table points
+    base <= reciprocal_point(4'(fraction[15:13]));
+    step <= reciprocal_point(4'(fraction[15:13])) - reciprocal_point(4'(fraction[15:13]) + 1'b1);
+    weight <= fraction[12:5];
+    e <= zero ? '0 : top_bit_held;
 
-      // bits below it, left-aligned
-      fraction <= 11'(((33'(sum_delayed) << FRACTION_BITS) >> top_bit_delayed) >> 5);
-      top_bit_out <= top_bit_delayed;
-
-      // table points
-      base[3] <= reciprocal_point(4'(fraction[15:13]));
-      step <= reciprocal_point(4'(fraction[15:13])) - reciprocal_point(4'(fraction[15:13]) + 1'b1);
-      weight <= fraction[12:5];
-      e <= zero[2] ? '0 : top_bit_out;
-
-      // interpolation, the product in two halves of the weight
-      product_high <= PRODUCT_BITS'(step) * PRODUCT_BITS'(weight[7:4]);
-      product_low <= PRODUCT_BITS'(step) * PRODUCT_BITS'(weight[3:0]);
-      product <= (product_high << 4) + product_low;
-      inv <= zero[STAGES-1] ? '0 : base[STAGES-1] - INV_BITS'(product >> 8);
-    end
+    // interpolation, the product in two halves of the weight
+    product_high <= PRODUCT_BITS'(step) * PRODUCT_BITS'(weight[7:4]);
+    product_low <= PRODUCT_BITS'(step) * PRODUCT_BITS'(weight[3:0]);
+    product <= (product_high << 4) + product_low;
+    inv <= zero ? '0 : base - INV_BITS'(product >> 8);
   end
 
 endmodule

@@ -27,9 +27,12 @@ package spine_pkg;
   localparam int BIN_LAT = 17;
   localparam int QUOTA_LAT = 9;
 
-  // Value beats are scaled one lane a cycle
+  // Value beats are scaled one lane every SCALE_STEPS cycles. Eight beats
+  // must go out within the importance broadcast, so 16 lanes take only two
+  // steps a lane.
   localparam int VALUE_LANES = PO_BITS / ACC_BITS;
-  localparam int VALUE_GAP = VALUE_LANES;
+  localparam int SCALE_STEPS = (LANES == 16) ? 2 : 4;
+  localparam int VALUE_GAP = SCALE_STEPS * VALUE_LANES;
 
   // A fill taken at the east edge is written by then
   localparam int FILL_DRAIN = 1 + COLUMNS + FILL_LAT;

@@ -2,7 +2,8 @@
 // A pair of candidates enters the presort register, which compares the two
 // with each other and with the list as it will be in the next cycle. The
 // list then inserts the pair in one cycle: each entry keeps its value,
-// takes its upper neighbour's, the one two above, or a candidate.
+// takes its upper neighbour's, the one two above, or a candidate. Every
+// entry has its own clock gate and is clocked only when it changes.
 module topk_list
   import mismi_pkg::*;
   import spine_pkg::*;
@@ -22,13 +23,20 @@ module topk_list
   output logic [ENTRY_BITS-1:0]   last_entry
 );
 
-  localparam int KEY_BITS = SCORE_BITS + SLOT_BITS;
+  localparam int SLICE_BITS = 3;
+  localparam int KEY_BITS = SCORE_BITS + SLICE_BITS;
   localparam int N = LIST_ENTRIES;
 
-  // A higher score wins and a lower slot breaks a tie, so the sort key is
-  // the score with its sign flipped followed by the inverted slot.
+  // A higher score wins and a lower slot breaks a tie. The key compares
+  // only the slice part of the slot, which is enough because every pass
+  // starts on a cleared list and each slice sends its candidates in slot
+  // order. An entry of equal score that arrived earlier from the same slice
+  // has the lower slot, so only a candidate from a lower slice can pass it.
+  // The north and south candidates of one cycle keep this order too. The
+  // key is the score with its sign flipped followed by the inverted slice.
   function automatic logic [KEY_BITS-1:0] rank_key(input logic [ENTRY_BITS-1:0] entry);
-    return {~entry[SCORE_BITS-1], entry[SCORE_BITS-2:0], ~entry[SCORE_BITS+:SLOT_BITS]};
+    return {~entry[SCORE_BITS-1], entry[SCORE_BITS-2:0],
+            ~entry[SCORE_BITS+SLOT_BITS-SLICE_BITS+:SLICE_BITS]};
   endfunction
 
   // True when cand ranks above entry. An invalid entry ranks below
@@ -69,34 +77,29 @@ module topk_list
   end
 
   // Presort register. The pair is kept in arrival order with a swap bit,
-  // so the swap compare does not also have to steer the data.
+  // so the swap compare does not also have to steer the data. The compare
+  // bits have no reset, because clear_last is reset high and hides them in
+  // the first cycle after a reset, by which time they have been written.
   logic clear_last;
   logic swap_last;
   logic [N-1:0] a_old, b_old, a_above_last, b_above_last;
   logic [1:0] a_pair, b_pair;
 
   always_ff @(posedge clk) begin
+    x_last <= cand_x[INPUT_COPIES - 1];
+    y_last <= cand_y[INPUT_COPIES - 1];
+    swap_last <= swap;
+    a_old <= x_vs_list | y_vs_list;
+    b_old <= x_vs_list & y_vs_list;
+    a_pair <= x_vs_pair | y_vs_pair;
+    b_pair <= x_vs_pair & y_vs_pair;
+    a_above_last <= a_above;
+    b_above_last <= b_above;
     if (!rst_n) begin
-      x_last <= '0;
-      y_last <= '0;
-      swap_last <= 1'b0;
-      a_old <= '0;
-      b_old <= '0;
-      a_pair <= '0;
-      b_pair <= '0;
-      a_above_last <= '0;
-      b_above_last <= '0;
+      x_last[ENTRY_BITS-1] <= 1'b0;
+      y_last[ENTRY_BITS-1] <= 1'b0;
       clear_last <= 1'b1;
     end else begin
-      x_last <= cand_x[INPUT_COPIES - 1];
-      y_last <= cand_y[INPUT_COPIES - 1];
-      swap_last <= swap;
-      a_old <= x_vs_list | y_vs_list;
-      b_old <= x_vs_list & y_vs_list;
-      a_pair <= x_vs_pair | y_vs_pair;
-      b_pair <= x_vs_pair & y_vs_pair;
-      a_above_last <= a_above;
-      b_above_last <= b_above;
       clear_last <= clear;
     end
   end
@@ -150,52 +153,56 @@ module topk_list
   assign b_above = follow_moves(b_old, b_pair, cand_b[ENTRY_BITS-1], clear_last,
                                 keep_last, take_a_last, up1_last, take_b_last, up2_last);
 
-  // Insertion
-  logic [ENTRY_BITS-1:0] entries_next [N];
+  // Insertion. An entry is clocked only when the better candidate ranks
+  // above it, so its mux has no term for keeping the old value.
+  for (genvar i = 0; i < N; i++) begin : entry
+    logic a_prev, b_prev, b_prev2;
+    logic take_a, take_up1, take_b, take_up2;
+    logic [ENTRY_BITS-1:0] next, value;
+    logic entry_clk;
 
-  always_comb begin
-    for (int i = 0; i < N; i++) begin
-      logic a_prev, b_prev, b_prev2;
-      logic keep, take_a, take_up1, take_b, take_up2;
+    if (i == 0) begin : first
+      assign a_prev = 1'b0;
+      assign b_prev = 1'b0;
+      assign b_prev2 = 1'b0;
+    end else if (i == 1) begin : second
+      assign a_prev = a_above[i - 1];
+      assign b_prev = b_above[i - 1];
+      assign b_prev2 = 1'b0;
+    end else begin : other
+      assign a_prev = a_above[i - 1];
+      assign b_prev = b_above[i - 1];
+      assign b_prev2 = b_above[i - 2];
+    end
 
-      a_prev = (i >= 1) ? a_above[(i >= 1) ? i - 1 : 0] : 1'b0;
-      b_prev = (i >= 1) ? b_above[(i >= 1) ? i - 1 : 0] : 1'b0;
-      b_prev2 = (i >= 2) ? b_above[(i >= 2) ? i - 2 : 0] : 1'b0;
+    assign take_a = !a_prev;
+    assign take_up1 = a_prev && !b_prev;
+    assign take_b = b_prev && !b_prev2;
+    assign take_up2 = b_prev2;
 
-      keep = !a_above[i];
-      take_a = a_above[i] && !a_prev;
-      take_up1 = a_prev && !b_prev;
-      take_b = b_prev && !b_prev2;
-      take_up2 = b_prev2;
-
-      entries_next[i] = ({ENTRY_BITS{keep}} & entries[i])
-                      | ({ENTRY_BITS{take_a}} & cand_a)
-                      | ({ENTRY_BITS{take_b}} & cand_b);
+    always_comb begin
+      next = ({ENTRY_BITS{take_a}} & cand_a) | ({ENTRY_BITS{take_b}} & cand_b);
       if (i >= 1)
-        entries_next[i] |= {ENTRY_BITS{take_up1}} & entries[(i >= 1) ? i - 1 : 0];
+        next |= {ENTRY_BITS{take_up1}} & entries[(i >= 1) ? i - 1 : 0];
       if (i >= 2)
-        entries_next[i] |= {ENTRY_BITS{take_up2}} & entries[(i >= 2) ? i - 2 : 0];
+        next |= {ENTRY_BITS{take_up2}} & entries[(i >= 2) ? i - 2 : 0];
     end
-  end
 
-  // The list is clocked only when a candidate gets in, which is the case
-  // exactly when the better one ranks above the last entry
-  logic list_clk;
+    clock_gate gate (
+      .clk(clk),
+      .enable(a_above[i] || clear || !rst_n),
+      .test_enable(scan_en || test_mode),
+      .gated_clk(entry_clk)
+    );
 
-  clock_gate list_gate (
-    .clk(clk),
-    .enable(a_above[N-1] || clear || !rst_n),
-    .test_enable(scan_en || test_mode),
-    .gated_clk(list_clk)
-  );
-
-  always_ff @(posedge list_clk) begin
-    for (int i = 0; i < N; i++) begin
+    // Only the valid bit is cleared
+    always_ff @(posedge entry_clk) begin
+      value <= next;
       if (!rst_n || clear)
-        entries[i] <= '0;
-      else
-        entries[i] <= entries_next[i];
+        value[ENTRY_BITS-1] <= 1'b0;
     end
+
+    assign entries[i] = value;
   end
 
   // Read ports, with a one-hot select to keep the read mux shallow
