@@ -348,7 +348,7 @@ def ring_reset(case):
 
 # Output beats in cycles after the fourth query beat, measured on the bench at 0.9375 ns
 # and 8 lanes without stall. The bench asserts the reset one cycle after the wait ends.
-RESULT_BEATS_CYCLES = (2448, 2504)
+RESULT_BEATS_CYCLES = (2468, 2692)
 MAP_BEAT_CYCLES = 2933
 MESSAGE_RESET_WAIT = (RESULT_BEATS_CYCLES[1] + MAP_BEAT_CYCLES) // 2 - 1
 
