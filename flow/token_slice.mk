@@ -61,7 +61,7 @@ token_slice-synth: $(TS_BUILD)/1_synth.v
 TS_SETUP := $(TS_FLOW)/setup.tcl flow/common/asap7.tcl flow/common/area.tcl $(TS_FUNC_SDC)
 TS_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_COMMON=flow/common TS_FLOW=$(TS_FLOW) THREADS=$(TS_THREADS) LANES=$(TS_LANES) \
   FUNC_SDC=$(TS_FUNC_SDC) SHIFT_SDC=$(TS_SHIFT_SDC) SYNTH_NETLIST=$(TS_BUILD)/1_synth.v \
-  REPORTS=$(TS_BUILD)/reports
+  REPORTS=$(TS_BUILD)/reports FLOW_SDC=$(TS_FLOW)/flow.sdc
 TS_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(TS_THREADS) -exit
 
 # $(call ts_stage,NAME,NUMBER,INPUT,EXTRA_FILES)
@@ -90,6 +90,48 @@ $(eval $(call ts_stage,global_place,8,$(TS_BUILD)/7_scan.odb,flow/common/scan.tc
 $(eval $(call ts_stage,spares,9,$(TS_BUILD)/8_global_place.odb,flow/common/units.tcl))
 $(eval $(call ts_stage,place,10,$(TS_BUILD)/9_spares.odb,$(TS_FLOW)/timing.tcl flow/common/report.tcl flow/common/scan.tcl flow/common/units.tcl))
 
+# From the clock tree on, every stage reads the flow constraints
+TS_BACKEND := $(TS_FLOW)/backend.tcl $(TS_FLOW)/flow.sdc flow/common/report.tcl
+$(eval $(call ts_stage,cts,11,$(TS_BUILD)/10_place.odb,$(TS_BACKEND)))
+$(eval $(call ts_stage,global_route,12,$(TS_BUILD)/11_cts.odb,$(TS_BACKEND)))
+$(eval $(call ts_stage,route,13,$(TS_BUILD)/12_global_route.odb,$(TS_BACKEND)))
+$(eval $(call ts_stage,fill,14,$(TS_BUILD)/13_route.odb,$(TS_BACKEND)))
+
+# Final database
+# The database, DEF and netlist are written before extraction, which drops
+# the router's patches. The SPEF serves the reports and the views.
+$(TS_BUILD)/stamps/final.sum: FORCE
+	$(call ts_stamp,$(TS_FLOW)/final.tcl $(TS_SETUP) $(TS_BACKEND),$(TS_THREADS))
+
+$(TS_BUILD)/final.odb: $(TS_BUILD)/14_fill.odb $(TS_BUILD)/stamps/final.sum
+	$(call ts_timed,$(TS_ENV) STAGE_IN=$< STAGE_OUT=$(TS_BUILD)/final $(TS_OPENROAD) $(TS_FLOW)/final.tcl \
+	  > $(TS_BUILD)/logs/final.log 2>&1 || { tail -5 $(TS_BUILD)/logs/final.log; false; },final)
+
+.PHONY: token_slice-final
+token_slice-final: $(TS_BUILD)/final.odb
+HELP_TARGETS += token_slice-final
+
+# GDS
+# The platform's KLayout stream, with a technology file whose LEF paths
+# count from the DEF's folder. The SRAMs have no layout and stay empty.
+TS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TS_LEFS := $(TS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach name,fakeram_256x64 fakeram_256x128 fakeram7_64x28,$(TS_PLATFORM)/lef/$(name).lef)
+TS_GDS := $(foreach vt,L R SL,$(TS_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+$(TS_BUILD)/final.gds: $(TS_BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TS_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TS_BUILD)/klayout.lyt --lef-files $(TS_LEFS) --reference-dir $(TS_BUILD)
+	$(call ts_timed,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=token_slice -rd in_def=$(TS_BUILD)/final.def \
+	  -rd in_files="$(TS_GDS)" -rd seal_file= -rd out_file=$(TS_BUILD)/final.new.gds -rd tech_file=$(TS_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TS_BUILD)/logs/gds.log 2>&1 || { tail -5 $(TS_BUILD)/logs/gds.log; false; },gds)
+	mv $(TS_BUILD)/final.new.gds $@
+
+.PHONY: token_slice-gds
+token_slice-gds: $(TS_BUILD)/final.gds
+HELP_TARGETS += token_slice-gds
+
 # Timing reports of the placed slice in both modes, at any time
 .PHONY: token_slice-timing
 token_slice-timing: $(TS_BUILD)/10_place.odb
@@ -108,10 +150,15 @@ TS_CORNERS := ss tt ff
 $(TS_BUILD)/stamps/views.sum: FORCE
 	$(call ts_stamp,$(TS_FLOW)/views.tcl $(TS_SETUP),$(TS_THREADS) $(TS_CORNERS))
 
-$(TS_VIEWS)/token_slice_%.lib: $(TS_BUILD)/10_place.odb $(TS_BUILD)/stamps/views.sum
+# They come from the final database and its SPEF once those exist, and from
+# the placed database before.
+TS_VIEWS_ODB := $(if $(wildcard $(TS_BUILD)/final.odb),$(TS_BUILD)/final.odb,$(TS_BUILD)/10_place.odb)
+TS_VIEWS_SPEF := $(if $(wildcard $(TS_BUILD)/final.odb),$(TS_BUILD)/final.spef)
+
+$(TS_VIEWS)/token_slice_%.lib: $(TS_VIEWS_ODB) $(TS_BUILD)/stamps/views.sum
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(TS_FUNC_SDC) > $(TS_VIEWS)/token_slice_$*.sdc
-	$(call ts_timed,$(TS_ENV) STAGE_IN=$< CORNERS=$* VIEWS=$(TS_VIEWS) VIEWS_SDC=$(TS_VIEWS)/token_slice_$*.sdc \
+	$(call ts_timed,$(TS_ENV) STAGE_IN=$< SPEF=$(TS_VIEWS_SPEF) CORNERS=$* VIEWS=$(TS_VIEWS) VIEWS_SDC=$(TS_VIEWS)/token_slice_$*.sdc \
 	  $(TS_OPENROAD) $(TS_FLOW)/views.tcl > $(TS_BUILD)/logs/views_$*.log 2>&1 \
 	  || { tail -5 $(TS_BUILD)/logs/views_$*.log; false; },views_$*)
 

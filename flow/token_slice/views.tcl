@@ -1,12 +1,21 @@
-# Timing model and abstract of the placed token slice, one corner a session
+# Timing model and abstract of the token slice, one corner a session
 source $::env(TS_FLOW)/setup.tcl
+
+# A routed slice is read with its tree built and its extracted parasitics
+set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+if {$routed} { set ::clock_tree_built 1 }
 
 set corner $::env(CORNERS)
 read_kit_libs $corner $slice_macros
 read_db $::env(STAGE_IN)
-read_sdc $::env(VIEWS_SDC)
 set_kit_rc
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(SPEF)
+  read_sdc $::env(VIEWS_SDC)
+} else {
+  read_sdc $::env(VIEWS_SDC)
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name token_slice_$corner -cell_name token_slice \
   $::env(VIEWS)/token_slice_$corner.lib
