@@ -47,6 +47,15 @@ database.
      - not run
      - not run
      - 17,870
+   * - ``slice-8-routed``
+     - ``token_slice``, 8
+     - GDS and a full sign-off run
+     - +34.6
+     - 0
+     - -6.4 (SS), -5.4 (FF)
+     - 0
+     - 4
+     - 17,870
    * - ``top-standin``
      - ``mismi_sae``, 16
      - placement (stand-in slice views)
@@ -103,6 +112,40 @@ Records
 
 .. image:: token_slice_place.png
    :width: 400
+
+``slice-8-routed`` (sign-off of the slice, on the 130 x 137 um floorplan)
+   The clock tree hangs the SRAM clock pins on the register tree and takes
+   its wire RC from M5. After the tree setup was -15.1 ps and hold
+   -95.2 ps, and repair at SS and FF with the SDC read again gave -0.9 ps
+   and +10.0 ps with 5,863 hold buffers (4.2% of the area). Global route
+   had no overflow (M2 31%, M3 35%) and closed at +2.4 ps after repair.
+   Detailed routing took 53 minutes and ended with
+   ``[INFO DRT-0199] Number of violations = 4.``, all M4 spacing where the
+   bottom pin of a stacked SRAM meets the macro below it. The full
+   ``signoff run`` ended in FAIL. These checks pass: lock, design, bench,
+   coverage, gatesim, size, equiv, rtl, structure, crossings, placement,
+   macros, grid, antenna, power, drc, lvs, corners, parasitics,
+   electrical, sdc, constrained and exceptions. These fail:
+
+   - slack: hold -6.384 ps at SS on ``fb_data[3]`` to ``fb_data_q[3]``
+     (3 of 10,184 endpoints), -5.434 ps at FF; setup +34.6 ps;
+   - routing: the 4 markers, and 16 shorts of the M2 rails into the SRAM
+     obstructions (``VDD to the obstruction of ...key_high/macro on M2``);
+   - ir: 1.5844% on VDD and 1.384% on VSS at the west token table,
+     against 0.8%;
+   - clocks: 74.448 ps of clock-pin slew at TT on 3 spare flops, against
+     60 ps;
+   - mutants: 20 of 30 drawn in the slice's modules caught.
+
+   A post-route hold repair stopped with ``[ERROR GRT-0116] Global routing
+   finished with congestion`` and was taken out of the flow. The fixes that
+   follow from the record: a gap between the stacked SRAMs, rails cut at
+   the macro edges, more M5 and M6 straps over the token tables, and hold
+   margin on the fill ports before routing. The committed floorplan was
+   widened after this run, so it has to be routed again.
+
+.. image:: token_slice_routed.png
+   :width: 350
 
 ``top-standin`` and ``top-8``
    With stand-in slice views the placed top missed by 321 ps, on the
