@@ -285,6 +285,15 @@ def last_token(case):
     result = case.query([0] * mm.DIMS)
     check(result.listed == slots[:32] and 1023 not in result.listed, "ties go to low slots")
 
+    # Slices 0 and 1 send in alternate cycles, so their equal candidates meet in the list
+    case.comment("20 equal best keys in slice 0 and 20 in slice 1, the cut inside the tie")
+    tied_key = source.vector(30.0)
+    tied = [slot for first in (0, mm.SLICE_TOKENS) for slot in range(first + 40, first + 60)]
+    for slot in tied:
+        case.fill_token(slot, tied_key, source.uniform_vector())
+    result = case.query([clip(1.5 * k) for k in tied_key])
+    check(sorted(result.listed) == tied[:32], "slice 0 ranks first, then the lowest slots of slice 1")
+
 
 def beats_with(case, query, settings):
     """Beats that the next query would give if the core held other settings."""
