@@ -74,6 +74,25 @@ database.
      - not run
      - not run
      - 171,047
+   * - ``slice-8-wide``
+     - ``token_slice``, 8
+     - placement
+     - +113.9
+     - 0
+     - -14.9
+     - not run
+     - not run
+     - 17,882
+   * - ``top-8-wide``
+     - ``mismi_sae``, 8
+     - placement
+     - +4.8
+     - 0
+     - +6.9
+     - not run
+     - not run
+     - 171,837
+
 
 Records
 -------
@@ -82,7 +101,10 @@ Records
    ORFS synthesis of the slice gave 36,632 cells at 16 lanes and 29,055 at
    8 lanes (the later RTL gave 35,819 and 28,139). The top level alone gave
    52,702 and 54,415 at its first synthesis and 39,012 and 38,865 on the
-   later RTL. The plan estimates 26,000 a slice and 18,000 for the top, so
+   later RTL. Removing the resets of data registers and restructuring the
+   list, the output buffer and the scaling brought the spine from 45,269 to
+   30,966 cells in a flat Yosys count, and to 38,915 in the flow's own
+   synthesis (run ``top-8-wide``). The plan estimates 26,000 a slice and 18,000 for the top, so
    ``LANES`` was set to 8, which is nearer, and the high pass now takes 1,024
    cycles. The slice is still 8% over its estimate and the top more than
    twice its estimate. The top's excess comes from the two-insertion list
@@ -169,3 +191,32 @@ Records
    a loop index with the slice number, and the fixed slice was proved equal
    to the old one by Yosys's equivalence check. The other cases never needed
    a quota outside slice 0, so only ``ring_reset`` showed it.
+
+``slice-8-wide`` and ``top-8-wide`` (the committed floorplan)
+   With the 132 x 140 um slice the top came out 1.77 to 1. For four slices
+   and three 8 um channels across, and two slices and a 30 um spine down,
+   the slice must be about 11 um wider than tall, so its core went from
+   130.0 x 137.4 um to 139.4 x 128.3 um at the same area. The slice then
+   places at +113.9 ps (56.2% utilization, SLVT 23.1%, spares 2.76%), and
+   the top on the reduced spine RTL at +4.8 ps setup and +6.9 ps hold on a
+   599.0 x 299.7 um die, 1.999 to 1, with SLVT at 16.5% and spares at 3.11%
+   of the spine's cell area. ``scripts/check_floorplan.tcl`` passes at both
+   levels. The spine's static drop at TT reads 0.79%, from the spine's
+   cells alone, because the slice views carry no power.
+
+``mutants-second`` and ``mutants-final``
+   After the fix above, the draw caught 25 of 30 over all modules (85% is
+   needed) and 16 of 20 in control logic. Two survivors were a lost
+   importance write in slice 5 and a stuck list mode in slice 6, which no
+   case reached because importance only moved in slices 1, 3 and 4; a
+   third was a stuck slice bit in the list's tie compare, because no case
+   had equal scores from two north slices at the cut. The cases now spread
+   importance over slices 5 to 7, end ``budget_one`` with a budget of 1,000
+   and put the cut of ``last_token`` inside a tie between slices 0 and 1.
+   The final draw catches 26 of 30 and 17 of 20. The survivors left are
+   the list's second-candidate paths, which never carry a candidate at 8
+   lanes, one bin counter bit in slice 6, the reset of the fill route's
+   valid register, the status measurement's start while a fill drains, a
+   clock gate's scan enable, and the importance clear of a refilled slot
+   in slice 3.
+

@@ -13,9 +13,12 @@ eight hardened token slices (`token_slice`, two banks of four SRAMs each,
 
 ![Placed top level: eight slices around the spine](runs/mismi_sae_place.png)
 
-The picture is the placed top level of run `top-8` (slices grey, spine cells
-colored by unit). The design is **not signed off**: both levels are placed,
-and clock tree, routing, GDS and the full sign-off runs are still open.
+The picture is the placed top level of run `top-8-wide` (slices grey, spine
+cells colored by unit, spare clusters red). The design is **not signed off**.
+Both levels are placed on the committed floorplan. The slice has also been
+taken through clock tree, routing and GDS to a full sign-off run on an
+earlier, narrower floorplan (run `slice-8-routed`), which failed on hold,
+routing, IR drop, clock slew and mutants, and the top has not been routed.
 
 ## Documents
 
@@ -36,21 +39,24 @@ estimates until the routed runs.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice setup +113.6 ps, top +15.6 ps at placement | `slice-8`, `top-8` |
-| hold | met at SS and FF | slice -14.7 ps at FF before the clock tree; top +6.2 ps | `slice-8`, `top-8` |
+| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice setup +113.9 ps and top +4.8 ps at placement; slice +34.6 ps at sign-off | `slice-8-wide`, `top-8-wide`, `slice-8-routed` |
+| hold | met at SS and FF | slice -6.4 ps at SS and -5.4 ps at FF at sign-off (missed); top +6.9 ps at placement | `slice-8-routed`, `top-8-wide` |
 | high pass | 512 cycles at 16 lanes, `cycles x lanes` at most 8,192 | 1,024 cycles at 8 lanes, 8,192 | bench `workload` |
 | lanes | 8 to 16 | 8, the nearer to 26,000 cells a slice | `lanes` |
 | cells a slice | about 26,000 (limit 52,000 x 1.5) | 28,139 at synthesis | `lanes` |
-| cells at the top | about 18,000 (limit 36,000 x 1.5) | 38,865 at synthesis | `lanes` |
-| slice utilization | 56%, spares included | 56.2% | `slice-8` |
-| channels between slices | at most 8 um | 8 um | `top-8` |
-| outline | near 2:1 | 561.4 x 318.1 um, 1.77:1 (missed) | `top-8` |
-| spares | 2% of cell area, one within 15 um of any row point | slice 2.69%, 14.1 um; top 2.24% | `slice-8`, `top-8` |
-| SLVT | at most 25% of cells | slice 23.1% | `slice-8` |
-| revision B stages | 300 ps slack (E4), 100 ps before it (E3) | 569.9 ps and 335.7 ps | `slice-8` |
+| cells at the top | about 18,000 (limit 36,000 x 1.5) | 38,915 at synthesis (missed by a factor of 2.2) | `lanes`, `top-8-wide` |
+| slice utilization | 56%, spares included | 56.2% | `slice-8-wide` |
+| channels between slices | at most 8 um | 8 um | `top-8-wide` |
+| outline | near 2:1 | 599.0 x 299.7 um, 1.999:1 | `top-8-wide` |
+| spares | 2% of cell area, one within 15 um of any row point | slice 2.76%, every row point within 14 um; top 3.11% | `slice-8-wide`, `top-8-wide` |
+| SLVT | at most 25% of cells | slice 23.1%, top 16.5% | `slice-8-wide`, `top-8-wide` |
+| revision B stages | 300 ps slack (E4), 100 ps before it (E3) | 569.9 ps and 335.7 ps at placement | `slice-8` |
 | revision B changes | under 30 gates each | rounding 11 cells, spared slots 4 cells | `eco/README.rst` |
-| routing layers | slices M6, top M7 | set in the flow, not routed yet | |
-| static IR drop | 0.8% slice, 1.2% top | not run | |
+| routing layers | slices M6, top M7 | slice routed to M6; top not routed | `slice-8-routed` |
+| static IR drop | 0.8% slice, 1.2% top | slice 1.58% (missed); spine alone 0.79% at placement | `slice-8-routed`, `top-8-wide` |
+| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, 4 router spacing markers | `slice-8-routed` |
+| bench and mutants | 12 runs under 40 s, mutants 85% and 70% | 12 runs in 7.3 s; 26 of 30 and 17 of 20 caught | `mutants-final` |
+| slice coverage | 90% of lines and branches | passes at the slice | `slice-8-routed` |
 
 ## Building and testing
 
@@ -72,15 +78,31 @@ Other targets: `make token_slice-place`, `make token_slice-views`,
 `make mismi_sae-place` (each stage has its own target and database under
 `build/`), and `python3 model/gen_cases.py` to regenerate the bench cases.
 
+## Own checks
+
+These run in CI next to `signoff` (the top-level scan check, which needs the
+placed top, runs with `make check-scan-top`):
+
+| check | command | what it shows |
+|---|---|---|
+| four-state reset | `make check-reset` (`check-reset-test` for the broken input) | no control output is X or Z after reset, in Icarus from unknown flops |
+| scan shift | `scripts/scan_shift.sh check slice` or `top` (`test` for broken inputs) | a random pattern shifts through every chain traced from the placed netlist |
+| floorplan | `scripts/check_floorplan.tcl` (`scripts/test_check_floorplan.sh`) | utilization, orientations, keep-outs, pin edges, channels, outline, layers, scan |
+
 ## Open
 
-- Clock trees, routing, GDS, views from the routed slice, and full
-  `signoff run` at both levels. `signoff/pending` lists every check that
-  cannot pass yet, with its figure.
-- Hold at FF of the slice (-14.7 ps at placement) waits for the clock tree.
-- The outline is 1.77:1. A slice of about 141 x 130 um with the same area
-  would give 2:1.
-- The top synthesizes to 38,865 cells against an estimate of 18,000, and the
-  slice to 28,139 against 26,000.
-- Scan shift simulation, the four-state simulation, flat timing across the
-  levels, coverage and RTL freeze are not done yet.
+- The slice needs routing again on the committed floorplan, with the fixes
+  that run `slice-8-routed` calls for: a gap between the stacked SRAMs
+  (4 M4 spacing markers), M2 rails cut at the macro edges (16 shorts into
+  SRAM obstructions), more strap over the token tables (1.58% drop against
+  0.8%), hold margin on the fill ports (-6.4 ps), and spare flops on the
+  clock tree (74.4 ps slew against 60). `signoff/pending` lists each miss
+  with its figure.
+- The top has no clock tree, routing or GDS, and no full sign-off run.
+- The mutants drawn in the slice's own run are caught at 20 of 30 (85%
+  needed); the top's draw passes.
+- The top synthesizes to 38,915 cells against an estimate of 18,000. The
+  two-insertion list and the reduce chain are the largest parts; the list's
+  second-candidate paths carry nothing at 8 lanes.
+- Flat timing across the levels, the revision B trial on the routed slice,
+  `make signoff`, and the RTL freeze are not done yet.
