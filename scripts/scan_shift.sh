@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift simulation of the placed slice and top netlists
+# Scan shift simulation of the slice and top netlists
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -31,10 +31,13 @@ write_netlist() {
         || { echo "scan_shift: FAIL, cannot write $netlist"; exit 1; }
 }
 
-write_netlist build/token_slice/10_place.odb "$build/token_slice.v"
+# The placed databases unless told otherwise; make signoff passes the final ones
+slice_db=${SCAN_SHIFT_SLICE_DB:-build/token_slice/10_place.odb}
+top_db=${SCAN_SHIFT_TOP_DB:-build/mismi_sae/3_place.odb}
+write_netlist "$slice_db" "$build/token_slice.v"
 netlists=("$build/token_slice.v")
 if [ "$level" = top ]; then
-    write_netlist build/mismi_sae/3_place.odb "$build/mismi_sae.v"
+    write_netlist "$top_db" "$build/mismi_sae.v"
     netlists+=("$build/mismi_sae.v")
 fi
 

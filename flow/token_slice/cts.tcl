@@ -65,9 +65,15 @@ proc inst_centre {object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each SRAM joins the leaf whose buffer is nearest its clock pin
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# that feeds the nearest register leaf. It then sees one buffer and a short
+# wire after that net, as the flops of the leaf do. Hung on a leaf net
+# itself, two SRAMs 27 um away slowed that leaf's edges, and three spare
+# flops on it saw 74 ps of clock slew in the first routed trial (limit 60).
 set leaves [register_leaves $clock_net]
 if {![llength $leaves]} { error "the tree of core_clk has no register leaves" }
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
 foreach pin $sram_pins {
   lassign [inst_centre $pin] x y
   set best {}
@@ -76,11 +82,25 @@ foreach pin $sram_pins {
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {![llength $best] || $distance < [lindex $best 1]} { set best [list $net $distance] }
   }
-  lassign $best net distance
+  set leaf_net [lindex $best 0]
+  set feed ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} { set feed [[[$iterm getInst] findITerm A] getNet] }
+  }
+  if {$feed eq "" || $feed eq "NULL"} { error "no net feeds the driver of [$leaf_net getName]" }
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clkbuf_$index]
+  set net [odb::dbNet_create $block sram_clk_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
   $pin connect $net
-  puts [format "%s clk on %s, %.1f um away" [[$pin getInst] getName] [$net getName] \
-    [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clk on %s through %s, %.1f um from the leaf %s" [[$pin getInst] getName] [$feed getName] \
+    [$buffer getName] [expr {[lindex $best 1] / double([$block getDbUnitsPerMicron])}] [$leaf_net getName]]
+  incr index
 }
+global_connect
 detailed_placement
 
 # Constraints with the tree built

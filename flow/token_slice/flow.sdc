@@ -11,3 +11,10 @@ unset_case_analysis [get_ports test_mode]
 set enable_clock [at_mean_arrival core_clk]
 set_input_delay {*}$enable_clock 0 [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+
+# Input hold margin
+# Repair keeps 20 ps more hold at every spine input than the interface asks,
+# for the top's wires and for flat timing, which reads hold inside a block a
+# few ps worse than the block alone. In the first routed trial, fill-data
+# inputs repaired to 10 ps here missed by 6 ps on the extracted layout.
+set_input_delay {*}$enable_clock -min -20 [get_ports {core_rst_n slice_id[*] qb_* cmd_* fb_* scan_in[*]}]

@@ -68,6 +68,10 @@ set core_x0 [um [$core xMin]]
 set core_x1 [um [$core xMax]]
 set core_top [um [$core yMax]]
 set channel 20.0
+# Stacked macros stand 1 um apart, so that the router reaches the lowest
+# pins of the upper macro without crowding the macro below (an M4 spacing
+# marker at each of the four meetings in the first routed trial).
+set stack_gap 1.0
 
 proc width_of {inst} { return [um [[$inst getMaster] getWidth]] }
 proc height_of {inst} { return [um [[$inst getMaster] getHeight]] }
@@ -86,7 +90,7 @@ foreach bank [dict keys $banks] {
   set table [dict get $banks $bank table]
   lassign [key_order [dict get $banks $bank keys]] high low
   set key_width [width_of $high]
-  set stack_y [expr {$core_top - [height_of $high] - [height_of $low]}]
+  set stack_y [expr {$core_top - [height_of $high] - $stack_gap - [height_of $low]}]
   if {$side eq "west"} {
     set key_x $core_x0
     set table_x [expr {$key_x + $key_width - [width_of $table]}]
@@ -102,10 +106,17 @@ foreach bank [dict keys $banks] {
   }
   place $high $key_x [expr {$core_top - [height_of $high]}] $key_orient
   place $low $key_x $stack_y $key_orient
-  place $table $table_x [expr {$stack_y - [height_of $table]}] $key_orient
+  place $table $table_x [expr {$stack_y - $stack_gap - [height_of $table]}] $key_orient
   place $value $value_x [expr {$core_top - [height_of $value]}] $value_orient
   set side east
 }
+
+# Rows
+# Rows stop 2 um short of every macro before the grid is drawn, since the
+# followpin rails follow the rows: rails drawn on uncut rows ran 0.4 um into
+# the macros' M2 obstructions in the first routed trial. Row pieces under
+# 14 um are dropped. The taps stage cuts with the same figures.
+cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width 14
 
 # Report and lock
 foreach inst [concat {*}[dict values $by_master]] {
