@@ -8,6 +8,8 @@ import random
 import sys
 from pathlib import Path
 
+import numpy as np
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import mismi_model as mm  # noqa: E402
@@ -182,6 +184,42 @@ def protected(case):
     return mm.PROTECTED_SLOTS if case.model.revision == "B" else 0
 
 
+# Probe queries read three key elements each, with weights 1, 16 and 127, so a
+# key sets its exact score against every probe on its own. A key that is far
+# from a probe scores -16,256 against it, which gives it no weight at any
+# exp_shift used here.
+PROBES = 3
+FAR = None
+
+
+def probe_query(index):
+    query = [0] * mm.DIMS
+    query[3 * index:3 * index + 3] = [1, 16, 127]
+    return query
+
+
+def probe_key(source, *scores):
+    key = source.uniform_vector()
+    for index in range(PROBES):
+        score = scores[index] if index < len(scores) else FAR
+        if score is FAR:
+            key[3 * index:3 * index + 3] = [0, 0, -128]
+        else:
+            high = (score + 8) // 16
+            key[3 * index:3 * index + 3] = [score - 16 * high, high, 0]
+    return key
+
+
+def retire(case, source):
+    """Writes part 0 alone to every live slot, which takes the slot out of use."""
+    for slot in np.flatnonzero(case.model.live):
+        case.fill(int(slot), 0, source.uniform_vector()[:16])
+
+
+def fill_probed(case, source, slot, *scores):
+    case.fill_token(slot, probe_key(source, *scores), source.uniform_vector())
+
+
 # Cases
 
 def workload(case):
@@ -228,6 +266,26 @@ def evict_map(case):
     check(sum(last.live_map) == sum(1 for s in slots if s < protected(case)), "map empties")
     check(any(last.results), "results come from the list before eviction")
 
+    # The threshold bin sits far above the crowd, so every bin between the two
+    # must count as empty in every slice
+    case.comment("one token in bin 7 above 20 in bin 0, budget one above the crowd")
+    probe = Source(12)
+    retire(case, probe)
+    high_slot = 620
+    helpers = [70, 333, 901]
+    crowd = spread_slots(probe, 2, extra=helpers)
+    fill_probed(case, probe, high_slot, 2000)
+    for slot in crowd:
+        fill_probed(case, probe, slot, 1000 if slot in helpers else FAR)
+    case.config(8, 0)
+    rising = case.query(probe_query(0))
+    check(rising.adds[0] >= 224 and rising.counts[0] == len(crowd), "the token leads bin 0 by far")
+    case.config(8, len(crowd) + 1)
+    top = case.query(probe_query(0))
+    check(case.model.importance[high_slot] >> mm.BIN_SHIFT == 7 and not top.halved, "bin 7, no halving")
+    check(top.threshold == 7 and high_slot in top.evicted and not any(top.live_map),
+          "threshold bin 7 takes the whole tile")
+
 
 def budget_one(case):
     source = Source(3)
@@ -246,12 +304,42 @@ def budget_one(case):
     second = case.query(topics.query())
     check(second.evicted == [protected(case) + 1], "then the next lowest slot")
 
+    # Part 0 on its own must clear every live bit, and part 7 on its own set it again
+    case.comment("part 0 alone on every slot empties the tile, part 7 alone refills it")
+    cleared = Source(14)
+    for slot in range(mm.SLOTS):
+        case.fill(slot, 0, cleared.uniform_vector()[:16])
+    empty_tile = case.query(topics.query())
+    check(not any(empty_tile.live_map) and not any(empty_tile.results), "no slot left in use")
+    for slot in range(mm.SLOTS):
+        if slot not in empty:
+            case.fill(slot, 7, cleared.uniform_vector()[:16])
+
     # A budget that reaches the last slice makes every slice's bin count matter
     case.comment("budget 1,000 takes whole slices, lowest first")
     case.config(12, 1000)
     third = case.query(topics.query())
     check(len(third.evicted) == 1000, "budget met")
     check(max(third.evicted) >= 7 * mm.SLICE_TOKENS, "the quota reaches slice 7")
+
+    # 64 tokens of slice 0 climb into bin 3 together, 8 a query, so that
+    # slice's count in one bin passes 63
+    case.comment("64 tokens of slice 0 reach bin 3 in 48 queries, then budget 1")
+    probe = Source(13)
+    retire(case, probe)
+    groups = ([2 * i + 4 for i in range(32)], [2 * i + 5 for i in range(32)])
+    for index, group in enumerate(groups):
+        key = probe_key(probe, *[2000 if k == index else FAR for k in range(2)])
+        for slot in group:
+            case.fill_token(slot, key, probe.uniform_vector())
+    case.config(8, 0)
+    climbs = 48
+    for index in range(climbs):
+        if index == climbs - 1:
+            case.config(8, 1)
+        climb = case.query(probe_query(index % 2))
+        check(sorted(climb.listed) == groups[index % 2] and climb.adds == [8] * 32, "one group a query")
+    check(climb.counts[3] == 64 and climb.evicted == [4], "bin 3 holds all 64, the lowest goes")
 
 
 def last_token(case):
@@ -502,6 +590,56 @@ def importance(case):
     result = case.query(source.vector(30.0))
     check(result.live_map[alone] and not any(result.live_map[s] for s in twins),
           "the dominant token outranks the shared ones")
+
+    # A share one unit off must show. Four tokens share a query and reach
+    # exactly 64, the bottom of bin 1. In the next query a token of slice 0
+    # gets 63 from a product whose low bits sit just below a carry into the
+    # share, and budget 1 evicts it as the only token in bin 0. With a share
+    # one unit high bin 0 would be empty, and the lowest slot of bin 1 would go.
+    case.comment("a share of 63 leaves the probed token alone in bin 0")
+    probe = Source(15)
+    retire(case, probe)
+    lowest, probed, anchor = 5, 90, 200
+    sharers = [300, 555, 810]
+
+    # At exp_shift 8 these distances give weights 810 and 388 next to the anchor's 2048
+    probed_distance, sharer_distance = 252, 442
+    for slot in [lowest] + sharers:
+        fill_probed(case, probe, slot, 2000, 2000 - sharer_distance if slot == sharers[0] else FAR)
+    case.config(8, 0)
+    shared = case.query(probe_query(0))
+    check(shared.adds == [64] * 4, "four equal shares of 64")
+    fill_probed(case, probe, probed, FAR, 2000 - probed_distance)
+    fill_probed(case, probe, anchor, FAR, 2000)
+    case.config(8, 1)
+    result = case.query(probe_query(1))
+    shares = dict(zip(result.listed, result.adds))
+    check(shares[probed] == 63 and result.weights[:3] == [2048, 810, 388], "share of 63 from weight 810")
+    check(result.evicted == [probed], "the probed token goes, the lowest slot of bin 1 stays")
+
+    # Part 7 must clear the importance of a refilled slot in every bank
+    case.comment("refilled slots restart from importance 0")
+    refill = Source(16)
+    retire(case, refill)
+    lowest = 6
+    groups = ([lowest, 41, 400, 703], [76, 331, 530, 960])
+    refilled = sorted(groups[0][1:] + groups[1])
+    for index, group in enumerate(groups):
+        for slot in group:
+            fill_probed(case, refill, slot, *[2000 if k == index else FAR for k in range(2)])
+    case.config(8, 0)
+    for index in range(2):
+        shared = case.query(probe_query(index))
+        check(shared.adds[:4] == [64] * 4, "four equal shares of 64")
+    for slot in refilled:
+        fill_probed(case, refill, slot)
+    leader = 1000
+    fill_probed(case, refill, leader, FAR, FAR, 2000)
+    case.config(8, len(refilled))
+    result = case.query(probe_query(2))
+    check(result.counts[0] == len(refilled) and result.evicted == refilled,
+          "the budget takes exactly the refilled slots")
+    check(result.live_map[lowest] and result.live_map[leader], "bin 1 and bin 4 stay")
 
 
 def ordering(case):

@@ -50,8 +50,8 @@ class CaseFileTest(unittest.TestCase):
             queries += case.queries
             fills += case.counts.get(gen_cases.OP_FILL, 0)
         self.assertLessEqual(len(self.built["A"]), 12)
-        # At 8 lanes the whole set simulates in about 8 s, against 40 s allowed
-        self.assertLessEqual(queries, 60)
+        # At 8 lanes the whole set simulates in about 17 s, against 40 s allowed
+        self.assertLessEqual(queries, 120)
         self.assertLessEqual(fills, 24000)
 
 
