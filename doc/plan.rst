@@ -340,6 +340,89 @@ one domain cannot start a transfer, because the core copies settings only on
 a rising synchronized request, and the ring raises the request only from an
 idle handshake.
 
+Floorplan
+---------
+
+The slice is placed eight times, in two rows of four, north slices ``R0``
+with their pins on the south edge and south slices ``MX``, so that every
+slice faces the spine. Its die is 141.588 x 130.41 um, with a 1.08 um
+margin round the core (139.428 x 128.25 um) that keeps the port pins clear
+of the rows and straps.
+
+Both sizes follow from two targets. The top's outline must be near 2:1.
+Across it we have four slices, three 8 um channels and a 4.32 um margin on
+each side, and down it two slices, the 30 um spine and the same margins, so
+``4W + 32.64 = 2 (2H + 38.64)`` and the slice must be 11.16 um wider than
+tall. Its area is then set by a utilization of 56%, counted as standard
+cells (spares, taps and ties included, fill and decap not) and macros over
+the core area. At the first synthesis at 8 lanes that gave 128.25 um of core
+height. The placed slice comes to 56.2% (4,171 um2 of cells, 81 um2 of taps
+and 5,794 um2 of SRAMs in 17,882 um2), and the top to 599.0 x 299.7 um.
+
+In each bank the high-nibble macro sits on the low-nibble macro, with the
+token table under the stack, all on the slice's side edge and 1 um apart so
+that the router reaches the lowest pins of the upper macro. The value macro
+faces the stack across a 20 um channel that holds the bank's SRAM
+registers. The two banks mirror each other, so both stacks sit on the side
+edges and every macro's pin edge faces its own channel. The banks fill the
+north 92 um of the core, and the strip of 36 um between them and the port
+edge holds the lanes, the value MAC and the port registers. Rows stop 2 um
+short of every macro.
+
+In the spine, ``query_bcast`` and ``out_reduce`` sit at the west end,
+``fill_route`` at the east end and ``topk_list`` in the middle. The west
+pins (query, output, ring, clocks, resets and scan) lie within the spine's
+height, and the fill pins on the east edge.
+
+Spares
+~~~~~~
+
+Spare clusters (two ``INVx2`` and one each of ``NAND2x1``, ``NOR2x1``,
+``XOR2x1``, ``AOI21x1``, ``AO22x1`` and ``SDFHx1``, inputs tied low) sit on
+a grid of at most 21 um at both levels. A point of the rows is then at most
+21/sqrt(2) = 14.8 um from a grid point, and a row point left more than
+14 um from every cluster gets its own, which leaves 1 um for legalization
+within the 15 um reach. One more cluster stands beside ``exp2_unit`` and
+beside ``importance_unit``, which revision B changes. The floorplan budget
+counts 2.5% of cell area for spares, and the placed slice has 2.69%.
+
+Power grid
+----------
+
+The static drop may reach 2% of the 0.7 V supply on each rail. A slice's
+drop adds to the top grid's drop at the slice's pins, so the limit is shared
+out as 0.8% inside the slice and 1.2% at the top. Each SRAM is taken at its
+planned power (3 mW for a ``fakeram_256x64``, 5 mW for a
+``fakeram_256x128`` and 1 mW for a ``fakeram7_64x28``), on top of the
+standard cells at the workload's activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - slice
+     - top
+   * - M1, M2
+     - followpin rails
+     - followpin rails
+   * - M5
+     - 0.12 um pairs every 5.4 um, joined to the SRAMs' M4 bars
+     - 0.12 um pairs every 2.16 um
+   * - M6
+     - 0.288 um pairs every 5.4 um, the block's supply pins
+     - 0.288 um pairs every 4.32 um
+   * - M7
+     - none
+     - 0.544 um every 5.4 um, joined to the slices' M6 pins
+   * - M8, M9
+     - none
+     - 1.6 um every 10.8 um, M9 the chip's supply pins
+
+A token table draws about as much current as a key macro from a twelfth of
+its area, so it has a grid of its own with an M5 pair every 1.08 um. With
+only the core grid's three pairs over it, a table dropped 1.58% in the first
+routed trial of the slice.
+
 Test and scan
 -------------
 

@@ -1,4 +1,4 @@
-# Checks that sign-off does not run: scan shift of the placed netlists and four-state reset of the RTL
+# Checks that sign-off does not run, and the full sign-off of both levels
 
 # The scan checks read the placed databases as they stand, so place first
 .PHONY: check-scan check-scan-slice check-scan-top check-scan-test check-reset check-reset-test
@@ -23,3 +23,96 @@ check-reset:
 # Passes only when the RTL copy without the o_valid reset fails the check
 check-reset-test:
 	bash scripts/reset_x.sh test
+
+# Flat timing and clock skew across the two levels, on the final netlists and parasitics
+.PHONY: check-flat-timing check-flat-timing-test check-clock-skew
+HELP_TARGETS += check-flat-timing check-flat-timing-test check-clock-skew
+
+check-flat-timing:
+	bash scripts/flat_timing.sh timing
+
+check-clock-skew:
+	bash scripts/flat_timing.sh skew
+
+# Passes only when every broken input fails the flat checks
+check-flat-timing-test:
+	bash scripts/test_flat_timing.sh full
+
+# Cell mix of each level, and the check's own broken copies of the placed slice
+.PHONY: check-cells check-cells-slice check-cells-top check-cells-test
+HELP_TARGETS += check-cells check-cells-slice check-cells-top check-cells-test
+CHECK_CELLS_SLICE_DB ?= build/token_slice/final.odb
+CHECK_CELLS_TOP_DB ?= build/mismi_sae/6_final.odb
+
+check-cells: check-cells-slice check-cells-top
+
+check-cells-slice:
+	CHECK_DB=$(CHECK_CELLS_SLICE_DB) openroad -exit -no_init -no_splash -threads 1 scripts/check_cells.tcl
+
+check-cells-top:
+	CHECK_DB=$(CHECK_CELLS_TOP_DB) openroad -exit -no_init -no_splash -threads 1 scripts/check_cells.tcl
+
+check-cells-test:
+	bash scripts/test_check_cells.sh build/token_slice/10_place.odb
+
+# IR drop of each level from its sign-off report
+.PHONY: check-ir check-ir-test
+HELP_TARGETS += check-ir check-ir-test
+
+check-ir:
+	python3 scripts/check_ir.py build/signoff/token_slice/report.json build/signoff/mismi_sae/report.json
+
+check-ir-test:
+	bash scripts/test_check_ir.sh
+
+# Full sign-off
+# Both levels are built to GDS at the thread counts that their flows pin,
+# and a failed build stops the run. Every check then runs to its end, in order, because the
+# top's levels check and check_ir read the slice's run. Each check leaves a
+# result line, and the table of them ends the run.
+.PHONY: signoff
+HELP_TARGETS += signoff
+SIGNOFF_THREADS := 8
+SIGNOFF_RESULTS := build/own_checks/signoff
+SIGNOFF_BUILD = $(MAKE)
+
+SIGNOFF_CHECKS := signoff.token_slice signoff.mismi_sae flat_timing clock_skew cells.token_slice cells.mismi_sae \
+  ir floorplan.token_slice floorplan.mismi_sae scan_shift.token_slice scan_shift.mismi_sae reset_x
+SIGNOFF_RUN_signoff.token_slice := signoff run signoff/token_slice.toml -j $(SIGNOFF_THREADS) --out build/signoff/token_slice
+SIGNOFF_RUN_signoff.mismi_sae := signoff run signoff/mismi_sae.toml -j $(SIGNOFF_THREADS) --out build/signoff/mismi_sae
+SIGNOFF_RUN_flat_timing := bash scripts/flat_timing.sh timing
+SIGNOFF_RUN_clock_skew := bash scripts/flat_timing.sh skew
+SIGNOFF_RUN_cells.token_slice := env CHECK_DB=build/token_slice/final.odb openroad -exit -no_init -no_splash -threads 1 scripts/check_cells.tcl
+SIGNOFF_RUN_cells.mismi_sae := env CHECK_DB=build/mismi_sae/6_final.odb openroad -exit -no_init -no_splash -threads 1 scripts/check_cells.tcl
+SIGNOFF_RUN_ir := python3 scripts/check_ir.py build/signoff/token_slice/report.json build/signoff/mismi_sae/report.json
+SIGNOFF_RUN_floorplan.token_slice := env CHECK_DB=build/token_slice/final.odb CHECK_SETTINGS=flow/token_slice/setup.tcl \
+  openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
+SIGNOFF_RUN_floorplan.mismi_sae := env CHECK_DB=build/mismi_sae/6_final.odb CHECK_SETTINGS=flow/mismi_sae/settings.tcl \
+  openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
+SIGNOFF_RUN_scan_shift.token_slice := env SCAN_SHIFT_SLICE_DB=build/token_slice/final.odb bash scripts/scan_shift.sh check slice
+SIGNOFF_RUN_scan_shift.mismi_sae := env SCAN_SHIFT_SLICE_DB=build/token_slice/final.odb \
+  SCAN_SHIFT_TOP_DB=build/mismi_sae/6_final.odb bash scripts/scan_shift.sh check top
+SIGNOFF_RUN_reset_x := bash scripts/reset_x.sh check
+
+signoff:
+	$(SIGNOFF_BUILD) token_slice-gds token_slice-views
+	$(SIGNOFF_BUILD) mismi_sae-gds
+	rm -rf $(SIGNOFF_RESULTS)
+	$(MAKE) -j1 $(SIGNOFF_CHECKS:%=$(SIGNOFF_RESULTS)/%.result)
+	@echo "check                   result   time  last line of its log in $(SIGNOFF_RESULTS)"
+	@cat $(SIGNOFF_CHECKS:%=$(SIGNOFF_RESULTS)/%.result)
+	@passed=$$(cat $(SIGNOFF_CHECKS:%=$(SIGNOFF_RESULTS)/%.result) | awk '$$2 == "PASS"' | wc -l); \
+	  echo "signoff: $$passed of $(words $(SIGNOFF_CHECKS)) checks passed"; \
+	  [ "$$passed" -eq $(words $(SIGNOFF_CHECKS)) ]
+
+# A check's result line: its name, PASS or FAIL by exit code, its time and
+# its log's last line. A sign-off run that ends OPEN exits 0 but is no pass.
+$(SIGNOFF_RESULTS)/%.result:
+	@mkdir -p $(@D)
+	@test -n '$(SIGNOFF_RUN_$*)' || { echo "no command for check $*"; exit 1; }
+	@echo "running $*"
+	@start=$$(date +%s); \
+	  if $(SIGNOFF_RUN_$*) > $(@D)/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  if [ $$result = PASS ] && tail -1 $(@D)/$*.log | grep -q '^SIGNOFF OPEN'; then result=OPEN; fi; \
+	  printf '%-23s %-6s %5d s  %s\n' $* $$result $$(( $$(date +%s) - start )) "$$(tail -1 $(@D)/$*.log)" > $@; \
+	  cat $@

@@ -43,6 +43,12 @@ step model python3 -m unittest discover -s tests/model
 signoff_step mismi_sae.function signoff/mismi_sae.toml --only lock,design,bench,mutants -j 8
 signoff_step token_slice.function signoff/token_slice.toml --only lock,design
 
+# Line and branch coverage of the RTL by the top's bench
+signoff_step mismi_sae.coverage signoff/mismi_sae.toml --only coverage -j 8
+
+# IR split check on broken reports
+step check_ir.test bash scripts/test_check_ir.sh build/ci/check_ir_test
+
 # Four-state reset check of the RTL, and its broken input
 step reset_x make check-reset
 step reset_x.test make check-reset-test
@@ -57,6 +63,14 @@ step token_slice.floorplan env CHECK_DB=build/token_slice/10_place.odb \
     openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 step check_floorplan.test bash scripts/test_check_floorplan.sh \
     build/token_slice/10_place.odb flow/token_slice/setup.tcl build/ci/check_floorplan_test
+
+# Cell mix of the placed slice, and the check's own broken copies
+step token_slice.cells env CHECK_DB=build/token_slice/10_place.odb \
+    openroad -exit -no_init -no_splash -threads 1 scripts/check_cells.tcl
+step check_cells.test bash scripts/test_check_cells.sh build/token_slice/10_place.odb build/ci/check_cells_test
+
+# Flat timing and clock skew on inputs that cannot load
+step flat_timing.test bash scripts/test_flat_timing.sh quick build/ci/flat_timing_test
 
 # Scan shift through both chains of the placed slice, and its broken inputs
 step scan_shift.slice bash scripts/scan_shift.sh check slice

@@ -88,6 +88,10 @@ placed top, runs with `make check-scan-top`):
 | four-state reset | `make check-reset` (`check-reset-test` for the broken input) | no control output is X or Z after reset, in Icarus from unknown flops |
 | scan shift | `scripts/scan_shift.sh check slice` or `top` (`test` for broken inputs) | a random pattern shifts through every chain traced from the placed netlist |
 | floorplan | `scripts/check_floorplan.tcl` (`scripts/test_check_floorplan.sh`) | utilization, orientations, keep-outs, pin edges, channels, outline, layers, scan |
+| flat timing | `make check-flat-timing` (`check-flat-timing-test` for broken inputs) | setup and hold slack, failing endpoints and the worst paths across the slice ports, flat in sta at SS and FF in both modes |
+| clock skew | `make check-clock-skew` | clock arrival at the registers on both sides of the slice ports, and the skew between the sides' means against the clock uncertainty |
+| cell mix | `make check-cells` (`check-cells-test`) | SLVT at most 25% of cells, spares at least 2% of cell area and within 15 um of every row point, at each level |
+| IR split | `make check-ir` (`check-ir-test`) | static drop from each level's sign-off report, at most 0.8% in the slice and 1.2% at the top |
 
 ## Open
 
