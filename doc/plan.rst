@@ -357,7 +357,8 @@ tall. Its area is then set by a utilization of 56%, counted as standard
 cells (spares, taps and ties included, fill and decap not) and macros over
 the core area. At the first synthesis at 8 lanes that gave 128.25 um of core
 height. The placed slice comes to 56.2% (4,171 um2 of cells, 81 um2 of taps
-and 5,794 um2 of SRAMs in 17,882 um2), and the top to 599.0 x 299.7 um.
+and 5,794 um2 of SRAMs in 17,882 um2, run ``slice-8-final``), and the top
+to 599.0 x 299.7 um.
 
 In each bank the high-nibble macro sits on the low-nibble macro, with the
 token table under the stack, all on the slice's side edge and 1 um apart so
@@ -384,7 +385,8 @@ a grid of at most 21 um at both levels. A point of the rows is then at most
 14 um from every cluster gets its own, which leaves 1 um for legalization
 within the 15 um reach. One more cluster stands beside ``exp2_unit`` and
 beside ``importance_unit``, which revision B changes. The floorplan budget
-counts 2.5% of cell area for spares, and the placed slice has 2.69%.
+counts 2.5% of cell area for spares, and the placed slice has 2.69% (run
+``slice-8-final``).
 
 Power grid
 ----------
@@ -420,8 +422,9 @@ standard cells at the workload's activity.
 
 A token table draws about as much current as a key macro from a twelfth of
 its area, so it has a grid of its own with an M5 pair every 1.08 um. With
-only the core grid's three pairs over it, a table dropped 1.58% in the first
-routed trial of the slice.
+only the core grid's three pairs over it, a table dropped 1.58% in run
+``slice-8-routed``, and with its own grid the whole slice drops 0.63% in run
+``slice-8-final``.
 
 Test and scan
 -------------

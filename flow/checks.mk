@@ -85,9 +85,11 @@ SIGNOFF_RUN_clock_skew := bash scripts/flat_timing.sh skew
 SIGNOFF_RUN_cells.token_slice := env CHECK_DB=build/token_slice/final.odb openroad -exit -no_init -no_splash -threads 1 scripts/check_cells.tcl
 SIGNOFF_RUN_cells.mismi_sae := env CHECK_DB=build/mismi_sae/6_final.odb openroad -exit -no_init -no_splash -threads 1 scripts/check_cells.tcl
 SIGNOFF_RUN_ir := python3 scripts/check_ir.py build/signoff/token_slice/report.json build/signoff/mismi_sae/report.json
-SIGNOFF_RUN_floorplan.token_slice := env CHECK_DB=build/token_slice/final.odb CHECK_SETTINGS=flow/token_slice/setup.tcl \
+# The plan's utilization is that of the placed design, before the clock
+# tree and the repairs, so the floorplan check reads the placed databases
+SIGNOFF_RUN_floorplan.token_slice := env CHECK_DB=build/token_slice/10_place.odb CHECK_SETTINGS=flow/token_slice/setup.tcl \
   openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
-SIGNOFF_RUN_floorplan.mismi_sae := env CHECK_DB=build/mismi_sae/6_final.odb CHECK_SETTINGS=flow/mismi_sae/settings.tcl \
+SIGNOFF_RUN_floorplan.mismi_sae := env CHECK_DB=build/mismi_sae/3_place.odb CHECK_SETTINGS=flow/mismi_sae/settings.tcl \
   openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
 SIGNOFF_RUN_scan_shift.token_slice := env SCAN_SHIFT_SLICE_DB=build/token_slice/final.odb bash scripts/scan_shift.sh check slice
 SIGNOFF_RUN_scan_shift.mismi_sae := env SCAN_SHIFT_SLICE_DB=build/token_slice/final.odb \

@@ -92,6 +92,15 @@ database.
      - not run
      - not run
      - 171,837
+   * - ``slice-8-final``
+     - ``token_slice``, 8
+     - GDS and a full sign-off run
+     - +2.9
+     - 0
+     - +12.0 (SS), +4.1 (FF)
+     - 0
+     - 0
+     - 17,882
 
 
 Records
@@ -203,6 +212,63 @@ Records
    of the spine's cell area. ``scripts/check_floorplan.tcl`` passes at both
    levels. The spine's static drop at TT reads 0.79%, from the spine's
    cells alone, because the slice views carry no power.
+
+``slice-8-final`` (sign-off of the slice on the committed floorplan)
+   The slice was routed again with the fixes from ``slice-8-routed``. The
+   stacked SRAMs stand 1 um apart, rows are cut 2 um short of every macro
+   before the grid is drawn, so the followpin rails stop there too, each
+   token table has its own grid with an M5 pair every 1.08 um, each SRAM
+   gets a clock buffer of its own fed from the net above the nearest
+   register leaf, and the flow constraints ask 20 ps more hold at every
+   input than the interface does. Placement gave +106.6 ps at SS and 56.2%
+   utilization. After the tree and repair (6,445 hold buffers) setup was
+   +16.4 ps and hold +7.2 ps; global routing had no overflow (M2 32%, M3
+   34%) and closed at +0.8 ps and +9.4 ps. Detailed routing took
+   46 minutes and ended with ``[INFO DRT-0199] Number of violations = 0.``
+
+   The full ``signoff run`` passes every check of the layout and timing.
+   The figures against ``slice-8-routed``:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - figure
+        - ``slice-8-routed``
+        - ``slice-8-final``
+      * - setup at SS (ps)
+        - +34.6
+        - +2.9
+      * - hold at SS, FF (ps)
+        - -6.4, -5.4
+        - +12.0, +4.1
+      * - router markers, shorts
+        - 4, 16
+        - 0, 0
+      * - IR drop (%)
+        - 1.58
+        - 0.63
+      * - clock-pin slew at TT (ps)
+        - 74.4
+        - 40.4
+      * - utilization after routing (%)
+        - 59.9
+        - 60.3
+
+   The worst setup path is the clock-gating check of a bank's fill gate,
+   from ``seq/word_step[6]``, with the gate clocked 180 ps ahead of the
+   flops. The mutant draw caught 25 of 30 with the top's bench alone, one
+   short of 26. A second bench, ``tb/token_slice_tb.sv``, drives the slice
+   at its own ports (query beats in any order, random and extreme keys)
+   and brings the draw to 26 of 30 (86.7%); the check notes that the
+   release bar counts the design's own bench alone. The five survivors
+   of the top's bench are a repeated table read, a stage clock gate's
+   inverted clock, both halves of each query quarter swapped together and
+   a query beat loaded twice, none of which the top's ports can show, and
+   an out-of-range part-select that Verilator wraps. The run was made
+   without ``--record``, so the record check stays open.
+
+.. image:: token_slice_final.png
+   :width: 350
 
 ``mutants-second`` and ``mutants-final``
    After the fix above, the draw caught 25 of 30 over all modules (85% is
