@@ -80,6 +80,54 @@ set clock_net [[$block findBTerm $spare_clock] getNet]
 set spares {}
 set placed 0
 set spare_area 0
+set centres {}
+
+# One tie cell and the copies, abutted in the row as near x as it has room
+proc add_cluster {cluster row x} {
+  global block tie masters copies clock_net spare_tie spares placed spare_area centres
+  set cells [list [odb::dbInst_create $block $tie ${cluster}_tie]]
+  for {set copy 0} {$copy < $copies} {incr copy} {
+    foreach master $masters {
+      set kind [string tolower [regsub {x[0-9]+$} [regsub {_ASAP7.*} [$master getName] {}] {}]]
+      lappend cells [odb::dbInst_create $block $master ${cluster}_${kind}_$copy]
+    }
+  }
+  set width 0
+  foreach inst $cells { incr width [[$inst getMaster] getWidth] }
+  set left [free_x $row [expr {$x - $width / 2}] $width]
+  lappend centres [list [expr {$left + $width / 2}] [expr {([[$row getBBox] yMin] + [[$row getBBox] yMax]) / 2}]]
+  set tie_net [odb::dbNet_create $block ${cluster}_low]
+  foreach inst $cells {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left [lindex [$row getOrigin] 1]
+    $inst setPlacementStatus FIRM
+    incr left [[$inst getMaster] getWidth]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      if {[$iterm isOutputSignal]} {
+        if {[[$inst getMaster] getName] eq $spare_tie} { $iterm connect $tie_net }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        $iterm connect $clock_net
+      } else {
+        $iterm connect $tie_net
+      }
+    }
+    lappend spares $inst
+    set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+    incr placed
+  }
+}
+
+proc nearest_cluster {x y} {
+  global centres
+  set best 1e18
+  foreach centre $centres {
+    set best [expr {min($best, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+  }
+  return $best
+}
+
+# Grid clusters
 for {set column 0} {$column < $columns} {incr column} {
   for {set line 0} {$line < $lines} {incr line} {
     set x [expr {round($west + ($column + 0.5) * $step_x)}]
@@ -89,41 +137,28 @@ for {set column 0} {$column < $columns} {incr column} {
       set box [$candidate getBBox]
       if {[$box yMin] <= $y && $y < [$box yMax]} { set row $candidate; break }
     }
+    add_cluster "spare_${column}_${line}" $row $x
+  }
+}
 
-    # One tie cell and the copies, abutted in the row
-    set cluster "spare_${column}_${line}"
-    set cells [list [odb::dbInst_create $block $tie ${cluster}_tie]]
-    for {set copy 0} {$copy < $copies} {incr copy} {
-      foreach master $masters {
-        set kind [string tolower [regsub {x[0-9]+$} [regsub {_ASAP7.*} [$master getName] {}] {}]]
-        lappend cells [odb::dbInst_create $block $master ${cluster}_${kind}_$copy]
-      }
-    }
-    set width 0
-    foreach inst $cells { incr width [[$inst getMaster] getWidth] }
-    set left [free_x $row [expr {$x - $width / 2}] $width]
-    set tie_net [odb::dbNet_create $block ${cluster}_low]
-    foreach inst $cells {
-      $inst setOrient [$row getOrient]
-      $inst setLocation $left [lindex [$row getOrigin] 1]
-      $inst setPlacementStatus FIRM
-      incr left [[$inst getMaster] getWidth]
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} continue
-        if {[$iterm isOutputSignal]} {
-          if {[[$inst getMaster] getName] eq $spare_tie} { $iterm connect $tie_net }
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-          $iterm connect $clock_net
-        } else {
-          $iterm connect $tie_net
-        }
-      }
-      lappend spares $inst
-      set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
-      incr placed
+# Gap clusters
+# A grid cluster that finds its sites taken moves along the row, and on the
+# placed top one moved 6 um and left row points 16.9 um from every cluster.
+# Every row point more than 14 um from all clusters gets one of its own,
+# which keeps 1 um of the 15 um reach for the cluster's own width.
+set reach [ord::microns_to_dbu 14.0]
+set gaps 0
+foreach row $rows {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x [ord::microns_to_dbu 1.0]} {
+    if {[nearest_cluster $x $y] > $reach} {
+      add_cluster "spare_gap_$gaps" $row [expr {min(max($x, [$box xMin] + [ord::microns_to_dbu 6.0]), [$box xMax] - [ord::microns_to_dbu 6.0])}]
+      incr gaps
     }
   }
 }
+puts "spares: $gaps gap clusters"
 global_connect
 
 # Spare flops stay free, because a dont_touch flop stops the tree builder
@@ -131,7 +166,7 @@ foreach inst $spares {
   if {![string match SDF* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
 }
 puts [format "spares: %d clusters of %d sets on %.1f x %.1f um, %d cells, %.1f um2, %.2f%% of %.1f um2" \
-  [expr {$columns * $lines}] $copies [ord::dbu_to_microns [expr {round($step_x)}]] \
+  [expr {$columns * $lines + $gaps}] $copies [ord::dbu_to_microns [expr {round($step_x)}]] \
   [ord::dbu_to_microns [expr {round($step_y)}]] $placed \
   [expr {$spare_area / 1e6}] [expr {100.0 * $spare_area / $cell_area}] [expr {$cell_area / 1e6}]]
 
