@@ -5,9 +5,9 @@ The plan was reviewed before the RTL was written, by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 the slice boundary and the corners, the clock and reset plan, and the design's
 own hazards. Rows R1 to R11 come from the first review, rows S1 to S4 from a
-second review of the plan, and rows P1 to P5 were found while the
-specification was written. Each row names the test or run that shows the
-case. The status of each test is in the README.
+second review of the plan, rows P1 to P5 were found while the specification
+was written, and row P6 by the slice's own testbench. Each row names the test
+or run that shows the case. The status of each test is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +118,8 @@ case. The status of each test is in the README.
      - medium
      - Each query takes a copy of the settings when its fourth beat is taken.
      - Bench run ``ring_reset`` (update during a query).
+   * - P6
+     - The slice applies a halving ``OP_HIST`` to the table at the next ``OP_SCORE``. An ``OP_IMPORTANCE`` issued before that adds to the unhalved importance, which the next sweep then halves (a token at 0 given 300 lands in bin 2, not bin 4).
+     - low
+     - None in the RTL, because the spine always runs a high pass between the histogram of one query and the importance step of the next. The slice boundary now states the rule.
+     - Slice bench run ``halve_order``, which issues the commands out of that order and fails. It is kept in the bench and left out of the sign-off runs.

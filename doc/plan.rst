@@ -233,6 +233,14 @@ follow ``OP_VALUE`` or ``OP_IMPORTANCE`` issued in cycle ``c``: entry ``i``
 is on the ports in cycle ``c + 1 + ENTRY_CYCLES*i``. A slice acts only on
 valid entries whose ``slot[9:7]`` equals its ``slice_id``.
 
+A halving ``OP_HIST`` leaves the stored importances as they are and halves
+them as they are read, until the next ``OP_SCORE`` writes the halved values
+back. ``OP_IMPORTANCE`` must therefore not follow a halving ``OP_HIST``
+before an ``OP_SCORE`` has run, which the query sequence guarantees. The
+query must also stay the same from ``OP_SCORE`` to ``OP_REFETCH``, because
+the exact score adds the low-nibble score of the current query to the
+stored high score.
+
 Timing contract
 ~~~~~~~~~~~~~~~
 
