@@ -16,6 +16,7 @@ FORCE:
 include flow/token_slice.mk
 -include flow/mismi_sae.mk
 -include flow/checks.mk
+-include eco/revision_b.mk
 
 # Checks of every landing (.ci/run calls this)
 .PHONY: ci

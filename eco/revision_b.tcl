@@ -1,0 +1,146 @@
+# Revision B on the routed token slice, in spare cells and wires only
+source $::env(TS_FLOW)/setup.tcl
+source $::env(TS_FLOW)/backend.tcl
+source $::env(FLOW_COMMON)/report.tcl
+source [file dirname [info script]]/spare_eco.tcl
+set ::clock_tree_built 1
+open_stage
+set block [ord::get_db_block]
+set out [file rootname $::env(STAGE_OUT)]
+set summary $::env(REPORTS)/revision_b.txt
+file delete $summary
+
+# Changed paths
+# The endpoints are the registers whose D the patch changes, the E3
+# registers beside the new rounding flop, and the rounding flop once it is
+# wired. Each group reports its worst setup slack at ss and hold at ss and ff.
+proc sta_cell {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach cell [get_cells -quiet [string map {[ ? ] ?} $name]] {
+    if {[get_full_name $cell] eq $name} { return $cell }
+  }
+  error "no timing instance for $name"
+}
+
+proc group_slack {insts side corner} {
+  set pins {}
+  foreach inst $insts { lappend pins [get_pins -of_objects [sta_cell $inst] -filter "lib_pin_name == D"] }
+  set path [lindex [find_timing_paths -to $pins -path_delay $side -group_path_count 1 -scenes $corner] 0]
+  if {$path eq ""} { return "   unconstrained" }
+  return [format "%9.1f ps" [sta::time_sta_ui [$path slack]]]
+}
+
+proc report_changed_paths {title groups file} {
+  set lines [list $title]
+  lappend lines [format "  %-28s %12s %12s %12s" group "setup ss" "hold ss" "hold ff"]
+  dict for {group insts} $groups {
+    if {![llength $insts]} continue
+    lappend lines [format "  %-28s %12s %12s %12s" "$group ([llength $insts])" [group_slack $insts max ss] \
+      [group_slack $insts min ss] [group_slack $insts min ff]]
+  }
+  lappend lines [format "  %-28s %9.1f ps %9.1f ps %9.1f ps" "whole slice" [worst_slack_at ss max] \
+    [worst_slack_at ss min] [worst_slack_at ff min]]
+  lappend lines [format "  %-28s %9.1f ps %9.1f ps %9.1f ps" "total negative" [total_slack_at ss max] \
+    [total_slack_at ss min] [total_slack_at ff min]]
+  report_lines $lines $file
+}
+
+set registers [register_index $block]
+proc registers_named {pattern} {
+  global registers
+  set insts {}
+  dict for {name inst} $registers { if {[regexp "^$pattern\$" $name]} { lappend insts $inst } }
+  return $insts
+}
+set groups [dict create \
+  "E4 mantissa" [registers_named {exponent/mantissa\[\d+\]}] \
+  "E3 registers" [registers_named {exponent/(fraction|integer_part)\[\d+\]|exponent/vanishes}] \
+  "swept live bits" [registers_named {importance/swept_live_(even|odd)}]]
+
+# Before, on the routed database's own parasitics
+# The port budgets follow the extracted tree, so the constraints are read
+# again once the parasitics are in.
+foreach corner $corners { read_spef -corner $corner $::env(SPEF_IN) }
+read_sdc $::env(FUNC_SDC)
+report_changed_paths "before, [file tail $::env(STAGE_IN)], extracted" $groups $summary
+
+# Spares
+read_taps $::env(TAPS)
+set list [read_gate_list $::env(GATES)]
+set gates [dict get $list gates]
+set free_before [free_spares $block]
+lassign [pick_spares $gates [dict get $list moves] $registers $free_before] picks free_after
+
+set picked [open $::env(REPORTS)/revision_b_spares.txt w]
+foreach gate $gates {
+  lassign $gate type name pins
+  lassign [dict get $picks $name] inst distance
+  lassign [inst_centre $inst] x y
+  puts $picked [format "%-12s %-6s %-28s at (%6.2f, %6.2f), %5.1f um from its target" \
+    $name $type [$inst getName] $x $y $distance]
+}
+close $picked
+
+# Rewiring and incremental routing
+# Every net whose pins changed loses its wire, the tie nets of the used
+# spares included, and is routed again. Nothing is placed or resized.
+# Detailed routing visits every net of the slice, which takes about two
+# hours on two threads, so DETAILED_ROUTE=0 stops at the global route for a
+# first look, with before and after both on global-route parasitics.
+set detailed [expr {![info exists ::env(DETAILED_ROUTE)] || $::env(DETAILED_ROUTE)}]
+global_route -start_incremental
+if {!$detailed} {
+  estimate_parasitics -global_routing
+  report_changed_paths "before, [file tail $::env(STAGE_IN)], global route" $groups $summary
+}
+set touched [apply_gate_list $block $list $picks $registers]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+if {$detailed} {
+  detailed_route -verbose 1 -output_drc $::env(REPORTS)/revision_b_drc.rpt
+  check_antennas -report_file $::env(REPORTS)/revision_b_antennas.txt
+}
+
+# Outputs, ahead of extraction, as in the final stage
+write_db $out.odb.new
+write_def $out.def
+write_verilog $out.v
+
+# After, extracted or from the global routes
+if {$detailed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out.spef
+  foreach corner $corners { read_spef -corner $corner $out.spef }
+  set parasitics extracted
+} else {
+  estimate_parasitics -global_routing
+  set parasitics "global route"
+}
+read_sdc $::env(FUNC_SDC)
+
+foreach gate $gates {
+  if {[lindex $gate 0] eq "sdfh"} { set round [lindex [dict get $picks [lindex $gate 1]] 0] }
+}
+dict set groups "rounding flop" [list $round]
+report_changed_paths "after, [file tail $out.odb], $parasitics" $groups $summary
+
+set drc_count "not routed in detail"
+if {$detailed} {
+  set drc_file [open $::env(REPORTS)/revision_b_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type} [read $drc_file]]
+  close $drc_file
+}
+report_lines [list "nets rerouted    [llength $touched]" "route violations $drc_count"] $summary
+report_lines [spare_summary $gates $picks $free_before $free_after] $summary
+
+report_checks -path_delay max -to [get_pins -of_objects [sta_cell $round] -filter "lib_pin_name == D"] \
+  -scenes ss -fields {fanout cap slew} > $::env(REPORTS)/revision_b_round.txt
+report_checks -path_delay max -to [get_pins -of_objects [sta_cell [register_inst $registers exponent/mantissa\[1\]]] \
+  -filter "lib_pin_name == D"] -scenes ss -fields {fanout cap slew} > $::env(REPORTS)/revision_b_mantissa.txt
+
+file rename -force $out.odb.new $out.odb
