@@ -264,8 +264,10 @@ Records
    of the top's bench are a repeated table read, a stage clock gate's
    inverted clock, both halves of each query quarter swapped together and
    a query beat loaded twice, none of which the top's ports can show, and
-   an out-of-range part-select that Verilator wraps. The run was made
-   without ``--record``, so the record check stays open.
+   an out-of-range part-select that Verilator wraps. A second run with
+   ``--record`` wrote ``runs/signoff.csv``, and a third, against those
+   figures, ended ``SIGNOFF PASS token_slice: 28 passed; not applicable:
+   frozen, antenna, rebuilt, levels, goals, faults``.
 
 .. image:: token_slice_final.png
    :width: 350
