@@ -33,7 +33,8 @@ export TOP_BUILD TOP_THREADS TOP_LANES TOP_SLICE_LEF TOP_SLICE_LIB_SS TOP_SLICE_
 TOP_OPENROAD = openroad -exit -no_init -threads $(TOP_THREADS)
 HELP_TARGETS += mismi_sae-synth mismi_sae-floorplan mismi_sae-slices mismi_sae-pins mismi_sae-pdn \
   mismi_sae-taps mismi_sae-spares mismi_sae-scan mismi_sae-place mismi_sae-report mismi_sae-check \
-  mismi_sae-check-test
+  mismi_sae-check-test mismi_sae-cts mismi_sae-global_route mismi_sae-route mismi_sae-fill \
+  mismi_sae-final mismi_sae-gds
 
 # A stage's key holds the hashes of its inputs and is rewritten only when they change, so a
 # fresh checkout with new dates rebuilds nothing that is up to date.
@@ -80,15 +81,71 @@ TOP_INPUT_3_place := $(TOP_BUILD)/2_7_scan.odb
 TOP_EXTRA_2_1_floorplan := $(TOP_SLICE_LEF)
 TOP_EXTRA_3_place := constraints/mismi_sae.func.sdc $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF)
 
+# Each stage adds its run time in seconds to logs/times.txt
 define top_stage
 $(eval $(call top_key,$(1),$(TOP_INPUT_$(1)) flow/mismi_sae/$(TOP_SCRIPT_$(1)).tcl \
   flow/mismi_sae/settings.tcl $(TOP_EXTRA_$(1)),$(TOP_INPUT_$(1))))
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).key
+	@start=$$$$(date +%s); \
 	$(TOP_OPENROAD) flow/mismi_sae/$(TOP_SCRIPT_$(1)).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 \
-	  || (tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1)
+	  || { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start ))" >> $(TOP_BUILD)/logs/times.txt
 mismi_sae-$(TOP_SCRIPT_$(1)): $(TOP_BUILD)/$(1).odb
 endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
+
+# Clock tree, routing and fill
+# From the tree on, every stage reads the flow constraints and both slice views
+TOP_BACKEND := flow/mismi_sae/backend.tcl flow/mismi_sae/flow.sdc constraints/mismi_sae.func.sdc \
+  flow/common/area.tcl flow/common/report.tcl $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF)
+TOP_LATE_STAGES := 4_cts 5_1_global_route 5_2_route 5_3_fill
+TOP_SCRIPT_4_cts := cts
+TOP_SCRIPT_5_1_global_route := global_route
+TOP_SCRIPT_5_2_route := route
+TOP_SCRIPT_5_3_fill := fill
+TOP_INPUT_4_cts := $(TOP_BUILD)/3_place.odb
+TOP_INPUT_5_1_global_route := $(TOP_BUILD)/4_cts.odb
+TOP_INPUT_5_2_route := $(TOP_BUILD)/5_1_global_route.odb
+TOP_INPUT_5_3_fill := $(TOP_BUILD)/5_2_route.odb
+$(foreach stage,$(TOP_LATE_STAGES),$(eval TOP_EXTRA_$(stage) := $(TOP_BACKEND)))
+$(foreach stage,$(TOP_LATE_STAGES),$(eval $(call top_stage,$(stage))))
+
+# Final database, DEF, netlist and parasitics, with the reports at all three corners
+$(eval $(call top_key,6_final,$(TOP_BUILD)/5_3_fill.odb flow/mismi_sae/final.tcl flow/mismi_sae/settings.tcl \
+  $(TOP_BACKEND) $(TOP_SLICE_LIB_TT),$(TOP_BUILD)/5_3_fill.odb))
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.key
+	@start=$$(date +%s); \
+	$(TOP_OPENROAD) flow/mismi_sae/final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/6_final.log; exit 1; }; \
+	echo "6_final $$(( $$(date +%s) - start ))" >> $(TOP_BUILD)/logs/times.txt
+
+mismi_sae-final: $(TOP_BUILD)/6_final.odb
+
+# GDS
+# The platform's KLayout stream with the slice's own GDS merged in, and a
+# technology file whose LEF paths count from the DEF's folder. The slice's
+# SRAMs have no layout and stay empty. With TOP_SLICE_GDS empty the slices
+# stay empty too.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_SLICE_GDS ?= build/token_slice/final.gds
+TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_SLICE_LEF)
+TOP_GDS = $(foreach vt,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_SLICE_GDS)
+TOP_ALLOW_EMPTY = fakeram.*$(if $(TOP_SLICE_GDS),,|token_slice)
+PYTHON_EXE ?= python3
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_SLICE_GDS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+	@start=$$(date +%s); \
+	GDS_ALLOW_EMPTY='$(TOP_ALLOW_EMPTY)' klayout -zz -rd design_name=mismi_sae -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(TOP_GDS)" -rd seal_file= -rd out_file=$(TOP_BUILD)/6_final.new.gds \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start ))" >> $(TOP_BUILD)/logs/times.txt
+	mv $(TOP_BUILD)/6_final.new.gds $@
+
+mismi_sae-gds: $(TOP_BUILD)/6_final.gds
 
 # Placed timing in both modes
 mismi_sae-report: $(TOP_BUILD)/3_place.odb
@@ -105,4 +162,4 @@ mismi_sae-check-test: $(TOP_BUILD)/3_place.odb
 	scripts/test_check_floorplan.sh $(TOP_BUILD)/3_place.odb flow/mismi_sae/settings.tcl $(TOP_BUILD)/check_test
 
 .PHONY: mismi_sae-force mismi_sae-synth mismi_sae-report mismi_sae-check mismi_sae-check-test \
-  $(foreach stage,$(TOP_STAGES),mismi_sae-$(TOP_SCRIPT_$(stage)))
+  mismi_sae-final mismi_sae-gds $(foreach stage,$(TOP_STAGES) $(TOP_LATE_STAGES),mismi_sae-$(TOP_SCRIPT_$(stage)))

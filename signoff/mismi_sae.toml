@@ -1,16 +1,18 @@
 include = "signoff/mismi_sae.limits.toml"
 design = "design.json"
 
-# layout = "3_place" judges the placed database while the flow ends there
+# layout = "3_place" judges the placed database while the flow ends there, and
+# top_build another build folder of the same flow (make TOP_BUILD=...)
 [vars]
 lanes = "8"
 layout = "6_final"
+top_build = "build/mismi_sae"
 slice_build = "build/token_slice"
 
 [files]
-synth = "build/mismi_sae/1_synth_lanes$lanes.v"
-odb = "build/mismi_sae/$layout.odb"
-gds = "build/mismi_sae/6_final.gds"
+synth = "$top_build/1_synth_lanes$lanes.v"
+odb = "$top_build/$layout.odb"
+gds = "$top_build/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -14,7 +14,7 @@ set slice_width [ord::dbu_to_microns [$slice getWidth]]
 set slice_height [ord::dbu_to_microns [$slice getHeight]]
 
 # Core width and height, rounded up to the site grid
-set core_width [expr {4 * $slice_width + 3 * $slice_channel}]
+set core_width [expr {3 * [slice_column_pitch $slice_width] + $slice_width}]
 set core_height [expr {2 * $slice_height + $spine_height}]
 set core_width [expr {ceil($core_width / 0.054) * 0.054}]
 set core_height [expr {ceil($core_height / 0.27) * 0.27}]

@@ -8,9 +8,14 @@ set_thread_count $::env(TOP_THREADS)
 # Floorplan
 set slice_master token_slice
 set slice_channel 8.0
-set spine_height 30.0
+# The spine carries every east-west bus: the query and list broadcast, the
+# fill data, the reduce chain and the candidates. At 30 um its horizontal
+# layers overflowed by 147,000 at global routing (M2 and M4 up to 50% over
+# their capacity), so it gets two thirds more tracks.
+set spine_height 50.0
 set core_margin 4.32
 set slice_halo 2.0
+set slice_track 0.048
 set site asap7sc7p5t
 
 # Routing
@@ -45,7 +50,7 @@ set scan_exclude {*sync*}
 set scan_ring_chain 16
 
 # Placement
-set place_density 0.65
+set place_density [expr {[info exists ::env(TOP_PLACE_DENSITY)] ? $::env(TOP_PLACE_DENSITY) : 0.65}]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Liberty of one corner: the three flavours and the slice view
@@ -88,4 +93,13 @@ proc slice_numbers {} {
   }
   if {[dict size $slices] != 8} { error "found [dict size $slices] slices with distinct slice_id, not 8" }
   return $slices
+}
+
+# Distance between slice columns, a whole number of M5 tracks
+# The slice's pins sit on its own M5 tracks, so a column placed off the top's
+# grid leaves them without access points (DRT-0073). Rounding down keeps the
+# channel within its 8 um.
+proc slice_column_pitch {width} {
+  global slice_channel slice_track
+  return [expr {floor(($width + $slice_channel) / $slice_track + 1e-9) * $slice_track}]
 }

@@ -6,7 +6,6 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x [$core xMin]
 set core_y [$core yMin]
-set channel [ord::microns_to_dbu $slice_channel]
 set halo [ord::microns_to_dbu $slice_halo]
 
 set slices [slice_numbers]
@@ -16,7 +15,7 @@ dict for {id inst} $slices {
   set master [$inst getMaster]
   set width [$master getWidth]
   set height [$master getHeight]
-  set x [expr {$core_x + ($id % 4) * ($width + $channel)}]
+  set x [expr {$core_x + ($id % 4) * [ord::microns_to_dbu [slice_column_pitch [ord::dbu_to_microns $width]]]}]
   if {$id < 4} {
     $inst setOrient R0
     set y [expr {[$core yMax] - $height}]
