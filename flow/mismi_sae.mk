@@ -3,6 +3,11 @@
 TOP_ROOT := $(CURDIR)
 TOP_BUILD ?= build/mismi_sae
 TOP_THREADS := 4
+
+# Placement density of the spine
+# At 0.65 the list packed into 100 x 40 um, and its gcells overflowed up to
+# 23 tracks over capacity on M2 at global routing. At 0.45 the worst is 8.
+export TOP_PLACE_DENSITY := 0.45
 TOP_PACKAGE_LANES := $(shell sed -n 's/^`define MISMI_LANES \([0-9]*\).*/\1/p' rtl/mismi_pkg.sv)
 TOP_LANES ?= $(TOP_PACKAGE_LANES)
 TOP_VIEWS ?= build/token_slice$(if $(filter-out $(TOP_PACKAGE_LANES),$(TOP_LANES)),/lanes$(TOP_LANES))/views
@@ -87,7 +92,7 @@ $(eval $(call top_key,$(1),$(TOP_INPUT_$(1)) flow/mismi_sae/$(TOP_SCRIPT_$(1)).t
   flow/mismi_sae/settings.tcl $(TOP_EXTRA_$(1)),$(TOP_INPUT_$(1))))
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).key
 	@start=$$$$(date +%s); \
-	$(TOP_OPENROAD) flow/mismi_sae/$(TOP_SCRIPT_$(1)).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	$$(TOP_OPENROAD) flow/mismi_sae/$(TOP_SCRIPT_$(1)).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start ))" >> $(TOP_BUILD)/logs/times.txt
 mismi_sae-$(TOP_SCRIPT_$(1)): $(TOP_BUILD)/$(1).odb
@@ -109,6 +114,11 @@ TOP_INPUT_5_2_route := $(TOP_BUILD)/5_1_global_route.odb
 TOP_INPUT_5_3_fill := $(TOP_BUILD)/5_2_route.odb
 $(foreach stage,$(TOP_LATE_STAGES),$(eval TOP_EXTRA_$(stage) := $(TOP_BACKEND)))
 $(foreach stage,$(TOP_LATE_STAGES),$(eval $(call top_stage,$(stage))))
+
+# Pin access and detailed routing are most of the run time, so these two
+# stages have a thread count of their own
+TOP_ROUTE_THREADS := 8
+$(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/5_2_route.odb: private TOP_THREADS := $(TOP_ROUTE_THREADS)
 
 # Final database, DEF, netlist and parasitics, with the reports at all three corners
 $(eval $(call top_key,6_final,$(TOP_BUILD)/5_3_fill.odb flow/mismi_sae/final.tcl flow/mismi_sae/settings.tcl \

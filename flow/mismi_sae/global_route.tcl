@@ -5,9 +5,11 @@ set summary $build/reports/global_route_timing.txt
 file delete $summary
 
 # Routing
-# Every layer keeps a quarter of its tracks back for the detailed router, as
-# in the slice. Only M7 crosses the slices, so the spine carries the rest.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# Only M7 crosses the slices, so the spine carries every horizontal wire. With
+# a quarter of each layer held back, as in the slice, the list's corner of the
+# spine still overflowed by 11,226 before the congestion passes. A tenth
+# leaves the detailed router enough at the spine's 30% usage.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
 pin_access
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
