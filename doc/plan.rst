@@ -359,14 +359,20 @@ of the rows and straps.
 
 Both sizes follow from two targets. The top's outline must be near 2:1.
 Across it we have four slices, three 8 um channels and a 4.32 um margin on
-each side, and down it two slices, the 30 um spine and the same margins, so
+each side, and down it two slices, a 30 um spine and the same margins, so
 ``4W + 32.64 = 2 (2H + 38.64)`` and the slice must be 11.16 um wider than
 tall. Its area is then set by a utilization of 56%, counted as standard
 cells (spares, taps and ties included, fill and decap not) and macros over
 the core area. At the first synthesis at 8 lanes that gave 128.25 um of core
 height. The placed slice comes to 56.2% (4,171 um2 of cells, 81 um2 of taps
-and 5,794 um2 of SRAMs in 17,882 um2, run ``slice-8-final``), and the top
-to 599.0 x 299.7 um.
+and 5,794 um2 of SRAMs in 17,882 um2, run ``slice-8-final``).
+
+The spine was then widened to 50 um, because every east-west bus runs in it
+on M2, M4 and M6 (the top's only layer over the slices is M7, which runs
+north-south), and at 30 um global routing overflowed by 147,263 (run
+``top-spine-30``). The top is 598.968 x 319.68 um, 1.874:1, within a tenth
+of 2:1. Slice columns stand a whole number of M5 tracks apart, so that the
+slices' pins keep their access points, which makes the channels 7.98 um.
 
 In each bank the high-nibble macro sits on the low-nibble macro, with the
 token table under the stack, all on the slice's side edge and 1 um apart so

@@ -101,6 +101,24 @@ database.
      - 0
      - 0
      - 17,882
+   * - ``top-spine-30``
+     - ``mismi_sae``, 8
+     - clock tree, global routing stopped
+     - +0.5 (after the tree)
+     - 0
+     - +9.5
+     - 147,263
+     - not run
+     - 176,892
+   * - ``top-spine-50``
+     - ``mismi_sae``, 8
+     - global routing without congestion passes
+     - -21.7 (after the tree)
+     - -21.7
+     - +9.8
+     - 11,302
+     - not run
+     - 183,612
 
 
 Records
@@ -271,6 +289,34 @@ Records
 
 .. image:: token_slice_final.png
    :width: 350
+
+``top-spine-30`` and ``top-spine-50`` (the top's first global routes)
+   The top's clock tree takes the slice clock pins off before the register
+   tree is built, gives the eight slices an H-tree of their own, and delays
+   the register root with a BUFx12 chain so that the slices' registers,
+   whose insertion the views give as 272.6 ps at SS, land at the mean of
+   the top's. After the tree the slices' registers stood -10.0 ps (SS) and
+   +7.1 ps (FF) from the top's mean, and repair gave +0.5 ps setup and
+   +9.5 ps hold. Global routing then did not converge: after 25 minutes
+   it was at congestion pass 8 of 50, with
+
+   .. code-block:: text
+
+      M2   994782  436627  43.89%  22 / 1 / 87280
+      M4   911646  420127  46.08%  13 / 1 / 50352
+      M6   585204  240607  41.12%   5 / 0 /  8278
+      M7   531483     685   0.13%   0 / 1 /     1
+
+   Only M7 crosses the slices, and it runs north-south, so every east-west
+   bus (query and list broadcast, fill data, the reduce chain, candidates)
+   shares the 30 um spine. The spine became 50 um tall (run
+   ``top-spine-50``), which took the overflow before the congestion passes
+   from 147,263 to 11,302. What was left sat at x = 300 to 360 um, where
+   placement at density 0.65 packed the 12,800 cells of ``topk_list``
+   into about 100 x 40 um, 23 tracks over capacity on M2 at the worst
+   gcell. Placement at 0.45 spreads it (worst gcell 8 over), and holding
+   back a tenth of each layer at global routing instead of a quarter
+   leaves 885 before the passes, which they remove.
 
 ``mutants-second`` and ``mutants-final``
    After the fix above, the draw caught 25 of 30 over all modules (85% is
