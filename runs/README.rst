@@ -109,7 +109,7 @@ database.
      - +9.5
      - 147,263
      - not run
-     - 176,892
+     - 171,852
    * - ``top-spine-50``
      - ``mismi_sae``, 8
      - global routing without congestion passes
@@ -118,7 +118,7 @@ database.
      - +9.8
      - 11,302
      - not run
-     - 183,612
+     - 183,616
 
 
 Records
