@@ -334,3 +334,35 @@ Records
    clock gate's scan enable, and the importance clear of a refilled slot
    in slice 3.
 
+``mutants-cases3``
+   New cases catch five more slice mutants and one more at the top. Keys
+   now set exact scores against each of three queries, so a case can put a
+   token's share of 63 just below a carry (the importance multiplier's row
+   and sum bits), climb 64 tokens of slice 0 into bin 3 over 48 queries
+   (a bin counter bit), move the threshold to bin 7 (a bin's hit count),
+   write part 0 and part 7 alone to every slot (a live-bit clear), and
+   refill seven slots whose importance must clear. The slice's draw went
+   from 20 to 25 of 30, the top's control draw from 17 to 18 of 20. The
+   set now holds 107 queries and 22,977 fill writes, and the 12 bench runs
+   simulate in 16.5 s. The top's survivors are the list's second-candidate
+   paths, which never carry a candidate at 8 lanes, a bin 13 counter that no
+   importance reaches without halving, the fill route's valid reset, which
+   only matters for a write in flight at a core reset that the interface
+   leaves undefined, a repeated start of the status measurement, and a clock
+   gate's scan enable, which is low in the functional mode.
+
+``revb-wide-gr`` (revision B trial on the routed slice of ``slice-8-final``)
+   ``eco/revision_b.tcl`` rewires 24 spare cells (13 AO22, 4 NAND2, 4 NOR2,
+   one XOR2, one inverter and one flop) and reroutes the 68 nets whose pins
+   changed, with no cell added, moved or resized. At global-route parasitics
+   and SS, E4 goes from 550.1 to 465.2 ps, E3 from 285.4 to 265.0 ps and the
+   swept live bits from 249.7 to 210.0 ps; the slice's worst path is not
+   touched. The rewired netlist passes a check of the changed registers over
+   32,768 random states (three broken copies fail it) and all ten revision B
+   cases in the top's bench, against the patched spine RTL. A detailed route
+   of the changed database had not finished when this record was written, so
+   there is no router marker count, extraction or sign-off of the changed
+   slice. The rounding flop runs on ``core_clk`` rather than the stage's gated
+   clock, which E4 reads exactly one cycle later, so an equivalence check
+   of the changed slice must be told of it.
+
