@@ -360,9 +360,13 @@ Records
    touched. The rewired netlist passes a check of the changed registers over
    32,768 random states (three broken copies fail it) and all ten revision B
    cases in the top's bench, against the patched spine RTL. A detailed route
-   of the changed database had not finished when this record was written, so
-   there is no router marker count, extraction or sign-off of the changed
-   slice. The rounding flop runs on ``core_clk`` rather than the stage's gated
+   of the changed database at 4 threads revisits every net of the slice. It
+   went from 679 markers after its first pass to 310 in its third, and then
+   stopped with ``[ERROR DRT-1231] Pin lanes/g_query\[0\].elements\[92\]$_DFF_P_/SI
+   does not have access point``, on a net that the ECO does not touch. The
+   known remedy is to destroy that net's wires as well and route again,
+   which is not done yet, so there is no clean route, extraction or sign-off
+   of the changed slice. The rounding flop runs on ``core_clk`` rather than the stage's gated
    clock, which E4 reads exactly one cycle later, so an equivalence check
    of the changed slice must be told of it.
 
