@@ -241,7 +241,11 @@ Not done yet
 
 - A detailed route to the end, its DRC count, the antenna check, the
   extracted timing after the change, and a GDS and views of the result.
-  Antenna repair would add diodes, which a metal-only change cannot.
+  Antenna repair would add diodes, which a metal-only change cannot. A
+  route at 4 threads reached 310 markers in its third pass and stopped on
+  ``DRT-1231`` (no access point) at the scan input of
+  ``lanes/g_query[0].elements[92]``, a net that the change does not touch.
+  That net's wires must be destroyed too before the route is run again.
 - A sign-off run of the changed slice. Its equivalence check must know that
   the rounding flop is free-running on ``core_clk``.
 - The tap on ``sweep_entry[2]`` on the earlier floorplan, above.
