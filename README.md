@@ -15,48 +15,49 @@ eight hardened token slices (`token_slice`, two banks of four SRAMs each,
 
 The picture is the placed top level of run `top-8-wide` (slices grey, spine
 cells colored by unit, spare clusters red). The design is **not signed off**.
-Both levels are placed on the committed floorplan. The slice has also been
-taken through clock tree, routing and GDS to a full sign-off run on an
-earlier, narrower floorplan (run `slice-8-routed`), which failed on hold,
-routing, IR drop, clock slew and mutants, and the top has not been routed.
+The slice is routed on the committed floorplan and its full sign-off run
+ends in `SIGNOFF PASS` (run `slice-8-final`). The top is placed, clocked
+and globally routed without overflow on a 50 um spine (run `top-final`),
+but its detailed routing had not finished, so it has no GDS and no sign-off
+run yet. The open items are below and in `signoff/pending`.
 
 ## Documents
 
 | document | contents |
 |---|---|
 | `doc/interface.rst` | ports, link protocols, the query arithmetic bit by bit, settings and status, ordering and reset rules |
-| `doc/plan.rst` | structure, query sequence, slice boundary and its timing contract, clocks, resets, scan |
+| `doc/plan.rst` | structure, query sequence, slice boundary and its timing contract, clocks, resets, floorplan, spares, power grid, scan |
 | `doc/design_review.rst` | review findings with their failing cases, fixes and the tests that cover them |
 | `model/README.rst` | the reference model, the bench cases and their format |
-| `eco/README.rst` | the revision B patch and its gate counts |
+| `eco/README.rst` | the revision B patch, its gate counts and the spare-cell trial on the routed slice |
 | `runs/README.rst` | table of runs and a record of each run that decided something |
 
 ## Targets and measured figures
 
-Figures from placement use placement parasitics and ideal clocks, and the
-SRAM timing rests on the kit's typical-only views derated by 10%, so they are
-estimates until the routed runs.
+Figures from placement and global routing use estimated parasitics, and the
+SRAM timing rests on the kit's typical-only views derated by 10%, so every
+figure that involves an SRAM is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice setup +113.9 ps and top +4.8 ps at placement; slice +34.6 ps at sign-off | `slice-8-wide`, `top-8-wide`, `slice-8-routed` |
-| hold | met at SS and FF | slice -6.4 ps at SS and -5.4 ps at FF at sign-off (missed); top +6.9 ps at placement | `slice-8-routed`, `top-8-wide` |
+| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top -31.2 ps at global routing (missed, one clock-gate enable) | `slice-8-final`, `top-final` |
+| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top +10.0 ps (FF) at global routing | `slice-8-final`, `top-final` |
 | high pass | 512 cycles at 16 lanes, `cycles x lanes` at most 8,192 | 1,024 cycles at 8 lanes, 8,192 | bench `workload` |
 | lanes | 8 to 16 | 8, the nearer to 26,000 cells a slice | `lanes` |
-| cells a slice | about 26,000 (limit 52,000 x 1.5) | 28,139 at synthesis | `lanes` |
+| cells a slice | about 26,000 (limit 52,000 x 1.5) | 28,131 at synthesis | `slice-8-final` |
 | cells at the top | about 18,000 (limit 36,000 x 1.5) | 38,915 at synthesis (missed by a factor of 2.2) | `lanes`, `top-8-wide` |
-| slice utilization | 56%, spares included | 56.2% | `slice-8-wide` |
-| channels between slices | at most 8 um | 8 um | `top-8-wide` |
-| outline | near 2:1 | 599.0 x 299.7 um, 1.999:1 | `top-8-wide` |
-| spares | 2% of cell area, one within 15 um of any row point | slice 2.76%, every row point within 14 um; top 3.11% | `slice-8-wide`, `top-8-wide` |
-| SLVT | at most 25% of cells | slice 23.1%, top 16.5% | `slice-8-wide`, `top-8-wide` |
-| revision B stages | 300 ps slack (E4), 100 ps before it (E3) | 569.9 ps and 335.7 ps at placement | `slice-8` |
-| revision B changes | under 30 gates each | rounding 11 cells, spared slots 4 cells | `eco/README.rst` |
-| routing layers | slices M6, top M7 | slice routed to M6; top not routed | `slice-8-routed` |
-| static IR drop | 0.8% slice, 1.2% top | slice 1.58% (missed); spine alone 0.79% at placement | `slice-8-routed`, `top-8-wide` |
-| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, 4 router spacing markers | `slice-8-routed` |
-| bench and mutants | 12 runs under 40 s, mutants 85% and 70% | 12 runs in 7.3 s; 26 of 30 and 17 of 20 caught | `mutants-final` |
-| slice coverage | 90% of lines and branches | passes at the slice | `slice-8-routed` |
+| slice utilization | 56%, spares included | 56.2% placed, 60.3% after the tree and repairs | `slice-8-final` |
+| channels between slices | at most 8 um | 7.98 um | `top-final` |
+| outline | near 2:1 | 598.968 x 319.68 um, 1.874:1 | `top-final` |
+| spares | 2% of cell area, one within 15 um of any row point | slice 2.28% routed, worst point 14.5 um; top 2.62% placed, 14.1 um | `slice-8-final`, `top-final` |
+| SLVT | at most 25% of cells | slice 18.3% routed; top 17.5% placed | `slice-8-final`, `top-final` |
+| revision B stages | 300 ps slack (E4), 100 ps before it (E3) | 465 ps and 265 ps after the trial ECO, global-route parasitics | `revb-wide-gr` |
+| revision B changes | under 30 gates each | rounding 16 spare cells, spared slots 8 | `revb-wide-gr` |
+| routing layers | slices M6, top M7 | slice routed to M6; top to M7 | `slice-8-final`, `top-final` |
+| static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top not measured yet | `slice-8-final`, `top-final` |
+| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top has no GDS yet | `slice-8-final`, `top-final` |
+| bench and mutants | 12 runs under 40 s, mutants 85% and 70% | 12 runs in 16.5 s; top draw 26 of 30 and 18 of 20; slice draw 26 of 30 and 17 of 20 with the slice's own bench, 25 of 30 without | `mutants-cases3`, `slice-8-final` |
+| coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 98.8% and 98.0% | `slice-8-final`, CI |
 
 ## Building and testing
 
@@ -68,20 +69,34 @@ checks use and then calls the test command:
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants` at
-the top and `lock,design` at the slice, the slice's synthesis and flow
-through placement and its views, `signoff run --early` on the placed slice
-and on the synthesized top, and the floorplan check with its own test of two
-broken inputs. It ends with a line `ci: N passed, N failed`.
+It runs the model's tests, `signoff run --only lock,design,bench,mutants` and
+`--only coverage` at the top and `lock,design` at the slice, the four-state
+reset check, the slice's synthesis and flow through placement and its views,
+`signoff run --early` on the placed slice and on the synthesized top, the
+floorplan and cell mix checks on the placed slice, the scan shift of the
+placed slice, and the broken-input tests of the own checks. It takes about
+27 minutes and ends with a line `ci: N passed, N failed`.
 
-Other targets: `make token_slice-place`, `make token_slice-views`,
-`make mismi_sae-place` (each stage has its own target and database under
-`build/`), and `python3 model/gen_cases.py` to regenerate the bench cases.
+The whole flow runs stage by stage, each stage with its own target and
+database under `build/`:
+
+| target | what it builds |
+|---|---|
+| `make token_slice-gds`, `make token_slice-views` | the slice from synthesis to GDS (8 threads), then its LEF and one Liberty view per corner, each written in a session of its own |
+| `make mismi_sae-gds` | the top from synthesis to GDS against the slice's views (4 threads, 8 for global and detailed routing) |
+| `make token_slice-revision-b` | the revision B trial on the routed slice (`eco/README.rst`) |
+| `make signoff` | both levels to GDS, then `signoff run` on each level and every own check, with a table of results |
+| `python3 model/gen_cases.py` | the bench cases from the reference model |
+
+Each stage rebuilds when the content of its inputs changes, not their dates.
+The slice's flow pins 8 threads and the top's 4 (8 for routing), so a
+rebuild repeats the committed runs.
 
 ## Own checks
 
-These run in CI next to `signoff` (the top-level scan check, which needs the
-placed top, runs with `make check-scan-top`):
+`make signoff` runs each of them on the final databases of both levels. CI
+runs those that need no routed top, and every check's test on broken
+inputs.
 
 | check | command | what it shows |
 |---|---|---|
@@ -93,20 +108,38 @@ placed top, runs with `make check-scan-top`):
 | cell mix | `make check-cells` (`check-cells-test`) | SLVT at most 25% of cells, spares at least 2% of cell area and within 15 um of every row point, at each level |
 | IR split | `make check-ir` (`check-ir-test`) | static drop from each level's sign-off report, at most 0.8% in the slice and 1.2% at the top |
 
+## RTL freeze
+
+The RTL is frozen at commit `963ac94` (the last change to `rtl/`), which
+every run from `slice-8-final` on was built from. From here an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit. Revision B stays a patch in `eco/` that make applies to a copy.
+
+| level | die (um) | core (um) | core area (um2) | instances | cell area (um2) | run |
+|---|---|---|---|---|---|---|
+| `token_slice` | 141.588 x 130.41 | 139.428 x 128.25 | 17,882 | 37,385 and 8 SRAMs | 4,917 | `slice-8-final` |
+| `mismi_sae` | 598.968 x 319.68 | 590.328 x 311.04 | 183,616 | 54,895 at global routing, taps included, and 8 slices | 8,330 | `top-final` |
+
 ## Open
 
-- The slice needs routing again on the committed floorplan, with the fixes
-  that run `slice-8-routed` calls for: a gap between the stacked SRAMs
-  (4 M4 spacing markers), M2 rails cut at the macro edges (16 shorts into
-  SRAM obstructions), more strap over the token tables (1.58% drop against
-  0.8%), hold margin on the fill ports (-6.4 ps), and spare flops on the
-  clock tree (74.4 ps slew against 60). `signoff/pending` lists each miss
-  with its figure.
-- The top has no clock tree, routing or GDS, and no full sign-off run.
-- The mutants drawn in the slice's own run are caught at 20 of 30 (85%
-  needed); the top's draw passes.
+- The top has no routed database, GDS or sign-off run. Detailed routing of
+  run `top-final` left 42,796 markers after its first pass (39 minutes at 8
+  threads), mostly on M2 and M4 in the spine, because global routing held
+  back only a tenth of each layer. Setup misses by 31.2 ps at global
+  routing on `o_ready` to the output FIFO's clock gate, which is clocked
+  250 ps ahead of the registers. Flat timing, clock skew across the levels,
+  the top's scan shift on its final netlist, its IR drop and `make signoff`
+  have therefore not run on a routed top.
 - The top synthesizes to 38,915 cells against an estimate of 18,000. The
   two-insertion list and the reduce chain are the largest parts; the list's
-  second-candidate paths carry nothing at 8 lanes.
-- Flat timing across the levels, the revision B trial on the routed slice,
-  `make signoff`, and the RTL freeze are not done yet.
+  second-candidate paths carry nothing at 8 lanes, and the list's 12,800
+  cells set the spine's routing.
+- The spine is 50 um tall, so the outline is 1.874:1 rather than the 2:1
+  that a 30 um spine gave; the floorplan check's band of a tenth holds.
+- The slice's mutant draw passes only with its own bench (26 of 30); the
+  top's bench alone catches 25, and a release run counts that alone. The
+  five survivors are listed in run `slice-8-final`.
+- The slice bench's run `halve_order` fails by design (review row P6) and
+  is left out of the sign-off runs.
+- The revision B trial has no detailed route, extraction or sign-off of the
+  changed slice yet (run `revb-wide-gr`).
