@@ -119,6 +119,15 @@ database.
      - 11,302
      - not run
      - 183,616
+   * - ``top-final``
+     - ``mismi_sae``, 8
+     - detailed routing, not finished
+     - -31.2 (global routing)
+     - -31.2
+     - +10.0
+     - 0
+     - TOP_MARKERS
+     - 183,616
 
 
 Records
@@ -317,6 +326,35 @@ Records
    gcell. Placement at 0.45 spreads it (worst gcell 8 over), and holding
    back a tenth of each layer at global routing instead of a quarter
    leaves 885 before the passes, which they remove.
+
+``top-final`` (the top on the 50 um spine, density 0.45, adjustment 0.10)
+   Placement took 125 s and the clock tree 319 s. After the tree the
+   slices' registers stood -6.8 ps (SS) and +9.7 ps (FF) from the mean of
+   the top's registers (679.9 ps at SS, 624.3 to 714.4 ps), and repair
+   left setup at -25.2 ps and hold at +9.9 ps. Global routing ended with
+   no overflow (M2 26.7%, M4 32.9%, M6 23.3%, M7 0.1%) and, after repair
+   and 845 hold buffers, at -31.2 ps setup and +10.0 ps hold. The one
+   failing endpoint is the clock-gating check of the output FIFO's gate:
+
+   .. code-block:: text
+
+      420.00 1200.29 ^ input external delay
+      105.18 1305.47 ^ o_ready (in)
+       ...
+        0.67 1405.80 ^ reduce/fifo/output_gate/gate/ENA (ICGx1_ASAP7_75t_R)
+      529.50 1467.00   clock network delay (propagated)
+      -31.22   slack (VIOLATED)
+
+   ``o_ready`` has 420 ps of the period outside, counted from the mean
+   arrival at the registers, and the gate is clocked 250 ps ahead of them,
+   so the enable's 205 ps of wire and logic do not fit. Moving the gate's
+   enable onto a register, or clocking the gate later, is the fix.
+
+   Detailed routing at 8 threads took 39 minutes for its first pass and
+   left 42,796 markers, most of them end-of-line keep-outs, spacing and
+   shorts on M2 and M4, against 9,729 in the slice. Holding back only a
+   tenth of each layer at global routing let the router's guides fill the
+   spine's horizontal layers. TOP_ROUTE_END
 
 ``mutants-second`` and ``mutants-final``
    After the fix above, the draw caught 25 of 30 over all modules (85% is

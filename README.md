@@ -110,8 +110,9 @@ inputs.
 
 ## RTL freeze
 
-The RTL is frozen at commit `963ac94` (the last change to `rtl/`), which
-every run from `slice-8-final` on was built from. From here an RTL change
+The RTL is frozen at commit `963ac94`, the last change to `rtl/`. The
+slice's sign-off run proves its final netlist equal to that RTL, and the
+top of run `top-final` was synthesized from it. From here an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit. Revision B stays a patch in `eco/` that make applies to a copy.
 
