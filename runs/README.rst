@@ -126,7 +126,7 @@ database.
      - -31.2
      - +10.0
      - 0
-     - TOP_MARKERS
+     - 42,796 after the first pass
      - 183,616
 
 
@@ -354,7 +354,11 @@ Records
    left 42,796 markers, most of them end-of-line keep-outs, spacing and
    shorts on M2 and M4, against 9,729 in the slice. Holding back only a
    tenth of each layer at global routing let the router's guides fill the
-   spine's horizontal layers. TOP_ROUTE_END
+   spine's horizontal layers. The second pass had brought the count to
+   36,589 at a fifth of its work after 15 minutes, and the run could not
+   finish within the session, so the top has no final database, GDS or
+   sign-off run. The next run should hold back more of M2 and M4 (a
+   quarter, as in the slice) and keep the spread placement.
 
 ``mutants-second`` and ``mutants-final``
    After the fix above, the draw caught 25 of 30 over all modules (85% is
