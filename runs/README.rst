@@ -360,6 +360,16 @@ Records
    sign-off run. The next run should hold back more of M2 and M4 (a
    quarter, as in the slice) and keep the spread placement.
 
+   The scan shift check ran on the globally routed top with the final
+   slice netlist in all eight places: 16 chains of 2,938 to 2,940 flops on
+   ``core_clk``, each through a share of the spine and one slice chain, and
+   61 flops on ``ring_clk``, 47,087 scan flops in all, ended with ``scan
+   shift: 17 chains, 49980 bits compared, all right`` in 333 s. The flat
+   clock skew script was started on the same netlist, but without a top
+   SPEF it clocks the top's registers ideally, which is meant for a top
+   without a tree, so its result on a built tree means nothing and was not
+   kept.
+
 ``mutants-second`` and ``mutants-final``
    After the fix above, the draw caught 25 of 30 over all modules (85% is
    needed) and 16 of 20 in control logic. Two survivors were a lost

@@ -129,8 +129,9 @@ commit. Revision B stays a patch in `eco/` that make applies to a copy.
   back only a tenth of each layer. Setup misses by 31.2 ps at global
   routing on `o_ready` to the output FIFO's clock gate, which is clocked
   250 ps ahead of the registers. Flat timing, clock skew across the levels,
-  the top's scan shift on its final netlist, its IR drop and `make signoff`
-  have therefore not run on a routed top.
+  the top's IR drop and `make signoff` have therefore not run on a routed
+  top. The scan shift passes on the globally routed top with the final
+  slices (17 chains, 47,087 flops).
 - The top synthesizes to 38,915 cells against an estimate of 18,000. The
   two-insertion list and the reduce chain are the largest parts; the list's
   second-candidate paths carry nothing at 8 lanes, and the list's 12,800
