@@ -204,11 +204,68 @@ to the enable of bank 0's fill clock gate. That bit must be tapped
 elsewhere, or through a spare inverter pair, before this floorplan can take
 the change.
 
-A detailed route of ``revb-wide-gr`` was started and stopped in its second
-iteration. On two threads, pin access took 13 minutes and the first
-iteration 36 minutes, after which 679 violations were left. The router
-visits every net of the slice, not only the 68 that the change rerouted, so
-a full run takes about two hours, and no DRC count has been obtained yet.
+Run ``revb-wide-routed`` is the same change routed in detail and
+extracted, on four threads. The first attempt stopped in the router's
+second pass with DRT-1231 (no access point) at
+``lanes/g_query[0].elements[92]$_DFF_P_/SI``, on a net that the change does
+not touch. ``eco/revision_b.reroute`` lists that pin, and the stage now
+destroys its net's wire with the rewired ones (69 nets in all) before
+routing. The router then ended with no violations after 36 minutes
+(679, 331, 321 and 1 after its passes), and ``check_antennas`` found
+none. Before is the final
+slice's own extraction and after the stage's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints, ``revb-wide-routed``
+     - setup at SS before
+     - after
+     - hold at SS before
+     - after
+     - hold at FF before
+     - after
+   * - E4 mantissa (10)
+     - 557.8 ps
+     - 475.0 ps
+     - 48.6 ps
+     - 61.5 ps
+     - 18.6 ps
+     - 26.3 ps
+   * - E3 registers (13)
+     - 303.3 ps
+     - 281.0 ps
+     - 98.7 ps
+     - 97.6 ps
+     - 45.1 ps
+     - 44.6 ps
+   * - swept live bits (2)
+     - 257.5 ps
+     - 217.4 ps
+     - 121.1 ps
+     - 132.2 ps
+     - 59.6 ps
+     - 66.3 ps
+   * - rounding flop
+     -
+     - 324.9 ps
+     -
+     - 128.9 ps
+     -
+     - 58.0 ps
+   * - whole slice
+     - 2.9 ps
+     - 2.3 ps
+     - 12.0 ps
+     - 11.8 ps
+     - 4.1 ps
+     - 4.1 ps
+
+The whole slice loses 0.6 ps of setup and keeps its hold at FF. The
+routed netlist passes ``eco/check_revision_b.py --test`` and all ten
+revision B cases of ``eco/bench_revision_b.sh``. No
+``signoff run`` has been made of the changed slice: its GDS and the
+slice's views were not rebuilt, so DRC and LVS have not seen it.
 
 Checks
 ~~~~~~

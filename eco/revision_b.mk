@@ -7,9 +7,9 @@ REVB_BUILD ?= $(TS_BUILD)/revision_b
 REVB_THREADS ?= $(TS_THREADS)
 REVB_DETAILED ?= 1
 REVB_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-REVB_FILES := eco/revision_b.tcl eco/spare_eco.tcl eco/revision_b.gates eco/trace_taps.py eco/check_revision_b.py
+REVB_FILES := eco/revision_b.tcl eco/spare_eco.tcl eco/revision_b.gates eco/revision_b.reroute eco/trace_taps.py eco/check_revision_b.py
 REVB_ENV = $(TS_ENV) THREADS=$(REVB_THREADS) REPORTS=$(REVB_BUILD)/reports \
-  GATES=eco/revision_b.gates TAPS=$(REVB_BUILD)/taps.txt SPEF_IN=$(REVB_INPUT).spef \
+  GATES=eco/revision_b.gates REROUTE=eco/revision_b.reroute TAPS=$(REVB_BUILD)/taps.txt SPEF_IN=$(REVB_INPUT).spef \
   DETAILED_ROUTE=$(REVB_DETAILED)
 
 # The shifter nets that the rounding taps are found first, by function

@@ -94,6 +94,26 @@ if {!$detailed} {
   report_changed_paths "before, [file tail $::env(STAGE_IN)], global route" $groups $summary
 }
 set touched [apply_gate_list $block $list $picks $registers]
+
+# Nets that stopped the detailed router
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that the change leaves alone. Each such pin is listed in REROUTE, and its
+# net loses its wire as well and is routed again.
+if {[info exists ::env(REROUTE)]} {
+  set reroute_file [open $::env(REROUTE)]
+  foreach line [split [read $reroute_file] "\n"] {
+    set line [string trim [regsub {#.*} $line {}]]
+    if {$line eq ""} continue
+    set slash [string last / $line]
+    set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "REROUTE: no instance for $line" }
+    set iterm [$inst findITerm [string range $line [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "REROUTE: no net on $line" }
+    if {[lsearch -exact $touched [$iterm getNet]] < 0} { lappend touched [$iterm getNet] }
+    puts "REROUTE: [[$iterm getNet] getName] at $line"
+  }
+  close $reroute_file
+}
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -415,10 +415,22 @@ Records
    of the changed database at 4 threads revisits every net of the slice. It
    went from 679 markers after its first pass to 310 in its third, and then
    stopped with ``[ERROR DRT-1231] Pin lanes/g_query\[0\].elements\[92\]$_DFF_P_/SI
-   does not have access point``, on a net that the ECO does not touch. The
-   known remedy is to destroy that net's wires as well and route again,
-   which is not done yet, so there is no clean route, extraction or sign-off
-   of the changed slice. The rounding flop runs on ``core_clk`` rather than the stage's gated
+   does not have access point``, on a net that the ECO does not touch. Run
+   ``revb-wide-routed`` below destroys that net's wire too.
+
+``revb-wide-routed`` (revision B routed in detail)
+   The same change with ``eco/revision_b.reroute`` naming the pin above, so
+   69 nets lose their wires. On 4 threads the detailed route ended after
+   36 minutes (5 of them pin access) with 0 markers, passing through 679,
+   331, 321 and 1, and ``check_antennas`` found 0 violations. Extracted at SS, E4
+   goes from 557.8 to 475.0 ps, E3 from 303.3 to 281.0 ps, the swept live
+   bits from 257.5 to 217.4 ps, and the new rounding flop has 324.9 ps; the
+   whole slice goes from +2.9 to +2.3 ps of setup and keeps +4.1 ps of hold
+   at FF. ``eco/check_revision_b.py --test`` passes on the routed netlist
+   (32,768 vectors, 13 of 13 changed registers, three broken copies
+   caught), and ``eco/bench_revision_b.sh`` on it passes all ten revision B
+   cases. No GDS, LVS or sign-off run of the changed slice has been made.
+   The rounding flop runs on ``core_clk`` rather than the stage's gated
    clock, which E4 reads exactly one cycle later, so an equivalence check
    of the changed slice must be told of it.
 
