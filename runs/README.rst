@@ -370,6 +370,33 @@ Records
    without a tree, so its result on a built tree means nothing and was not
    kept.
 
+``top-probes`` (placement and global-route trials on run ``top-final``'s stages)
+   Each trial placed ``top-final``'s scan database again or routed its
+   clock-tree database, on 4 threads, and was judged by global routing with
+   a quarter of each layer held back and no congestion passes (total
+   overflow, worst gcell): ``top-final``'s own placement 4,817 (7); a
+   density of 0.32, 10,814 (29); a padding of one site each side of every
+   cell, 8,785 (18); placement without ``-skip_io``, 17,964 (59 on M4). In
+   the last, the placer's timing- and routability-driven passes ran for the
+   first time (with ``-skip_io`` they are skipped: the log shows neither),
+   and the overflow gathered where the ports pull their logic. Spreading
+   everything lengthens the spine's buses more than it relieves the list,
+   whose corner of the spine (x = 300 to 400 um) holds most of the
+   overflow in every trial. On ``top-final``'s clock-tree database, a fifth
+   held back reached no overflow after 22 congestion passes (17 minutes),
+   and a quarter had not after 15.
+
+``top-spine-60`` (the spine at 60 um)
+   The same flow with a 60 um spine (die 598.968 x 329.68 um, 1.817:1).
+   Placement at density 0.45 overflows by 2,150 at a quarter held back
+   with no congestion passes, against 4,817 at 50 um, and global routing
+   with a quarter held back reached no overflow after 13 passes (M2 30.9%,
+   M4 30.7%, M6 22.5%). After the tree setup was +1.1 ps and hold +9.8 ps;
+   after global routing and repair, -40.0 ps and +7.1 ps. The first pass of
+   detailed routing (27.5 minutes on 8 threads) left 28,016 markers against
+   42,796 at 50 um, again mostly on M2 (6,816 end-of-line keep-outs, 2,987
+   shorts).
+
 ``mutants-second`` and ``mutants-final``
    After the fix above, the draw caught 25 of 30 over all modules (85% is
    needed) and 16 of 20 in control logic. Two survivors were a lost

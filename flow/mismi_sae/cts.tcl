@@ -245,6 +245,37 @@ for {set round 0} {$round < 2} {incr round} {
 
 # Repair
 repair_timing -setup -repair_tns 100
+
+# Clock gates behind a port
+# The tree clocks a gate a subtree ahead of its registers: the output FIFO's
+# gate 250 ps ahead in run top-final, where o_ready reached its enable from
+# the port and missed setup by 31.2 ps at SS after global routing, and no
+# sizing helps on that path. A chain of buffers ahead of such a gate's clock
+# pin moves the gate and its registers later together. Their own paths have
+# the room: they gain on their inputs, and lose on the outputs and on hold,
+# which repair then sees. Gates are judged after setup repair, which mends
+# the rest. Each buffer adds about 22.5 ps at SS, and the count leaves
+# 30 ps for routing (the path lost 6 ps from the tree to global routing).
+set gate_margin 30.0
+set delayed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+  if {$slack eq "" || $slack >= $gate_margin} continue
+  set path [lindex [find_timing_paths -to [get_pins [$inst getName]/ENA] -path_delay max] 0]
+  set start [get_full_name [get_property $path startpoint]]
+  if {![llength [get_ports -quiet $start]]} continue
+  set count [expr {min(4, int(ceil(($gate_margin - $slack) / $buffer_delay)))}]
+  puts [format "%s: enable slack %.1f ps at SS, %d buffers ahead of its clock" [$inst getName] $slack $count]
+  delay_pins [list [$inst findITerm CLK]] $count "gate_delay_[$inst getId]"
+  incr delayed
+}
+if {$delayed} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100
+}
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -5,11 +5,13 @@ set summary $build/reports/global_route_timing.txt
 file delete $summary
 
 # Routing
-# Only M7 crosses the slices, so the spine carries every horizontal wire. With
-# a quarter of each layer held back, as in the slice, the list's corner of the
-# spine still overflowed by 11,226 before the congestion passes. A tenth
-# leaves the detailed router enough at the spine's 30% usage.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
+# Only M7 crosses the slices, so the spine carries every horizontal wire.
+# With a tenth of each layer held back (run top-final, 50 um spine), global
+# routing had no overflow but detailed routing left 42,796 markers after
+# its first pass, most on M2 and M4 around the list. On the 60 um spine a
+# quarter, as in the slice, reaches no overflow after 13 congestion passes
+# (run top-spine-60).
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 pin_access
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -11,8 +11,11 @@ set slice_channel 8.0
 # The spine carries every east-west bus: the query and list broadcast, the
 # fill data, the reduce chain and the candidates. At 30 um its horizontal
 # layers overflowed by 147,000 at global routing (M2 and M4 up to 50% over
-# their capacity), so it gets two thirds more tracks.
-set spine_height 50.0
+# their capacity). At 50 um global routing needed a tenth of each layer
+# held back to close, and detailed routing then left 42,796 markers after
+# its first pass (run top-final). At 60 um placement overflows by half as
+# much, a quarter can be held back, and the outline stays at 1.817:1.
+set spine_height 60.0
 set core_margin 4.32
 set slice_halo 2.0
 set slice_track 0.048
