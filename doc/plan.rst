@@ -367,12 +367,16 @@ the core area. At the first synthesis at 8 lanes that gave 128.25 um of core
 height. The placed slice comes to 56.2% (4,171 um2 of cells, 81 um2 of taps
 and 5,794 um2 of SRAMs in 17,882 um2, run ``slice-8-final``).
 
-The spine was then widened to 50 um, because every east-west bus runs in it
-on M2, M4 and M6 (the top's only layer over the slices is M7, which runs
-north-south), and at 30 um global routing overflowed by 147,263 (run
-``top-spine-30``). The top is 598.968 x 319.68 um, 1.874:1, within a tenth
-of 2:1. Slice columns stand a whole number of M5 tracks apart, so that the
-slices' pins keep their access points, which makes the channels 7.98 um.
+The spine was then widened, because every east-west bus runs in it on M2,
+M4 and M6 (the top's only layer over the slices is M7, which runs
+north-south). At 30 um global routing overflowed by 147,263 (run
+``top-spine-30``). At 50 um it closed only with a tenth of each layer held
+back, and detailed routing then left 42,796 markers after its first pass,
+most of them on M2 around the list (run ``top-final``). At 60 um a quarter
+can be held back, as in the slice (run ``top-spine-60``). The top is
+598.968 x 329.67 um, 1.817:1, within a tenth of 2:1. Slice columns stand a
+whole number of M5 tracks apart, so that the slices' pins keep their access
+points, which makes the channels 7.98 um.
 
 In each bank the high-nibble macro sits on the low-nibble macro, with the
 token table under the stack, all on the slice's side edge and 1 um apart so

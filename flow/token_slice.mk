@@ -172,6 +172,29 @@ $(TS_VIEWS)/token_slice.lef: $(TS_VIEWS)/token_slice_tt.lib
 .PHONY: token_slice-views
 token_slice-views: $(TS_CORNERS:%=$(TS_VIEWS)/token_slice_%.lib) $(TS_VIEWS)/token_slice.lef
 
+# Early views from the clock-tree stage, in a folder of their own, so that
+# the top can be placed and routed while the slice routes. Their clock
+# latency is the tree's estimate at placement parasitics; the top's
+# sign-off reads the final views.
+TS_VIEWS_CTS := $(TS_BUILD)/views_cts
+
+$(TS_VIEWS_CTS)/token_slice_%.lib: $(TS_BUILD)/11_cts.odb $(TS_BUILD)/stamps/views.sum
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(TS_FUNC_SDC) > $(TS_VIEWS_CTS)/token_slice_$*.sdc
+	$(call ts_timed,$(TS_ENV) STAGE_IN=$< CLOCK_TREE=1 CORNERS=$* VIEWS=$(TS_VIEWS_CTS) VIEWS_SDC=$(TS_VIEWS_CTS)/token_slice_$*.sdc \
+	  $(TS_OPENROAD) $(TS_FLOW)/views.tcl > $(TS_BUILD)/logs/views_cts_$*.log 2>&1 \
+	  || { tail -5 $(TS_BUILD)/logs/views_cts_$*.log; false; },views_cts_$*)
+
+$(TS_VIEWS_CTS)/token_slice_tt.lib: | $(TS_VIEWS_CTS)/token_slice_ss.lib
+$(TS_VIEWS_CTS)/token_slice_ff.lib: | $(TS_VIEWS_CTS)/token_slice_tt.lib
+
+$(TS_VIEWS_CTS)/token_slice.lef: $(TS_VIEWS_CTS)/token_slice_tt.lib
+	@test -f $@
+
+.PHONY: token_slice-views-cts
+token_slice-views-cts: $(TS_CORNERS:%=$(TS_VIEWS_CTS)/token_slice_%.lib) $(TS_VIEWS_CTS)/token_slice.lef
+HELP_TARGETS += token_slice-views-cts
+
 .PHONY: token_slice-clean
 token_slice-clean:
 	rm -rf $(TS_BUILD)

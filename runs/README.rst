@@ -387,7 +387,7 @@ Records
    and a quarter had not after 15.
 
 ``top-spine-60`` (the spine at 60 um)
-   The same flow with a 60 um spine (die 598.968 x 329.68 um, 1.817:1).
+   The same flow with a 60 um spine (die 598.968 x 329.67 um, 1.817:1).
    Placement at density 0.45 overflows by 2,150 at a quarter held back
    with no congestion passes, against 4,817 at 50 um, and global routing
    with a quarter held back reached no overflow after 13 passes (M2 30.9%,

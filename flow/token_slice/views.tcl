@@ -1,9 +1,13 @@
 # Timing model and abstract of the token slice, one corner a session
 source $::env(TS_FLOW)/setup.tcl
 
-# A routed slice is read with its tree built and its extracted parasitics
+# A routed slice is read with its tree built and its extracted parasitics.
+# The database of the clock-tree stage (CLOCK_TREE=1) is read with its tree
+# built and placement parasitics, so that the top can start before the
+# slice is routed; its latency is the tree's estimate, not the routed one.
 set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
-if {$routed} { set ::clock_tree_built 1 }
+set tree [expr {$routed || ([info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE))}]
+if {$tree} { set ::clock_tree_built 1 }
 
 set corner $::env(CORNERS)
 read_kit_libs $corner $slice_macros
@@ -14,6 +18,7 @@ if {$routed} {
   read_sdc $::env(VIEWS_SDC)
 } else {
   read_sdc $::env(VIEWS_SDC)
+  if {$tree} { set_wire_rc -clock -layer M5 }
   estimate_parasitics -placement
 }
 
