@@ -128,6 +128,15 @@ database.
      - 0
      - 42,796 after the first pass
      - 183,616
+   * - ``top-spine-60``
+     - ``mismi_sae``, 8
+     - detailed routing, not finished
+     - -40.0 (global routing)
+     - not recorded
+     - +7.1
+     - 0
+     - about 1,200 in the fourth pass
+     - 189,513
 
 
 Records
@@ -296,6 +305,14 @@ Records
    figures, ended ``SIGNOFF PASS token_slice: 28 passed; not applicable:
    frozen, antenna, rebuilt, levels, goals, faults``.
 
+   The slice was later built again from an empty build folder on another
+   machine with ``make token_slice-gds token_slice-views`` (8 threads):
+   synthesis 148 s, global placement 398 s, clock tree 211 s, global
+   routing 533 s, and detailed routing through 9,729 (as in the first
+   build), 1,364, 1,016, 21, 3, 3 and 0 markers. Setup (+2.9 ps) and hold (+4.1 ps) came out the same,
+   and ``signoff run`` against the recorded figures ended ``SIGNOFF PASS
+   token_slice: 28 passed`` again, with the same six not applicable.
+
 .. image:: token_slice_final.png
    :width: 350
 
@@ -395,7 +412,28 @@ Records
    after global routing and repair, -40.0 ps and +7.1 ps. The first pass of
    detailed routing (27.5 minutes on 8 threads) left 28,016 markers against
    42,796 at 50 um, again mostly on M2 (6,816 end-of-line keep-outs, 2,987
-   shorts).
+   shorts). The second pass (42 minutes) left 6,780 and the third 4,570,
+   and the fourth stood at about 1,200 at 90% of its work, 2 hours and
+   25 minutes into the stage, when the machine that ran it was replaced and
+   the run was lost with its build folder.
+
+``top-eco-probe`` (threshold-voltage swaps on a top database)
+   A timing ECO that keeps every wire would swap cells on failing paths to
+   another threshold-voltage flavour of the same cell, whose pins and
+   outline are the same. On the global-route database of run ``top-early``
+   with placement parasitics and both repair corners (SS and FF) loaded in
+   one OpenROAD session, ``replace_cell`` of ``sequencer/_0869_`` from
+   ``AO22x1_ASAP7_75t_SL`` to ``_L`` moved the FF hold slack at the
+   register it feeds from +10.8 to -6.6 ps, where a slower flavour should
+   add slack, and swapping it back left -8.3 ps instead of +10.8 ps;
+   ``swapMaster`` on the database gave the same figures. A swap script ran
+   in such a session also reported a setup WNS of -781.1 ps that no path
+   of ``report_checks`` showed. The session warns that the FF and SS
+   libraries differ in their arcs (STA-1111). No ECO stage was added: swaps
+   would need one session a corner, and an ECO that adds or moves cells
+   needs a detailed route that revisits every net (the revision B reroute
+   of 69 nets took 36 minutes on 4 threads, against 46 minutes on 8 for
+   the whole slice).
 
 ``mutants-second`` and ``mutants-final``
    After the fix above, the draw caught 25 of 30 over all modules (85% is
