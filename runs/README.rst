@@ -137,6 +137,15 @@ database.
      - 0
      - about 1,200 in the fourth pass
      - 189,513
+   * - ``top-early``
+     - ``mismi_sae``, 8
+     - detailed routing (see its record)
+     - -23.8 (global routing)
+     - -31.6
+     - -13.5
+     - 0
+     - 6 after the sixth pass
+     - 189,513
 
 
 Records
@@ -416,6 +425,30 @@ Records
    and the fourth stood at about 1,200 at 90% of its work, 2 hours and
    25 minutes into the stage, when the machine that ran it was replaced and
    the run was lost with its build folder.
+
+``top-early`` (the top against the slice's clock-tree views)
+   Built with ``make mismi_sae-final TOP_VIEWS=...`` on the views of
+   ``make token_slice-views-cts``, so that it could start about an hour
+   before the rebuilt slice was routed. Those views give the slice's clock
+   insertion as 281.8 ps at SS and 169.0 ps at FF, against 272.6 and
+   166.1 ps in the final views, so the top balanced the slices' registers
+   9.2 ps (SS) and 2.9 ps (FF) later than they are. Their LEF is the final
+   one but for the top edge of the obstructions on M1 to M6, 129.353 um
+   against 129.443 um. Synthesis gave 38,915 cells, placement took 182 s
+   and the clock tree 472 s. After the tree setup was -85.8 ps and hold
+   -84.6 ps, and after repair +0.9 ps and +9.8 ps, with the slices'
+   registers +4.9 ps (SS) and +16.1 ps (FF) from the mean of the top's.
+   Global routing (2,230 s on 8 threads, most of it hold repair) reached
+   no overflow after 10 congestion passes (M2 30.6%, M4 30.6%, M6 23.1%,
+   M7 0.7%). Its parasitics gave -91.4 ps setup and -70.4 ps hold, and
+   after repair -23.8 ps (``f_valid`` to ``fill/taken_valid``, and
+   ``o_ready`` to the output FIFO's clock gate at -7.8 ps) and -13.5 ps
+   hold. Hold repair stopped with RSZ-0064 after 37 buffers. The worst hold
+   path, ``list/first_entry[13]`` to ``list/a_old[0]``, has its capture
+   clocked 186 ps after its launch at global-route parasitics and keeps
+   +52.3 ps at placement parasitics, so the tree's leaf wires are what the
+   estimates disagree on. Detailed routing on 8 threads went through 28,547
+   markers (48 minutes), 6,464 (about 70 minutes), 5,162, 279, 17, 6 and 6.
 
 ``top-eco-probe`` (threshold-voltage swaps on a top database)
    A timing ECO that keeps every wire would swap cells on failing paths to

@@ -16,10 +16,11 @@ eight hardened token slices (`token_slice`, two banks of four SRAMs each,
 The picture is the placed top level of run `top-8-wide` (slices grey, spine
 cells colored by unit, spare clusters red). The design is **not signed off**.
 The slice is routed on the committed floorplan and its full sign-off run
-ends in `SIGNOFF PASS` (run `slice-8-final`). The top is placed, clocked
-and globally routed without overflow on a 50 um spine (run `top-final`),
-but its detailed routing had not finished, so it has no GDS and no sign-off
-run yet. The open items are below and in `signoff/pending`.
+ends in `SIGNOFF PASS` (run `slice-8-final`, rebuilt from an empty build
+folder with the same figures). The top on a 60 um spine is placed, clocked
+and globally routed without overflow against the slice's clock-tree views
+(run `top-early`), but its detailed routing has not ended, so it has no GDS
+and no sign-off run yet. The open items are below and in `signoff/pending`.
 
 ## Documents
 
@@ -40,22 +41,22 @@ figure that involves an SRAM is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top -31.2 ps at global routing (missed, one clock-gate enable) | `slice-8-final`, `top-final` |
-| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top +10.0 ps (FF) at global routing | `slice-8-final`, `top-final` |
+| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top -23.8 ps at global routing (missed, `f_valid` to one register) | `slice-8-final`, `top-early` |
+| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top -13.5 ps (FF) at global routing (missed) | `slice-8-final`, `top-early` |
 | high pass | 512 cycles at 16 lanes, `cycles x lanes` at most 8,192 | 1,024 cycles at 8 lanes, 8,192 | bench `workload` |
 | lanes | 8 to 16 | 8, the nearer to 26,000 cells a slice | `lanes` |
 | cells a slice | about 26,000 (limit 52,000 x 1.5) | 28,131 at synthesis | `slice-8-final` |
 | cells at the top | about 18,000 (limit 36,000 x 1.5) | 38,915 at synthesis (missed by a factor of 2.2) | `lanes`, `top-8-wide` |
 | slice utilization | 56%, spares included | 56.2% placed, 60.3% after the tree and repairs | `slice-8-final` |
-| channels between slices | at most 8 um | 7.98 um | `top-final` |
-| outline | near 2:1 | 598.968 x 319.68 um, 1.874:1 | `top-final` |
-| spares | 2% of cell area, one within 15 um of any row point | slice 2.28% routed, worst point 14.5 um; top 2.62% placed, 14.1 um | `slice-8-final`, `top-final` |
-| SLVT | at most 25% of cells | slice 18.3% routed; top 17.5% placed | `slice-8-final`, `top-final` |
-| revision B stages | 300 ps slack (E4), 100 ps before it (E3) | 465 ps and 265 ps after the trial ECO, global-route parasitics | `revb-wide-gr` |
+| channels between slices | at most 8 um | 7.98 um | `top-early` |
+| outline | near 2:1 | 598.968 x 329.67 um, 1.817:1 | `top-early` |
+| spares | 2% of cell area, one within 15 um of any row point | slice 2.28% routed, worst point 14.5 um; top 2.49% at global routing, 14.2 um | `slice-8-final`, `top-early` |
+| SLVT | at most 25% of cells | slice 18.3% routed; top 14.7% at global routing | `slice-8-final`, `top-early` |
+| revision B stages | 300 ps slack (E4), 100 ps before it (E3) | 475.0 ps and 281.0 ps after the trial ECO, routed and extracted | `revb-wide-routed` |
 | revision B changes | under 30 gates each | rounding 16 spare cells, spared slots 8 | `revb-wide-gr` |
-| routing layers | slices M6, top M7 | slice routed to M6; top to M7 | `slice-8-final`, `top-final` |
-| static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top not measured yet | `slice-8-final`, `top-final` |
-| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top has no GDS yet | `slice-8-final`, `top-final` |
+| routing layers | slices M6, top M7 | slice routed to M6; top to M7 | `slice-8-final`, `top-early` |
+| static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top not measured yet | `slice-8-final`, `top-early` |
+| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top has no GDS yet | `slice-8-final`, `top-early` |
 | bench and mutants | 12 runs under 40 s, mutants 85% and 70% | 12 runs in 16.5 s; top draw 26 of 30 and 18 of 20; slice draw 26 of 30 and 17 of 20 with the slice's own bench, 25 of 30 without | `mutants-cases3`, `slice-8-final` |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 98.8% and 98.0% | `slice-8-final`, CI |
 
@@ -83,7 +84,8 @@ database under `build/`:
 | target | what it builds |
 |---|---|
 | `make token_slice-gds`, `make token_slice-views` | the slice from synthesis to GDS (8 threads), then its LEF and one Liberty view per corner, each written in a session of its own |
-| `make mismi_sae-gds` | the top from synthesis to GDS against the slice's views (4 threads, 8 for global and detailed routing) |
+| `make token_slice-views-cts` | early slice views from the slice's clock-tree stage, with the tree's estimated latency, so that the top can start while the slice routes |
+| `make mismi_sae-gds` | the top from synthesis to GDS against the slice's views (4 threads, 8 for global and detailed routing); `TOP_VIEWS` and `TOP_BUILD` pick other views and another build folder |
 | `make token_slice-revision-b` | the revision B trial on the routed slice (`eco/README.rst`) |
 | `make signoff` | both levels to GDS, then `signoff run` on each level and every own check, with a table of results |
 | `python3 model/gen_cases.py` | the bench cases from the reference model |
@@ -112,36 +114,45 @@ inputs.
 
 The RTL is frozen at commit `963ac94`, the last change to `rtl/`. The
 slice's sign-off run proves its final netlist equal to that RTL, and the
-top of run `top-final` was synthesized from it. From here an RTL change
+tops of runs `top-final` and `top-early` were synthesized from it. From here an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit. Revision B stays a patch in `eco/` that make applies to a copy.
 
 | level | die (um) | core (um) | core area (um2) | instances | cell area (um2) | run |
 |---|---|---|---|---|---|---|
 | `token_slice` | 141.588 x 130.41 | 139.428 x 128.25 | 17,882 | 37,385 and 8 SRAMs | 4,917 | `slice-8-final` |
-| `mismi_sae` | 598.968 x 319.68 | 590.328 x 311.04 | 183,616 | 54,895 at global routing, taps included, and 8 slices | 8,330 | `top-final` |
+| `mismi_sae` | 598.968 x 329.67 | 590.328 x 321.03 | 189,513 | 57,285 at global routing, taps included, and 8 slices | 8,459 | `top-early` |
 
 ## Open
 
-- The top has no routed database, GDS or sign-off run. Detailed routing of
-  run `top-final` left 42,796 markers after its first pass (39 minutes at 8
-  threads), mostly on M2 and M4 in the spine, because global routing held
-  back only a tenth of each layer. Setup misses by 31.2 ps at global
-  routing on `o_ready` to the output FIFO's clock gate, which is clocked
-  250 ps ahead of the registers. Flat timing, clock skew across the levels,
-  the top's IR drop and `make signoff` have therefore not run on a routed
-  top. The scan shift passes on the globally routed top with the final
-  slices (17 chains, 47,087 flops).
+- The top has no routed database, GDS or sign-off run. Run `top-early`
+  (60 um spine, a quarter of each layer held back) was in detailed routing
+  with 6 markers left after its sixth pass, four hours into the stage on
+  8 threads. It was built against the slice's clock-tree views, whose
+  insertion is 9.2 ps (SS) and 2.9 ps (FF) over the final views', so its
+  tree is balanced that far off. At global routing setup misses by
+  23.8 ps (`f_valid` to `fill/taken_valid`) and 7.8 ps (`o_ready` to the
+  output FIFO's clock gate), and hold by 13.5 ps, where the global-route
+  estimate clocks a list register 186 ps after the one that feeds it.
+  Flat timing, clock skew across the levels, the top's IR drop, its cell
+  mix and scan shift on the final netlist, and `make signoff` have not run
+  on a routed top. The scan shift passed on the globally routed top of run
+  `top-final` (17 chains, 47,087 flops).
+- The top has no timing ECO stage. One that adds or moves cells needs a
+  detailed route that revisits every net of the top, and swapping
+  threshold-voltage flavours in a session with both corners loaded gave
+  wrong FF hold figures (run `top-eco-probe`).
 - The top synthesizes to 38,915 cells against an estimate of 18,000. The
   two-insertion list and the reduce chain are the largest parts; the list's
   second-candidate paths carry nothing at 8 lanes, and the list's 12,800
   cells set the spine's routing.
-- The spine is 50 um tall, so the outline is 1.874:1 rather than the 2:1
-  that a 30 um spine gave; the floorplan check's band of a tenth holds.
+- The spine is 60 um tall, so the outline is 1.817:1 rather than the 2:1
+  that a 30 um spine gave; the floorplan check's band of a tenth holds
+  (run `top-early`'s placed database).
 - The slice's mutant draw passes only with its own bench (26 of 30); the
   top's bench alone catches 25, and a release run counts that alone. The
   five survivors are listed in run `slice-8-final`.
 - The slice bench's run `halve_order` fails by design (review row P6) and
   is left out of the sign-off runs.
-- The revision B trial has no detailed route, extraction or sign-off of the
-  changed slice yet (run `revb-wide-gr`).
+- The revision B trial is routed and extracted (run `revb-wide-routed`),
+  but the changed slice has no GDS, LVS or sign-off run.
