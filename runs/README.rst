@@ -449,6 +449,12 @@ Records
    +52.3 ps at placement parasitics, so the tree's leaf wires are what the
    estimates disagree on. Detailed routing on 8 threads went through 28,547
    markers (48 minutes), 6,464 (about 70 minutes), 5,162, 279, 17, 6 and 6.
+   The picture below is the global-route database: the list (teal) packs
+   into the middle of the spine and the reduce chain (yellow) into its
+   west half, while the east quarter holds only scattered cells.
+
+.. image:: mismi_sae_early_gr.png
+   :width: 600
 
 ``top-eco-probe`` (threshold-voltage swaps on a top database)
    A timing ECO that keeps every wire would swap cells on failing paths to

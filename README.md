@@ -11,10 +11,11 @@ eight hardened token slices (`token_slice`, two banks of four SRAMs each,
 64 SRAMs in all) placed in two rows of four around a spine of top logic
 (`mismi_sae`).
 
-![Placed top level: eight slices around the spine](runs/mismi_sae_place.png)
+![Globally routed top level: eight slices around the spine](runs/mismi_sae_early_gr.png)
 
-The picture is the placed top level of run `top-8-wide` (slices grey, spine
-cells colored by unit, spare clusters red). The design is **not signed off**.
+The picture is the globally routed top level of run `top-early` (slices
+grey, spine cells colored by unit: the reduce chain yellow, the list teal,
+softmax orange, spare clusters red). The design is **not signed off**.
 The slice is routed on the committed floorplan and its full sign-off run
 ends in `SIGNOFF PASS` (run `slice-8-final`, rebuilt from an empty build
 folder with the same figures). The top on a 60 um spine is placed, clocked
