@@ -139,12 +139,12 @@ database.
      - 189,513
    * - ``top-early``
      - ``mismi_sae``, 8
-     - detailed routing (see its record)
-     - -23.8 (global routing)
-     - -31.6
-     - -13.5
+     - GDS and a full sign-off run
+     - -62.3 (extracted)
+     - -907.3
+     - -0.5
      - 0
-     - 6 after the sixth pass
+     - 0
      - 189,513
 
 
@@ -448,7 +448,34 @@ Records
    clocked 186 ps after its launch at global-route parasitics and keeps
    +52.3 ps at placement parasitics, so the tree's leaf wires are what the
    estimates disagree on. Detailed routing on 8 threads went through 28,547
-   markers (48 minutes), 6,464 (about 70 minutes), 5,162, 279, 17, 6 and 6.
+   markers (48 minutes), 6,464 (about 70 minutes), 5,162, 279, 17, 6, 6
+   and 0, in 4 hours 24 minutes, and ``check_antennas`` found 0 nets. Fill
+   took 80 s, the final stage 683 s and the GDS 37 s.
+
+   Extracted, setup is -62.3 ps at SS (TNS -907.3 ps) and hold -0.5 ps at
+   FF (TNS -0.8 ps). The worst setup paths run from ``softmax/read_select``
+   through the list's read multiplexer to ``softmax/entry``, where a BUFx2
+   and an OR4x1 drive 31 and 25 fF with slews of 259 and 281 ps; at
+   global-route parasitics the worst of them had +0.0 ps. The slices' registers stand
+   +26.3 ps (SS) and +27.8 ps (FF) from the mean of the top's by the
+   clock-tree views, which is +17.1 and +24.9 ps by the final views, and
+   the worst clock-pin slew at TT is 129.8 ps at
+   ``list/a_above_last[5]`` (3 pins over 60 ps). The spine's static drop at
+   TT is 0.72% on VDD and 0.75% on VSS, from the spine's cells alone. A
+   probe of the final DEF found no top wire on M1 to M6 in the strip where
+   the clock-tree LEF and the final LEF differ (slice y from 129.353 to
+   129.443 um), so the early LEF cost no clearance. On the final database
+   the cell mix check passes (SLVT 14.7%, spares 2.49% of cell area, every
+   row point within 14.2 um of one), and the scan shift passes with the
+   final slice netlist in all eight places: ``scan shift: 17 chains, 49980
+   bits compared, all right`` (367 s).
+
+   Flat timing with both netlists and all nine SPEFs fails as a check: it
+   finds 1,640 loaded top drivers without parasitics, whose cause has not
+   been found. Its figures at SS in the functional mode are -62.3 ps setup
+   (29 endpoints) and -47.2 ps hold (264 endpoints), the hold misses all on
+   slice outputs (``po_data``) into the reduce chain's registers, since the
+   slices' registers are clocked later than the top's.
    The picture below is the global-route database: the list (teal) packs
    into the middle of the spine and the reduce chain (yellow) into its
    west half, while the east quarter holds only scattered cells.

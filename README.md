@@ -18,10 +18,12 @@ grey, spine cells colored by unit: the reduce chain yellow, the list teal,
 softmax orange, spare clusters red). The design is **not signed off**.
 The slice is routed on the committed floorplan and its full sign-off run
 ends in `SIGNOFF PASS` (run `slice-8-final`, rebuilt from an empty build
-folder with the same figures). The top on a 60 um spine is placed, clocked
-and globally routed without overflow against the slice's clock-tree views
-(run `top-early`), but its detailed routing has not ended, so it has no GDS
-and no sign-off run yet. The open items are below and in `signoff/pending`.
+folder with the same figures). The top on a 60 um spine is routed with no
+router marker and streamed to GDS (run `top-early`, placed and routed
+against the slice's clock-tree views), and its full sign-off run fails:
+setup misses by 62.3 ps after extraction, hold by 0.5 ps, and slew, clock
+skew at the ports, static drop, well taps in the GDS and the RTL
+comparison fail too. The open items are below and in `signoff/pending`.
 
 ## Documents
 
@@ -42,8 +44,8 @@ figure that involves an SRAM is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top -23.8 ps at global routing (missed, `f_valid` to one register) | `slice-8-final`, `top-early` |
-| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top -13.5 ps (FF) at global routing (missed) | `slice-8-final`, `top-early` |
+| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top -62.3 ps at sign-off (missed, 42 endpoints, the list's read multiplexer into `softmax`) | `slice-8-final`, `top-early` |
+| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top -0.5 ps (FF) at sign-off (missed, 2 endpoints), and -47.2 ps at SS from slice outputs in flat timing | `slice-8-final`, `top-early` |
 | high pass | 512 cycles at 16 lanes, `cycles x lanes` at most 8,192 | 1,024 cycles at 8 lanes, 8,192 | bench `workload` |
 | lanes | 8 to 16 | 8, the nearer to 26,000 cells a slice | `lanes` |
 | cells a slice | about 26,000 (limit 52,000 x 1.5) | 28,131 at synthesis | `slice-8-final` |
@@ -51,12 +53,12 @@ figure that involves an SRAM is an estimate.
 | slice utilization | 56%, spares included | 56.2% placed, 60.3% after the tree and repairs | `slice-8-final` |
 | channels between slices | at most 8 um | 7.98 um | `top-early` |
 | outline | near 2:1 | 598.968 x 329.67 um, 1.817:1 | `top-early` |
-| spares | 2% of cell area, one within 15 um of any row point | slice 2.28% routed, worst point 14.5 um; top 2.49% at global routing, 14.2 um | `slice-8-final`, `top-early` |
-| SLVT | at most 25% of cells | slice 18.3% routed; top 14.7% at global routing | `slice-8-final`, `top-early` |
+| spares | 2% of cell area, one within 15 um of any row point | slice 2.28% routed, worst point 14.5 um; top 2.49% routed, 14.2 um | `slice-8-final`, `top-early` |
+| SLVT | at most 25% of cells | slice 18.3% routed; top 14.7% routed | `slice-8-final`, `top-early` |
 | revision B stages | 300 ps slack (E4), 100 ps before it (E3) | 475.0 ps and 281.0 ps after the trial ECO, routed and extracted | `revb-wide-routed` |
 | revision B changes | under 30 gates each | rounding 16 spare cells, spared slots 8 | `revb-wide-gr` |
 | routing layers | slices M6, top M7 | slice routed to M6; top to M7 | `slice-8-final`, `top-early` |
-| static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top not measured yet | `slice-8-final`, `top-early` |
+| static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top 1.37% (VDD) and 1.36% (VSS) at sign-off, missed | `slice-8-final`, `top-early` |
 | DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top has no GDS yet | `slice-8-final`, `top-early` |
 | bench and mutants | 12 runs under 40 s, mutants 85% and 70% | 12 runs in 16.5 s; top draw 26 of 30 and 18 of 20; slice draw 26 of 30 and 17 of 20 with the slice's own bench, 25 of 30 without | `mutants-cases3`, `slice-8-final` |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 98.8% and 98.0% | `slice-8-final`, CI |
@@ -122,27 +124,45 @@ commit. Revision B stays a patch in `eco/` that make applies to a copy.
 | level | die (um) | core (um) | core area (um2) | instances | cell area (um2) | run |
 |---|---|---|---|---|---|---|
 | `token_slice` | 141.588 x 130.41 | 139.428 x 128.25 | 17,882 | 37,385 and 8 SRAMs | 4,917 | `slice-8-final` |
-| `mismi_sae` | 598.968 x 329.67 | 590.328 x 321.03 | 189,513 | 57,285 at global routing, taps included, and 8 slices | 8,459 | `top-early` |
+| `mismi_sae` | 598.968 x 329.67 | 590.328 x 321.03 | 189,513 | 57,285 routed, taps included, and 8 slices | 8,459 | `top-early` |
 
 ## Open
 
-- The top has no routed database, GDS or sign-off run. Run `top-early`
-  (60 um spine, a quarter of each layer held back) was in detailed routing
-  with 6 markers left after its sixth pass, four hours into the stage on
-  8 threads. It was built against the slice's clock-tree views, whose
-  insertion is 9.2 ps (SS) and 2.9 ps (FF) over the final views', so its
-  tree is balanced that far off. At global routing setup misses by
-  23.8 ps (`f_valid` to `fill/taken_valid`) and 7.8 ps (`o_ready` to the
-  output FIFO's clock gate), and hold by 13.5 ps, where the global-route
-  estimate clocks a list register 186 ps after the one that feeds it.
-  Flat timing, clock skew across the levels, the top's IR drop, its cell
-  mix and scan shift on the final netlist, and `make signoff` have not run
-  on a routed top. The scan shift passed on the globally routed top of run
-  `top-final` (17 chains, 47,087 flops).
-- The top has no timing ECO stage. One that adds or moves cells needs a
-  detailed route that revisits every net of the top, and swapping
+- The top's sign-off run (run `top-early`) fails; each miss is a row of
+  `signoff/pending`. Setup misses by 62.3 ps at SS on 42 endpoints, where
+  the list's read multiplexer drives `softmax/entry` through a BUFx2 and an
+  OR4x1 with 260 to 280 ps slews, and hold by 0.5 ps on 2; 591 pins break
+  the slew limit at SS and 8 the capacitance limit. The flow has no repair
+  after detailed routing and no timing ECO stage: one that adds or moves
+  cells needs a detailed route that revisits every net of the top (the
+  stage took 4 hours 24 minutes on 8 threads), and swapping
   threshold-voltage flavours in a session with both corners loaded gave
   wrong FF hold figures (run `top-eco-probe`).
+- The top was placed and routed against the slice's clock-tree views, whose
+  insertion is 9.2 ps (SS) and 2.9 ps (FF) over the final views', and whose
+  LEF obstructions end 0.09 um lower; a probe found no top wire in that
+  strip. Routed, the slices' registers stand +17.1 ps (SS) from the top's
+  mean by the final views, and 5 of 463 port registers are over the port
+  skew limit (60.0 ps against 46.9). A top built by `make signoff` reads
+  the final views and has not been run to GDS.
+- The static drop of the top is 1.37% (VDD) and 1.36% (VSS) against 1.2%,
+  worst inside the slices with their own power. The GDS has 3,976 n-wells
+  that reach no tap in the east of the spine. The clock-pin slew at TT is
+  129.8 ps on three list registers.
+- The RTL comparison of the top's final netlist finds 2,945 of 9,063
+  registers whose next states differ from the RTL, while the synthesized
+  and final netlists agree but for the slices' scan inputs; the cause has
+  not been found, and the bench and gate-level simulation pass.
+- Flat timing with a top SPEF fails as a check: it counts 1,640 loaded top
+  drivers without parasitics, whose cause has not been found. Its figures
+  (functional mode, SS) are -62.3 ps setup and -47.2 ps hold, the hold
+  misses on slice outputs into the reduce chain; in the shift mode at SS
+  setup reads -788.6 ps on 849 endpoints, not yet explained. The clock skew
+  script across the levels fails at SS: the slices' registers are clocked
+  41.1 ps after the top's that feed them and 28.7 ps after the top's that
+  they feed, against an allowance of -28.1 to +8.0 ps; at FF it passes
+  (-21.7 and +5.8 ps). `make signoff` as one command has not run on this
+  top; its checks were run one by one on run `top-early`.
 - The top synthesizes to 38,915 cells against an estimate of 18,000. The
   two-insertion list and the reduce chain are the largest parts; the list's
   second-candidate paths carry nothing at 8 lanes, and the list's 12,800
