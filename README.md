@@ -59,7 +59,7 @@ figure that involves an SRAM is an estimate.
 | revision B changes | under 30 gates each | rounding 16 spare cells, spared slots 8 | `revb-wide-gr` |
 | routing layers | slices M6, top M7 | slice routed to M6; top to M7 | `slice-8-final`, `top-early` |
 | static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top 1.37% (VDD) and 1.36% (VSS) at sign-off, missed | `slice-8-final`, `top-early` |
-| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top has no GDS yet | `slice-8-final`, `top-early` |
+| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top: no router marker, lvs fails on 3,976 n-wells without a tap, drc not yet reported | `slice-8-final`, `top-early` |
 | bench and mutants | 12 runs under 40 s, mutants 85% and 70% | 12 runs in 16.5 s; top draw 26 of 30 and 18 of 20; slice draw 26 of 30 and 17 of 20 with the slice's own bench, 25 of 30 without | `mutants-cases3`, `slice-8-final` |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 98.8% and 98.0% | `slice-8-final`, CI |
 
