@@ -60,6 +60,226 @@ FLAT_SLICE_NETLIST=$scratch/slice.v FLAT_SLICE_SPEF=$scratch/none.spef FLAT_CORN
 FLAT_CORNER=tt FLAT_MODE=func expect_fail wrong_corner flat_timing "not ss or ff"
 FLAT_CORNER=ss FLAT_MODE=scan expect_fail wrong_mode flat_timing "not func or shift"
 
+# A slice with a register and an output buffer, once in a top that feeds and
+# samples it. Each SPEF holds its own side of the nets through the slice
+# pins, as the flow writes them, and the slice's names hold a divider.
+cat > "$scratch/small_slice.v" <<'VERILOG'
+module token_slice (core_clk,
+    fb_valid,
+    cand_valid);
+ input core_clk;
+ input fb_valid;
+ output cand_valid;
+ wire \score/held ;
+ DFFHQNx1_ASAP7_75t_R \score/hold  (.CLK(core_clk), .D(fb_valid), .QN(\score/held ));
+ BUFx2_ASAP7_75t_R drive (.A(\score/held ), .Y(cand_valid));
+endmodule
+VERILOG
+cat > "$scratch/small_top.v" <<'VERILOG'
+module mismi_sae (core_clk,
+    f_valid,
+    o_valid);
+ input core_clk;
+ input f_valid;
+ output o_valid;
+ wire fill;
+ wire candidate;
+ wire taken;
+ BUFx2_ASAP7_75t_R feed (.A(f_valid), .Y(fill));
+ token_slice \slice[0].tile  (.cand_valid(candidate),
+    .core_clk(core_clk),
+    .fb_valid(fill));
+ DFFHQNx1_ASAP7_75t_R take (.CLK(core_clk), .D(candidate), .QN(taken));
+ BUFx2_ASAP7_75t_R drive (.A(taken), .Y(o_valid));
+endmodule
+VERILOG
+spef_header() {
+    printf '*SPEF "ieee 1481-1999"\n*DESIGN "%s"\n*DATE ""\n*VENDOR ""\n*PROGRAM ""\n*VERSION ""\n' "$1"
+    printf '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER []\n'
+    printf '*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n\n'
+}
+{
+    spef_header token_slice
+    cat <<'SPEF'
+*NAME_MAP
+*1 score/held
+*2 score/hold
+*3 drive
+
+*PORTS
+core_clk I
+fb_valid I
+cand_valid O
+
+*D_NET core_clk 0.002
+*CONN
+*P core_clk I
+*I *2:CLK I *D DFFHQNx1_ASAP7_75t_R
+*CAP
+1 core_clk 0.001
+2 *2:CLK 0.001
+*RES
+1 core_clk *2:CLK 10
+*END
+
+*D_NET fb_valid 0.0021
+*CONN
+*P fb_valid I
+*I *2:D I *D DFFHQNx1_ASAP7_75t_R
+*CAP
+1 fb_valid 0.001
+2 fb_valid:1 0.001
+3 fb_valid:1 *1:1 0.0001
+*RES
+1 fb_valid fb_valid:1 20
+2 fb_valid:1 *2:D 20
+*END
+
+*D_NET *1 0.0011
+*CONN
+*I *2:QN O *D DFFHQNx1_ASAP7_75t_R
+*I *3:A I *D BUFx2_ASAP7_75t_R
+*CAP
+1 *1:1 0.001
+2 *1:1 fb_valid:1 0.0001
+*RES
+1 *2:QN *1:1 10
+2 *1:1 *3:A 10
+*END
+
+*D_NET cand_valid 0.002
+*CONN
+*I *3:Y O *D BUFx2_ASAP7_75t_R
+*P cand_valid O
+*CAP
+1 cand_valid:1 0.001
+2 cand_valid 0.001
+*RES
+1 *3:Y cand_valid:1 20
+2 cand_valid:1 cand_valid 20
+*END
+SPEF
+} > "$scratch/small_slice.spef"
+{
+    spef_header mismi_sae
+    cat <<'SPEF'
+*NAME_MAP
+*1 fill
+*2 candidate
+*3 taken
+*4 feed
+*5 slice\[0\]\.tile
+*6 take
+*7 drive
+
+*PORTS
+core_clk I
+f_valid I
+o_valid O
+
+*D_NET core_clk 0.002
+*CONN
+*P core_clk I
+*I *5:core_clk I *D token_slice
+*I *6:CLK I *D DFFHQNx1_ASAP7_75t_R
+*CAP
+1 core_clk 0.001
+2 core_clk:1 0.001
+*RES
+1 core_clk core_clk:1 10
+2 core_clk:1 *5:core_clk 10
+3 core_clk:1 *6:CLK 10
+*END
+
+*D_NET f_valid 0.001
+*CONN
+*P f_valid I
+*I *4:A I *D BUFx2_ASAP7_75t_R
+*CAP
+1 f_valid:1 0.001
+*RES
+1 f_valid f_valid:1 10
+2 f_valid:1 *4:A 10
+*END
+
+*D_NET *1 0.001
+*CONN
+*I *4:Y O *D BUFx2_ASAP7_75t_R
+*I *5:fb_valid I *D token_slice
+*CAP
+1 *1:1 0.001
+*RES
+1 *4:Y *1:1 30
+2 *1:1 *5:fb_valid 30
+*END
+
+*D_NET *2 0.001
+*CONN
+*I *5:cand_valid O *D token_slice
+*I *6:D I *D DFFHQNx1_ASAP7_75t_R
+*CAP
+1 *2:1 0.001
+*RES
+1 *5:cand_valid *2:1 30
+2 *2:1 *6:D 30
+*END
+
+*D_NET *3 0.001
+*CONN
+*I *6:QN O *D DFFHQNx1_ASAP7_75t_R
+*I *7:A I *D BUFx2_ASAP7_75t_R
+*CAP
+1 *3:1 0.001
+*RES
+1 *6:QN *3:1 10
+2 *3:1 *7:A 10
+*END
+
+*D_NET o_valid 0.001
+*CONN
+*I *7:Y O *D BUFx2_ASAP7_75t_R
+*P o_valid O
+*CAP
+1 o_valid:1 0.001
+*RES
+1 *7:Y o_valid:1 10
+2 o_valid:1 o_valid 10
+*END
+SPEF
+} > "$scratch/small_top.spef"
+cat > "$scratch/small.sdc" <<'SDC'
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_propagated_clock [all_clocks]
+set_input_delay 100 -clock core_clk [get_ports f_valid]
+set_output_delay 100 -clock core_clk [get_ports o_valid]
+SDC
+# Each SPEF without one net through a slice pin and one register output
+without_nets() {
+    awk -v nets=" $2 " '$1 == "*D_NET" && index(nets, " " $2 " ") { skip = 1 } !skip { print } $1 == "*END" { skip = 0 }' "$1"
+}
+without_nets "$scratch/small_top.spef" '*1 *3' > "$scratch/small_top_gap.spef"
+without_nets "$scratch/small_slice.spef" '*1 cand_valid' > "$scratch/small_slice_gap.spef"
+
+# Both sides of the nets through the slice pins reach their drivers
+FLAT_SLICE_NETLIST=$scratch/small_slice.v FLAT_TOP_NETLIST=$scratch/small_top.v FLAT_SDC=$scratch/small.sdc \
+    FLAT_SLICE_SPEF=$scratch/small_slice.spef FLAT_TOP_SPEF=$scratch/small_top.spef FLAT_REPORTS=$scratch/joined \
+    FLAT_CORNER=ss FLAT_MODE=func sta -no_init -exit scripts/flat_timing.tcl > "$scratch/joined.log" 2>&1
+if ! grep -q "^unannotated loaded drivers: 0 in the slices, 0 at the top" "$scratch/joined.log" \
+    || grep -qE "^Warning [0-9]+: .*\.spef" "$scratch/joined.log"; then
+    echo "FAIL: joined: $(grep -E "^(unannotated|Warning [0-9]+: .*\.spef|flat_timing)" "$scratch/joined.log" | head -3)"
+    status=1
+else
+    echo "joined is annotated: $(grep "^unannotated" "$scratch/joined.log")"
+fi
+
+# Parasitics that lack loaded nets
+FLAT_SLICE_NETLIST=$scratch/small_slice.v FLAT_TOP_NETLIST=$scratch/small_top.v FLAT_SDC=$scratch/small.sdc \
+    FLAT_SLICE_SPEF=$scratch/small_slice.spef FLAT_TOP_SPEF=$scratch/small_top_gap.spef FLAT_REPORTS=$scratch/top_gap \
+    FLAT_CORNER=ss FLAT_MODE=func expect_fail top_gap flat_timing "problem: 2 top drivers without parasitics"
+FLAT_SLICE_NETLIST=$scratch/small_slice.v FLAT_TOP_NETLIST=$scratch/small_top.v FLAT_SDC=$scratch/small.sdc \
+    FLAT_SLICE_SPEF=$scratch/small_slice_gap.spef FLAT_TOP_SPEF=$scratch/small_top.spef FLAT_REPORTS=$scratch/slice_gap \
+    FLAT_CORNER=ss FLAT_MODE=func expect_fail slice_gap flat_timing "problem: 2 slice drivers without parasitics"
+
 # The driver fails when its sessions do
 FLAT_BUILD=$scratch/driver FLAT_SLICE_NETLIST=$scratch/slice.v FLAT_SLICE_SPEF=$scratch/none.spef \
     bash scripts/flat_timing.sh timing > "$scratch/driver.log" 2>&1
