@@ -38,7 +38,7 @@ export TOP_BUILD TOP_THREADS TOP_LANES TOP_SLICE_LEF TOP_SLICE_LIB_SS TOP_SLICE_
 TOP_OPENROAD = openroad -exit -no_init -threads $(TOP_THREADS)
 HELP_TARGETS += mismi_sae-synth mismi_sae-floorplan mismi_sae-slices mismi_sae-pins mismi_sae-pdn \
   mismi_sae-taps mismi_sae-spares mismi_sae-scan mismi_sae-place mismi_sae-report mismi_sae-check \
-  mismi_sae-check-test mismi_sae-cts mismi_sae-global_route mismi_sae-route mismi_sae-fill \
+  mismi_sae-check-test mismi_sae-cts mismi_sae-global_route mismi_sae-route mismi_sae-eco mismi_sae-fill \
   mismi_sae-final mismi_sae-gds
 
 # A stage's key holds the hashes of its inputs and is rewritten only when they change, so a
@@ -103,26 +103,57 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 # From the tree on, every stage reads the flow constraints and both slice views
 TOP_BACKEND := flow/mismi_sae/backend.tcl flow/mismi_sae/flow.sdc constraints/mismi_sae.func.sdc \
   flow/common/area.tcl flow/common/report.tcl $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF)
-TOP_LATE_STAGES := 4_cts 5_1_global_route 5_2_route 5_3_fill
+TOP_LATE_STAGES := 4_cts 5_1_global_route 5_2_route 5_2_eco 5_3_fill
 TOP_SCRIPT_4_cts := cts
 TOP_SCRIPT_5_1_global_route := global_route
 TOP_SCRIPT_5_2_route := route
+TOP_SCRIPT_5_2_eco := eco
 TOP_SCRIPT_5_3_fill := fill
 TOP_INPUT_4_cts := $(TOP_BUILD)/3_place.odb
 TOP_INPUT_5_1_global_route := $(TOP_BUILD)/4_cts.odb
 TOP_INPUT_5_2_route := $(TOP_BUILD)/5_1_global_route.odb
-TOP_INPUT_5_3_fill := $(TOP_BUILD)/5_2_route.odb
-$(foreach stage,$(TOP_LATE_STAGES),$(eval TOP_EXTRA_$(stage) := $(TOP_BACKEND)))
+TOP_INPUT_5_2_eco := $(TOP_BUILD)/5_2_route.odb
+TOP_INPUT_5_3_fill := $(TOP_BUILD)/5_2_eco.odb
+
+# Slice views from the ECO on
+# The ECO, fill and final stages and the GDS read TOP_FINAL_VIEWS, which are
+# the views of TOP_VIEWS unless given. A top placed and routed against the
+# slice's clock-tree views (make token_slice-views-cts) thus repairs,
+# reports and streams against the routed slice's views, and the stages
+# before keep their keys.
+TOP_FINAL_VIEWS ?= $(TOP_VIEWS)
+TOP_FINAL_LEF := $(TOP_FINAL_VIEWS)/token_slice.lef
+TOP_FINAL_LIBS := $(foreach corner,ss tt ff,$(TOP_FINAL_VIEWS)/token_slice_$(corner).lib)
+TOP_BACKEND_FINAL := $(filter-out $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF),$(TOP_BACKEND)) \
+  $(TOP_FINAL_LEF) $(TOP_FINAL_LIBS)
+$(foreach stage,4_cts 5_1_global_route 5_2_route,$(eval TOP_EXTRA_$(stage) := $(TOP_BACKEND)))
+$(foreach stage,5_2_eco 5_3_fill,$(eval TOP_EXTRA_$(stage) := $(TOP_BACKEND_FINAL)))
+TOP_EXTRA_5_2_eco += $(TOP_BUILD)/5_2_route.spef
 $(foreach stage,$(TOP_LATE_STAGES),$(eval $(call top_stage,$(stage))))
 
-# Pin access and detailed routing are most of the run time, so these two
+# Extraction for the ECO, in a session of its own
+$(eval $(call top_key,5_2_extract,$(TOP_BUILD)/5_2_route.odb flow/mismi_sae/extract.tcl flow/mismi_sae/settings.tcl,$(TOP_BUILD)/5_2_route.odb))
+$(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_extract.key
+	$(TOP_OPENROAD) flow/mismi_sae/extract.tcl > $(TOP_BUILD)/logs/5_2_extract.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/5_2_extract.log; exit 1; }
+$(TOP_BUILD)/5_2_eco.key: $(TOP_BUILD)/5_2_route.spef
+
+TOP_FINAL_TARGETS := $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/5_3_fill.odb $(TOP_BUILD)/6_final.odb
+$(TOP_FINAL_TARGETS): private TOP_SLICE_LEF := $(TOP_FINAL_LEF)
+$(TOP_FINAL_TARGETS): private TOP_SLICE_LIB_SS := $(TOP_FINAL_VIEWS)/token_slice_ss.lib
+$(TOP_FINAL_TARGETS): private TOP_SLICE_LIB_TT := $(TOP_FINAL_VIEWS)/token_slice_tt.lib
+$(TOP_FINAL_TARGETS): private TOP_SLICE_LIB_FF := $(TOP_FINAL_VIEWS)/token_slice_ff.lib
+
+# Pin access and detailed routing are most of the run time, so these
 # stages have a thread count of their own
 TOP_ROUTE_THREADS := 8
+TOP_ECO_THREADS := 12
 $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/5_2_route.odb: private TOP_THREADS := $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/5_2_eco.odb: private TOP_THREADS := $(TOP_ECO_THREADS)
 
 # Final database, DEF, netlist and parasitics, with the reports at all three corners
 $(eval $(call top_key,6_final,$(TOP_BUILD)/5_3_fill.odb flow/mismi_sae/final.tcl flow/mismi_sae/settings.tcl \
-  $(TOP_BACKEND) $(TOP_SLICE_LIB_TT),$(TOP_BUILD)/5_3_fill.odb))
+  $(TOP_BACKEND_FINAL),$(TOP_BUILD)/5_3_fill.odb))
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.key
 	@start=$$(date +%s); \
 	$(TOP_OPENROAD) flow/mismi_sae/final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1 \
@@ -139,7 +170,7 @@ mismi_sae-final: $(TOP_BUILD)/6_final.odb
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_SLICE_GDS ?= build/token_slice/final.gds
 TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_SLICE_LEF)
+  $(foreach vt,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_FINAL_LEF)
 TOP_GDS = $(foreach vt,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_SLICE_GDS)
 TOP_ALLOW_EMPTY = fakeram.*$(if $(TOP_SLICE_GDS),,|token_slice)
 PYTHON_EXE ?= python3

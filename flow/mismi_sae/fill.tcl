@@ -1,6 +1,6 @@
 # Filler cells of the top
 source flow/mismi_sae/backend.tcl
-open_top_stage 5_2_route
+open_top_stage 5_2_eco
 
 # Plain fillers only, in every Vt, since each gap takes the implant of its
 # neighbours. Decap cells placed after routing can break the spacing to the
