@@ -51,7 +51,7 @@ $(TOP_BUILD)/$(1).key: mismi_sae-force $(3)
 endef
 
 # Synthesis
-$(eval $(call top_key,synth_lanes$(TOP_LANES),$(TOP_RTL) flow/mismi_sae/config.mk \
+$(eval $(call top_key,synth_lanes$(TOP_LANES),$(TOP_RTL) flow/mismi_sae/config.mk flow/mismi_sae/canonicalize.tcl \
   constraints/mismi_sae.func.sdc $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS)))
 $(TOP_BUILD)/1_synth_lanes$(TOP_LANES).v: $(TOP_BUILD)/synth_lanes$(TOP_LANES).key
 	rm -rf $(TOP_BUILD)/orfs/*/asap7/mismi_sae/lanes$(TOP_LANES)

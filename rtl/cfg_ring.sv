@@ -29,7 +29,7 @@ module cfg_ring
   logic request, acknowledge;
   logic request_core, acknowledge_ring;
   logic [SETTINGS_BITS-1:0] request_data;
-  logic [SETTINGS_BITS-1:0] status_core;
+  logic [STATUS_COUNT_BITS-1:0] status_core;
 
   // Ring side
   logic [SETTINGS_BITS-1:0] ring;
@@ -53,7 +53,7 @@ module cfg_ring
         ring <= status_ring;
 
       if (request && acknowledge_ring) begin
-        status_ring <= status_core;
+        status_ring <= {LANES_FIELD, status_core};
         request <= 1'b0;
       end
 
@@ -109,7 +109,7 @@ module cfg_ring
       acknowledge <= 1'b0;
     end
     if (request_core && !acknowledge)
-      status_core <= {LANES_FIELD, score_pass_cycles};
+      status_core <= score_pass_cycles;
   end
 
 endmodule

@@ -13,6 +13,7 @@ export ADDITIONAL_LIBS = $(TOP_SLICE_LIB_SS)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(TOP_ROOT)/flow/mismi_sae/canonicalize.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
