@@ -31,8 +31,6 @@ proc register_clock_pins {data_pins} {
   return [dict values $clock_pins]
 }
 
-proc in_slice {pin} { return [string match {slice\[*} [get_full_name $pin]] }
-
 # Mean of early and late arrival of core_clk's rising edge, in ps. An
 # ideal clock's latency is not in its arrival, so it is added here.
 proc arrival {pin} {
@@ -50,10 +48,10 @@ proc stats {values} {
 }
 
 proc main {} {
-  global corner mode
+  global corner mode reports
   if {$corner ni {ss ff}} { error "FLAT_CORNER is '$corner', not ss or ff" }
   sta::set_thread_count [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 2}]
-  set slices [read_flat $corner $mode]
+  set slices [read_flat $corner $mode $reports]
   set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/mismi_sae.$mode.sdc"}]
 
   # Threshold
@@ -84,9 +82,9 @@ and trail it by up to %.3f ps (setup uncertainty); half the %.1f ps period is ea
   sta::worst_slack_cmd max
   puts "registers found and timed ([elapsed])"
 
+  set problems [parasitic_problems]
   set summary {}
   set extremes {}
-  set problems {}
   puts [format "%-14s %6s %9s %9s %9s" side flops "min ps" "max ps" "mean ps"]
   dict for {group pins} $groups {
     set times {}

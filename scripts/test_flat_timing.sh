@@ -60,8 +60,8 @@ FLAT_SLICE_NETLIST=$scratch/slice.v FLAT_SLICE_SPEF=$scratch/none.spef FLAT_CORN
 FLAT_CORNER=tt FLAT_MODE=func expect_fail wrong_corner flat_timing "not ss or ff"
 FLAT_CORNER=ss FLAT_MODE=scan expect_fail wrong_mode flat_timing "not func or shift"
 
-# A slice with a register and an output buffer, once in a top that feeds and
-# samples it. Each SPEF holds its own side of the nets through the slice
+# A slice with a register and an output buffer, once in a top that feeds it
+# from a register and samples it. Each SPEF holds its own side of the nets through the slice
 # pins, as the flow writes them, and the slice's names hold a divider.
 cat > "$scratch/small_slice.v" <<'VERILOG'
 module token_slice (core_clk,
@@ -82,10 +82,12 @@ module mismi_sae (core_clk,
  input core_clk;
  input f_valid;
  output o_valid;
+ wire sent;
  wire fill;
  wire candidate;
  wire taken;
- BUFx2_ASAP7_75t_R feed (.A(f_valid), .Y(fill));
+ DFFHQNx1_ASAP7_75t_R send (.CLK(core_clk), .D(f_valid), .QN(sent));
+ BUFx2_ASAP7_75t_R feed (.A(sent), .Y(fill));
  token_slice \slice[0].tile  (.cand_valid(candidate),
     .core_clk(core_clk),
     .fb_valid(fill));
@@ -171,6 +173,8 @@ SPEF
 *5 slice\[0\]\.tile
 *6 take
 *7 drive
+*8 sent
+*9 send
 
 *PORTS
 core_clk I
@@ -182,6 +186,7 @@ o_valid O
 *P core_clk I
 *I *5:core_clk I *D token_slice
 *I *6:CLK I *D DFFHQNx1_ASAP7_75t_R
+*I *9:CLK I *D DFFHQNx1_ASAP7_75t_R
 *CAP
 1 core_clk 0.001
 2 core_clk:1 0.001
@@ -189,17 +194,28 @@ o_valid O
 1 core_clk core_clk:1 10
 2 core_clk:1 *5:core_clk 10
 3 core_clk:1 *6:CLK 10
+4 core_clk:1 *9:CLK 10
 *END
 
 *D_NET f_valid 0.001
 *CONN
 *P f_valid I
-*I *4:A I *D BUFx2_ASAP7_75t_R
+*I *9:D I *D DFFHQNx1_ASAP7_75t_R
 *CAP
 1 f_valid:1 0.001
 *RES
 1 f_valid f_valid:1 10
-2 f_valid:1 *4:A 10
+2 f_valid:1 *9:D 10
+*END
+
+*D_NET *8 0.001
+*CONN
+*I *9:QN O *D DFFHQNx1_ASAP7_75t_R
+*I *4:A I *D BUFx2_ASAP7_75t_R
+*CAP
+1 *4:A 0.001
+*RES
+1 *9:QN *4:A 20
 *END
 
 *D_NET *1 0.001
@@ -248,8 +264,11 @@ o_valid O
 SPEF
 } > "$scratch/small_top.spef"
 cat > "$scratch/small.sdc" <<'SDC'
+source /opt/signoff/sdc.tcl
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 20 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
 set_input_delay 100 -clock core_clk [get_ports f_valid]
 set_output_delay 100 -clock core_clk [get_ports o_valid]
 SDC
@@ -260,25 +279,37 @@ without_nets() {
 without_nets "$scratch/small_top.spef" '*1 *3' > "$scratch/small_top_gap.spef"
 without_nets "$scratch/small_slice.spef" '*1 cand_valid' > "$scratch/small_slice_gap.spef"
 
-# Both sides of the nets through the slice pins reach their drivers
-FLAT_SLICE_NETLIST=$scratch/small_slice.v FLAT_TOP_NETLIST=$scratch/small_top.v FLAT_SDC=$scratch/small.sdc \
-    FLAT_SLICE_SPEF=$scratch/small_slice.spef FLAT_TOP_SPEF=$scratch/small_top.spef FLAT_REPORTS=$scratch/joined \
-    FLAT_CORNER=ss FLAT_MODE=func sta -no_init -exit scripts/flat_timing.tcl > "$scratch/joined.log" 2>&1
-if ! grep -q "^unannotated loaded drivers: 0 in the slices, 0 at the top" "$scratch/joined.log" \
-    || grep -qE "^Warning [0-9]+: .*\.spef" "$scratch/joined.log"; then
-    echo "FAIL: joined: $(grep -E "^(unannotated|Warning [0-9]+: .*\.spef|flat_timing)" "$scratch/joined.log" | head -3)"
-    status=1
-else
-    echo "joined is annotated: $(grep "^unannotated" "$scratch/joined.log")"
-fi
+# $1 slice SPEF, $2 top SPEF, $3 reports; runs the rest on the small design
+small() {
+    local slice_spef=$1 top_spef=$2 reports=$3
+    shift 3
+    FLAT_SLICE_NETLIST=$scratch/small_slice.v FLAT_TOP_NETLIST=$scratch/small_top.v FLAT_SDC=$scratch/small.sdc \
+        FLAT_SLICE_SPEF=$slice_spef FLAT_TOP_SPEF=$top_spef FLAT_REPORTS=$reports FLAT_CORNER=ss FLAT_MODE=func "$@"
+}
+
+# Both sides of the nets through the slice pins reach their drivers, and both checks pass
+for script in flat_timing clock_skew; do
+    log=$scratch/joined_$script.log
+    small "$scratch/small_slice.spef" "$scratch/small_top.spef" "$scratch/joined" \
+        sta -no_init -exit "scripts/$script.tcl" > "$log" 2>&1
+    if ! grep -q "^unannotated loaded drivers: 0 in the slices, 0 at the top" "$log" \
+        || grep -qE "^Warning [0-9]+: .*\.spef" "$log" || ! grep -qE "^$script .*[:,] PASS \(" "$log"; then
+        echo "FAIL: $script joined: $(grep -E "^(unannotated|Warning [0-9]+: .*\.spef|problem|$script)" "$log" | head -3)"
+        status=1
+    else
+        echo "$script joined passes: $(grep "^unannotated" "$log")"
+    fi
+done
 
 # Parasitics that lack loaded nets
-FLAT_SLICE_NETLIST=$scratch/small_slice.v FLAT_TOP_NETLIST=$scratch/small_top.v FLAT_SDC=$scratch/small.sdc \
-    FLAT_SLICE_SPEF=$scratch/small_slice.spef FLAT_TOP_SPEF=$scratch/small_top_gap.spef FLAT_REPORTS=$scratch/top_gap \
-    FLAT_CORNER=ss FLAT_MODE=func expect_fail top_gap flat_timing "problem: 2 top drivers without parasitics"
-FLAT_SLICE_NETLIST=$scratch/small_slice.v FLAT_TOP_NETLIST=$scratch/small_top.v FLAT_SDC=$scratch/small.sdc \
-    FLAT_SLICE_SPEF=$scratch/small_slice_gap.spef FLAT_TOP_SPEF=$scratch/small_top.spef FLAT_REPORTS=$scratch/slice_gap \
-    FLAT_CORNER=ss FLAT_MODE=func expect_fail slice_gap flat_timing "problem: 2 slice drivers without parasitics"
+small "$scratch/small_slice.spef" "$scratch/small_top_gap.spef" "$scratch/top_gap" \
+    expect_fail top_gap flat_timing "problem: 2 top drivers without parasitics"
+small "$scratch/small_slice_gap.spef" "$scratch/small_top.spef" "$scratch/slice_gap" \
+    expect_fail slice_gap flat_timing "problem: 2 slice drivers without parasitics"
+small "$scratch/small_slice.spef" "$scratch/small_top_gap.spef" "$scratch/top_gap" \
+    expect_fail skew_top_gap clock_skew "problem: 2 top drivers without parasitics"
+small "$scratch/small_slice_gap.spef" "$scratch/small_top.spef" "$scratch/slice_gap" \
+    expect_fail skew_slice_gap clock_skew "problem: 2 slice drivers without parasitics"
 
 # The driver fails when its sessions do
 FLAT_BUILD=$scratch/driver FLAT_SLICE_NETLIST=$scratch/slice.v FLAT_SLICE_SPEF=$scratch/none.spef \
