@@ -103,16 +103,14 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 # From the tree on, every stage reads the flow constraints and both slice views
 TOP_BACKEND := flow/mismi_sae/backend.tcl flow/mismi_sae/flow.sdc constraints/mismi_sae.func.sdc \
   flow/common/area.tcl flow/common/report.tcl $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF)
-TOP_LATE_STAGES := 4_cts 5_1_global_route 5_2_route 5_2_eco 5_3_fill
+TOP_LATE_STAGES := 4_cts 5_1_global_route 5_2_route 5_3_fill
 TOP_SCRIPT_4_cts := cts
 TOP_SCRIPT_5_1_global_route := global_route
 TOP_SCRIPT_5_2_route := route
-TOP_SCRIPT_5_2_eco := eco
 TOP_SCRIPT_5_3_fill := fill
 TOP_INPUT_4_cts := $(TOP_BUILD)/3_place.odb
 TOP_INPUT_5_1_global_route := $(TOP_BUILD)/4_cts.odb
 TOP_INPUT_5_2_route := $(TOP_BUILD)/5_1_global_route.odb
-TOP_INPUT_5_2_eco := $(TOP_BUILD)/5_2_route.odb
 TOP_INPUT_5_3_fill := $(TOP_BUILD)/5_2_eco.odb
 
 # Slice views from the ECO on
@@ -127,16 +125,27 @@ TOP_FINAL_LIBS := $(foreach corner,ss tt ff,$(TOP_FINAL_VIEWS)/token_slice_$(cor
 TOP_BACKEND_FINAL := $(filter-out $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF),$(TOP_BACKEND)) \
   $(TOP_FINAL_LEF) $(TOP_FINAL_LIBS)
 $(foreach stage,4_cts 5_1_global_route 5_2_route,$(eval TOP_EXTRA_$(stage) := $(TOP_BACKEND)))
-$(foreach stage,5_2_eco 5_3_fill,$(eval TOP_EXTRA_$(stage) := $(TOP_BACKEND_FINAL)))
-TOP_EXTRA_5_2_eco += $(TOP_BUILD)/5_2_route.spef
+TOP_EXTRA_5_3_fill := $(TOP_BACKEND_FINAL)
 $(foreach stage,$(TOP_LATE_STAGES),$(eval $(call top_stage,$(stage))))
 
-# Extraction for the ECO, in a session of its own
+# Extraction and timing ECO
+# Extraction runs in a session of its own, since it rewrites the wires in
+# memory and drops the router's patches. The ECO runs one session a corner.
 $(eval $(call top_key,5_2_extract,$(TOP_BUILD)/5_2_route.odb flow/mismi_sae/extract.tcl flow/mismi_sae/settings.tcl,$(TOP_BUILD)/5_2_route.odb))
 $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_extract.key
 	$(TOP_OPENROAD) flow/mismi_sae/extract.tcl > $(TOP_BUILD)/logs/5_2_extract.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/5_2_extract.log; exit 1; }
-$(TOP_BUILD)/5_2_eco.key: $(TOP_BUILD)/5_2_route.spef
+
+$(eval $(call top_key,5_2_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/mismi_sae/eco.tcl \
+  flow/mismi_sae/settings.tcl $(TOP_BACKEND_FINAL),$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef))
+$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_eco.key
+	@start=$$(date +%s); \
+	for step in setup hold; do \
+	  ECO_STEP=$$step $(TOP_OPENROAD) flow/mismi_sae/eco.tcl > $(TOP_BUILD)/logs/5_2_eco_$$step.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/5_2_eco_$$step.log; exit 1; }; \
+	done; \
+	echo "5_2_eco $$(( $$(date +%s) - start ))" >> $(TOP_BUILD)/logs/times.txt
+mismi_sae-eco: $(TOP_BUILD)/5_2_eco.odb
 
 TOP_FINAL_TARGETS := $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/5_3_fill.odb $(TOP_BUILD)/6_final.odb
 $(TOP_FINAL_TARGETS): private TOP_SLICE_LEF := $(TOP_FINAL_LEF)
@@ -147,9 +156,7 @@ $(TOP_FINAL_TARGETS): private TOP_SLICE_LIB_FF := $(TOP_FINAL_VIEWS)/token_slice
 # Pin access and detailed routing are most of the run time, so these
 # stages have a thread count of their own
 TOP_ROUTE_THREADS := 8
-TOP_ECO_THREADS := 12
 $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/5_2_route.odb: private TOP_THREADS := $(TOP_ROUTE_THREADS)
-$(TOP_BUILD)/5_2_eco.odb: private TOP_THREADS := $(TOP_ECO_THREADS)
 
 # Final database, DEF, netlist and parasitics, with the reports at all three corners
 $(eval $(call top_key,6_final,$(TOP_BUILD)/5_3_fill.odb flow/mismi_sae/final.tcl flow/mismi_sae/settings.tcl \
@@ -203,4 +210,4 @@ mismi_sae-check-test: $(TOP_BUILD)/3_place.odb
 	scripts/test_check_floorplan.sh $(TOP_BUILD)/3_place.odb flow/mismi_sae/settings.tcl $(TOP_BUILD)/check_test
 
 .PHONY: mismi_sae-force mismi_sae-synth mismi_sae-report mismi_sae-check mismi_sae-check-test \
-  mismi_sae-final mismi_sae-gds $(foreach stage,$(TOP_STAGES) $(TOP_LATE_STAGES),mismi_sae-$(TOP_SCRIPT_$(stage)))
+  mismi_sae-final mismi_sae-gds $(foreach stage,$(TOP_STAGES) $(TOP_LATE_STAGES),mismi_sae-$(TOP_SCRIPT_$(stage))) mismi_sae-eco

@@ -1,31 +1,109 @@
 # Timing ECO on the routed top
-# Repairs slew, capacitance, setup and hold on the extracted database, moves
-# only the cells it adds or resizes, and routes again only the nets whose
-# pins changed or moved; every other wire stays as the router left it.
+# Cells on failing paths change threshold-voltage flavour only, which keeps
+# every outline and pin, so no wire changes. Each step loads one corner:
+# with SS and FF in one session, swaps gave wrong FF hold figures (run
+# top-eco-probe). A repair that adds or moves cells needs a detailed route
+# of the top that takes hours (run top-eco-reroute).
 source flow/mismi_sae/backend.tcl
-open_top_stage 5_2_route
-set summary $build/reports/eco_timing.txt
-file delete $summary
+set step $::env(ECO_STEP)
+set corner [dict get {setup SS hold FF} $step]
+set corners [list $corner]
 
-# Slice abstract
-# The stages before may have been built against an earlier abstract of the
-# slice (make TOP_VIEWS=... for the clock-tree views). The database takes
-# the master of the abstract given now, so that routing, the DEF and the
-# GDS see its obstructions. A library keeps the name of its file, so the
-# abstract is read from a copy with a name of its own.
-proc refresh_slice_master {} {
-  global build slice_master slice_lef
-  set db [ord::get_db]
-  set old [$db findMaster $slice_master]
+# The database opens without routing layers and without the resizer's
+# repair commands. A repair_timing swap marked its nets for the global
+# router, which crashed with no routing loaded (SIGSEGV in addDirtyNet),
+# and with an incremental routing loaded it left 3,549 nets without their
+# wires. Plain swaps keep every wire.
+define_corners $corner
+foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+read_db $build/[dict get {setup 5_2_route hold 5_2_eco_setup} $step].odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+read_spef $build/5_2_route.spef
+set summary $build/reports/eco_timing.txt
+if {$step eq "setup"} { file delete $summary }
+set block [ord::get_db_block]
+
+proc report_step {title} {
+  global corner summary
+  set path_delay [expr {$corner eq "SS" ? "max" : "min"}]
+  report_lines [list $title [format "%s %s  WNS %8.1f ps  TNS %10.1f ps" \
+    [expr {$corner eq "SS" ? "setup" : "hold "}] $corner \
+    [worst_slack_at $corner $path_delay] [total_slack_at $corner $path_delay]]] $summary
+}
+
+# Flavour swap
+# ASAP7 names a cell's flavour by its suffix: SL is the fastest, then L,
+# then R. Returns 1 if the cell changed.
+proc swap_flavour {inst flavour} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem current] || $current eq $flavour} { return 0 }
+  if {[llength [get_lib_cells -quiet */$stem$flavour]] == 0} { return 0 }
+  replace_cell [$inst getName] $stem$flavour
+  puts [format "swap %-60s %s to %s" [$inst getName] $master $flavour]
+  return 1
+}
+
+proc faster_flavour {inst} {
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> current]} { return 0 }
+  if {$current eq "SL"} { return 0 }
+  return [swap_flavour $inst [dict get {R L L SL} $current]]
+}
+
+# Cells of a path between its launch and capture, and the launch
+proc path_cells {path_end} {
+  set path [$path_end path]
+  set start_pin [[$path start_path] pin]
+  set start [$start_pin instance]
+  set end [[$path_end pin] instance]
+  set cells {}
+  foreach pin [$path pins] {
+    if {$pin eq $start_pin} break
+    set inst [$pin instance]
+    if {$inst eq $start} break
+    if {![$inst is_leaf] || $inst eq $end} continue
+    lappend cells [sta::sta_to_db_inst $inst]
+  }
+  return [list [lsort -unique $cells] [sta::sta_to_db_inst $start]]
+}
+
+# Outline and pins of every cell, to prove that no wire needs to change
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient] [$master getWidth] [$master getHeight]]
+  }
+  return $places
+}
+set before [cell_places]
+
+proc routed_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} { incr count }
+  }
+  return $count
+}
+set routed_before [routed_nets]
+
+if {$step eq "setup"} {
+  # Slice abstract
+  # The stages before may have been built against an earlier abstract of
+  # the slice (make TOP_VIEWS=... for the clock-tree views). The database
+  # takes the master of the abstract given now, so that the DEF, the GDS
+  # and sign-off see its obstructions. A library keeps the name of its
+  # file, so the abstract is read from a copy with a name of its own.
+  set old [[ord::get_db] findMaster $slice_master]
   set copy $build/slice_refresh.lef
   file copy -force $slice_lef $copy
   read_lef $copy
-  set lib [$db findLib slice_refresh]
-  if {$lib eq "NULL"} { error "the slice abstract $slice_lef was not read" }
-  set new [$lib findMaster $slice_master]
-  if {$new eq "NULL"} { error "no $slice_master in $slice_lef" }
+  file delete $copy
+  set new [[[ord::get_db] findLib slice_refresh] findMaster $slice_master]
   set swapped 0
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $old} continue
     if {![$inst swapMaster $new]} { error "[$inst getName] takes no master from $slice_lef" }
     incr swapped
@@ -33,155 +111,93 @@ proc refresh_slice_master {} {
   set old_lib [$old getLib]
   odb::dbMaster_destroy $old
   if {[llength [$old_lib getMasters]] == 0} { odb::dbLib_destroy $old_lib }
-  file delete $copy
-  report_lines [list "slice master from $slice_lef on $swapped instances"] $::summary
-}
-refresh_slice_master
+  report_lines [list "slice master from $slice_lef on $swapped instances"] $summary
 
-# Well taps
-# Sign-off counts a tap inside a slice only if the top places the same tap
-# cell, so the spine's taps take the slice's flavour. The two share one
-# abstract.
-set slice_tap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
-set swapped 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne $tap_master || $tap_master eq [$slice_tap getName]} continue
-  $inst swapMaster $slice_tap
-  incr swapped
-}
-report_lines [list "well taps to [$slice_tap getName]: $swapped"] $summary
-
-# Parasitics from the extraction stage, one set for both corners
-foreach corner $corners { read_spef -corner $corner $build/5_2_route.spef }
-report_lines {{routed and extracted}} $summary
-report_top_timing $summary
-report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_electrical_in.txt
-
-# Pins and places of every net before the repair
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] { lappend terms [list [$bterm getName]] }
-    dict set signatures [$net getName] [lsort $terms]
+  # Well taps
+  # Sign-off counts a tap inside a slice only if the top places the same
+  # tap cell, so the spine's taps take the slice's flavour. The two share
+  # one abstract.
+  set slice_tap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master || $slice_tap eq [$inst getMaster]} continue
+    $inst swapMaster $slice_tap
+    incr swapped
   }
-  return $signatures
-}
-set before [net_signatures]
-set placed {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
+  report_lines [list "well taps to [$slice_tap getName]: $swapped"] $summary
 
-# Repair
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-report_lines {{after repair, before routing}} $summary
-report_top_timing $summary
+  report_step {routed and extracted}
 
-# Legalization moves only new and resized cells: every other cell is
-# locked in place meanwhile and gets its status back after.
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name]} continue
-  lassign [dict get $placed $name] master status
-  if {[[$inst getMaster] getName] ne $master || $status ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Nets whose pins changed or moved lose their wires and are routed again
-set after [net_signatures]
-set changed 0
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict exists $after $name]
-      && [dict get $before $name] eq [dict get $after $name]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr changed
-}
-
-# Neighbours of changed cells
-# A cell's pin access depends on the cells beside it, so the router can
-# find no access point on an untouched pin next to a new cell and stop
-# (DRT-1231). The nets of every cell within a micron of a new or resized
-# one, in its row and the rows above and below, are routed again too.
-set block [ord::get_db_block]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set reach [$block micronsToDbu 1.0]
-set rows {}
-set changed_cells {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  set name [$inst getName]
-  if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed_cells $inst
-  }
-}
-set neighbour_nets {}
-foreach inst $changed_cells {
-  set box [$inst getBBox]
-  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $rows $y]} continue
-    foreach entry [dict get $rows $y] {
-      lassign $entry x_min x_max other
-      if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        odb::dbWire_destroy $wire
-        dict set neighbour_nets [$net getName] 1
+  # Setup
+  # Each round takes every cell of the failing paths one flavour faster
+  for {set round 0} {$round < 10} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 5]
+    set cells {}
+    foreach path_end $paths {
+      lassign [path_cells $path_end] between launch
+      foreach inst [concat $between [list $launch]] {
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} { dict set cells [$inst getName] $inst }
       }
     }
+    set swapped 0
+    dict for {name inst} $cells { incr swapped [faster_flavour $inst] }
+    report_lines [list "setup round $round: [llength $paths] endpoints under 5 ps, $swapped cells faster"] $summary
+    if {$swapped == 0} break
   }
-}
-report_lines [list "nets routed again: $changed changed, [dict size $neighbour_nets] beside [llength $changed_cells] new or resized cells"] $summary
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+  report_step {after flavour swaps on setup paths}
 
-# Detailed routing
-# Should the router still stop on a pin without access, that pin's net
-# loses its wire and the route starts again.
-proc route_eco {args} {
-  global build
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    if {![catch {detailed_route {*}$args} message]} return
-    if {![string match *DRT-1231* $message]} { error $message }
-    set log [open $build/logs/5_2_eco.log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-    close $log
-    set pin [lindex $pins end]
-    set iterm [[ord::get_db_block] findITerm $pin]
-    if {$iterm eq "NULL"} { set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]] }
-    if {$iterm eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} { error "no access point on $pin" }
-    puts "routing again without the wire of [[$iterm getNet] getName], for $pin"
-    odb::dbWire_destroy [[$iterm getNet] getWire]
+  # Slew
+  # The driver of each net over the slew limit takes the fastest flavour
+  set file $build/reports/eco_slew_before.txt
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set pins [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} [read $channel]]
+  close $channel
+  set drivers {}
+  foreach {match pin} $pins {
+    set net_pins [get_pins -of_objects [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]]]
+    foreach driver $net_pins {
+      if {[get_property $driver direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {$inst ne "NULL"} { dict set drivers [$inst getName] $inst }
+    }
   }
-  error "detailed routing stopped [expr {$attempt}] times on pins without access"
+  set swapped 0
+  dict for {name inst} $drivers {
+    if {![[$inst getMaster] isBlock]} { incr swapped [swap_flavour $inst SL] }
+  }
+  report_lines [list "slew: [expr {[llength $pins] / 2}] pins over, $swapped of [dict size $drivers] drivers to SL"] $summary
+  report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_slew_after.txt
+  report_step {after flavour swaps on slew}
+} else {
+  # Hold
+  # Each failing path's cells after its launch take the slowest flavour. A
+  # path straight from a flop's QN to the next flop's SI has none, so its
+  # launch flop takes it.
+  report_step {after the setup step}
+  set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+  set cells {}
+  foreach path_end $paths {
+    lassign [path_cells $path_end] between launch
+    if {[llength $between] == 0} { set between [list $launch] }
+    foreach inst $between {
+      if {$inst ne "NULL"} { dict set cells [$inst getName] $inst }
+    }
+  }
+  set swapped 0
+  dict for {name inst} $cells {
+    if {![[$inst getMaster] isBlock]} { incr swapped [swap_flavour $inst R] }
+  }
+  report_lines [list "hold: [llength $paths] failing endpoints, $swapped of [dict size $cells] cells to R"] $summary
+  report_step {after flavour swaps on hold paths}
 }
-set route_args [list -verbose 1 -output_drc $build/reports/eco_drc.rpt]
-route_eco {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  route_eco {*}$route_args
-}
-check_antennas -report_file $build/reports/eco_antennas.txt
 
-save_top_stage 5_2_eco
+# No cell moved, grew or appeared, and every wire stayed
+set after [cell_places]
+if {[routed_nets] != $routed_before} { error "the ECO left [expr {$routed_before - [routed_nets]}] nets without wires" }
+if {[dict size $after] != [dict size $before]} { error "the ECO changed the cell count" }
+dict for {name place} $before {
+  if {[dict get $after $name] ne $place} { error "the ECO moved or resized $name" }
+}
+
+save_top_stage [dict get {setup 5_2_eco_setup hold 5_2_eco} $step]
