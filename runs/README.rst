@@ -146,6 +146,24 @@ database.
      - 0
      - 0
      - 189,513
+   * - ``top-eco-reroute``
+     - ``mismi_sae``, 8
+     - ECO detailed routing, stopped
+     - +5.4 (before routing)
+     - 0
+     - +9.0
+     - not run
+     - 19,209 at 60% of the first pass
+     - 189,513
+   * - ``top-eco``
+     - ``mismi_sae``, 8
+     - flavour-swap ECO, GDS and a sign-off run
+     - +6.9 (extracted)
+     - 0
+     - -0.2
+     - 0
+     - 0
+     - 189,513
 
 
 Records
@@ -500,6 +518,59 @@ Records
    needs a detailed route that revisits every net (the revision B reroute
    of 69 nets took 36 minutes on 4 threads, against 46 minutes on 8 for
    the whole slice).
+
+``top-eco-reroute`` (repair and reroute on the routed top of ``top-early``)
+   The first ECO stage repaired on the extracted routed database and
+   routed again only what changed. Extraction in the ECO's own session
+   rewrote the wires in memory and dropped the router's patches (a slice
+   probe wrote 54,134 patches in the DEF before extraction and 0 after),
+   so the first attempt met 307,973 markers at 10% of the router's first
+   pass. With the SPEF from a session of its own, repair took setup from
+   -62.3 to +5.4 ps and hold from -3.2 to +9.0 ps (325 buffers, 35 resized
+   cells, 376 hold buffers), and 1,349 nets lost their wires. The router
+   then stopped at 50% of its first pass with ``[ERROR DRT-1231] Pin
+   evict/counts\[0\]\[0\]$_DFF_P_/SE does not have access point``. With
+   the nets of every cell beside a new one unrouted as well (8,531 more),
+   it reached 19,209 markers at 60% of the first pass, on course for the
+   hours of the full route, and was stopped.
+
+``top-eco`` (threshold-voltage swaps on the routed top of ``top-early``)
+   ``make mismi_sae-gds TOP_VIEWS=build/top_backend/cts_views
+   TOP_FINAL_VIEWS=build/token_slice/views`` on a copy of ``top-early``,
+   with ``-o`` on its synthesized netlist, which predates commit
+   ``3232b14``. The ECO reads the routed slice's views and LEF, and changes
+   cell flavours only, one corner a session. At SS two rounds took 122
+   cells of the failing paths one flavour faster, and the drivers of nets
+   over the slew limit took SL (201 of 209). At FF one launch flop took R.
+   ``repair_timing`` was not usable for this: its swaps crashed in the
+   global router's callback (SIGSEGV in ``addDirtyNet``), and with an
+   incremental routing loaded they left 3,549 nets without wires, which
+   the final DEF showed. The stage now fails if a cell moves or a wire is
+   lost. The spine's taps take the slice's tap flavour, since sign-off
+   counts a slice's taps only when the top places the same tap cell.
+
+   ==============================  ==============  ==============
+   figure                          ``top-early``   ``top-eco``
+   ==============================  ==============  ==============
+   setup at SS, sign-off           -62.3 ps        met
+   hold at FF, sign-off            -0.5 ps         -0.2 ps (1)
+   slew misses at SS               591 pins        101 pins
+   n-wells without a tap (lvs)     3,976           0
+   slice LEF (macros)              differs         equal
+   SLVT share                      14.7%           15.1%
+   ==============================  ==============  ==============
+
+   The sign-off run (``runs/mismi_sae_signoff.txt``) passes setup in both
+   modes, routing, lvs, macros, gatesim, crossings and the rest up to
+   routing; hold misses by 0.2 ps on ``f_addr[0]``, whose buffers are R
+   already. Port skew (60.0 ps), clock-pin slew (129.8 ps at TT), IR drop
+   (1.37%), 101 slew pins, the slices' scan inputs (equiv and rtl) and the
+   register naming (rtl) stay open. drc, levels and record had not
+   reported when this record was written. The own checks on the final
+   database: cell mix passes (SLVT 15.1%, spares 2.49%, 14.2 um), scan shift
+   passes (17 chains, 49,980 bits), clock skew passes at SS and FF, and flat
+   timing fails on 0.4 ps of hold at FF and on the shift mode's scan_en
+   (-876.4 ps at SS on 1,120 slice SE pins).
 
 ``mutants-second`` and ``mutants-final``
    After the fix above, the draw caught 25 of 30 over all modules (85% is

@@ -44,8 +44,8 @@ figure that involves an SRAM is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top -62.3 ps at sign-off (missed, 42 endpoints, the list's read multiplexer into `softmax`) | `slice-8-final`, `top-early` |
-| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top -0.5 ps (FF) at sign-off (missed, 2 endpoints), and -47.2 ps at SS from slice outputs in flat timing | `slice-8-final`, `top-early` |
+| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top met at sign-off after the flavour-swap ECO (+6.9 ps in the flow's report) | `slice-8-final`, `top-eco` |
+| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top -0.2 ps (FF) at sign-off (missed, 1 endpoint), -0.4 ps at FF in flat timing | `slice-8-final`, `top-eco` |
 | high pass | 512 cycles at 16 lanes, `cycles x lanes` at most 8,192 | 1,024 cycles at 8 lanes, 8,192 | bench `workload` |
 | lanes | 8 to 16 | 8, the nearer to 26,000 cells a slice | `lanes` |
 | cells a slice | about 26,000 (limit 52,000 x 1.5) | 28,131 at synthesis | `slice-8-final` |
@@ -58,8 +58,8 @@ figure that involves an SRAM is an estimate.
 | revision B stages | 300 ps slack (E4), 100 ps before it (E3) | 475.0 ps and 281.0 ps after the trial ECO, routed and extracted | `revb-wide-routed` |
 | revision B changes | under 30 gates each | rounding 16 spare cells, spared slots 8 | `revb-wide-gr` |
 | routing layers | slices M6, top M7 | slice routed to M6; top to M7 | `slice-8-final`, `top-early` |
-| static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top 1.37% (VDD) and 1.36% (VSS) at sign-off, missed | `slice-8-final`, `top-early` |
-| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top: no router marker, lvs fails on 3,976 n-wells without a tap, drc not yet reported | `slice-8-final`, `top-early` |
+| static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top 1.37% (VDD) and 1.36% (VSS) at sign-off, missed | `slice-8-final`, `top-eco` |
+| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top: no router marker, lvs passes, drc not yet reported | `slice-8-final`, `top-eco` |
 | bench and mutants | 12 runs under 40 s, mutants 85% and 70% | 12 runs in 16.5 s; top draw 26 of 30 and 18 of 20; slice draw 26 of 30 and 17 of 20 with the slice's own bench, 25 of 30 without | `mutants-cases3`, `slice-8-final` |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 98.8% and 98.0% | `slice-8-final`, CI |
 
@@ -88,7 +88,7 @@ database under `build/`:
 |---|---|
 | `make token_slice-gds`, `make token_slice-views` | the slice from synthesis to GDS (8 threads), then its LEF and one Liberty view per corner, each written in a session of its own |
 | `make token_slice-views-cts` | early slice views from the slice's clock-tree stage, with the tree's estimated latency, so that the top can start while the slice routes |
-| `make mismi_sae-gds` | the top from synthesis to GDS against the slice's views (4 threads, 8 for global and detailed routing); `TOP_VIEWS` and `TOP_BUILD` pick other views and another build folder |
+| `make mismi_sae-gds` | the top from synthesis to GDS against the slice's views (4 threads, 8 for global and detailed routing), with a threshold-voltage ECO on the routed database (`mismi_sae-eco`); `TOP_VIEWS` and `TOP_BUILD` pick other views and another build folder, and `TOP_FINAL_VIEWS` the views that the ECO and later stages read |
 | `make token_slice-revision-b` | the revision B trial on the routed slice (`eco/README.rst`) |
 | `make signoff` | both levels to GDS, then `signoff run` on each level and every own check, with a table of results |
 | `python3 model/gen_cases.py` | the bench cases from the reference model |
@@ -115,7 +115,7 @@ inputs.
 
 ## RTL freeze
 
-The RTL is frozen at commit `963ac94`, the last change to `rtl/`. The
+The RTL was frozen at commit `963ac94`. Commit `3232b14` changed `rtl/cfg_ring.sv` for a report of the top's RTL comparison (a constant status bit without a reset), together with the top's synthesis settings. The
 slice's sign-off run proves its final netlist equal to that RTL, and the
 tops of runs `top-final` and `top-early` were synthesized from it. From here an RTL change
 needs a reason from a report, a review or a failing test, named in its
@@ -128,52 +128,37 @@ commit. Revision B stays a patch in `eco/` that make applies to a copy.
 
 ## Open
 
-- The top's sign-off run (run `top-early`) fails; each miss is a row of
-  `signoff/pending`. Setup misses by 62.3 ps at SS on 42 endpoints, where
-  the list's read multiplexer drives `softmax/entry` through a BUFx2 and an
-  OR4x1 with 260 to 280 ps slews, and hold by 0.5 ps on 2; 591 pins break
-  the slew limit at SS and 8 the capacitance limit. The flow has no repair
-  after detailed routing and no timing ECO stage: one that adds or moves
-  cells needs a detailed route that revisits every net of the top (the
-  stage took 4 hours 24 minutes on 8 threads), and swapping
-  threshold-voltage flavours in a session with both corners loaded gave
-  wrong FF hold figures (run `top-eco-probe`).
-- The top was placed and routed against the slice's clock-tree views, whose
-  insertion is 9.2 ps (SS) and 2.9 ps (FF) over the final views', and whose
-  LEF obstructions end 0.09 um lower; a probe found no top wire in that
-  strip. Routed, the slices' registers stand +17.1 ps (SS) from the top's
-  mean by the final views, and 5 of 463 port registers are over the port
-  skew limit (60.0 ps against 46.9). A top built by `make signoff` reads
-  the final views and has not been run to GDS.
-- The static drop of the top is 1.37% (VDD) and 1.36% (VSS) against 1.2%,
-  worst inside the slices with their own power. The GDS has 3,976 n-wells
-  that reach no tap in the east of the spine. The clock-pin slew at TT is
-  129.8 ps on three list registers.
-- The RTL comparison of the top's final netlist finds 2,945 of 9,063
-  registers whose next states differ from the RTL, while the synthesized
-  and final netlists agree but for the slices' scan inputs; the cause has
-  not been found, and the bench and gate-level simulation pass.
-- Flat timing with a top SPEF fails as a check: it counts 1,640 loaded top
-  drivers without parasitics, whose cause has not been found. Its figures
-  (functional mode, SS) are -62.3 ps setup and -47.2 ps hold, the hold
-  misses on slice outputs into the reduce chain; in the shift mode at SS
-  setup reads -788.6 ps on 849 endpoints, not yet explained. The clock skew
-  script across the levels fails at SS: the slices' registers are clocked
-  41.1 ps after the top's that feed them and 28.7 ps after the top's that
-  they feed, against an allowance of -28.1 to +8.0 ps; at FF it passes
-  (-21.7 and +5.8 ps). `make signoff` as one command has not run on this
-  top; its checks were run one by one on run `top-early`.
-- The top synthesizes to 38,915 cells against an estimate of 18,000. The
-  two-insertion list and the reduce chain are the largest parts; the list's
-  second-candidate paths carry nothing at 8 lanes, and the list's 12,800
-  cells set the spine's routing.
-- The spine is 60 um tall, so the outline is 1.817:1 rather than the 2:1
-  that a 30 um spine gave; the floorplan check's band of a tenth holds
-  (run `top-early`'s placed database).
+The design is not signed off. Each miss of the top's sign-off run (run
+`top-eco`, `runs/mismi_sae_signoff.txt`) is a row of `signoff/pending`.
+
+- Run `top-eco` is the routed top of `top-early` after a threshold-voltage
+  ECO: setup is met at SS, hold misses by 0.2 ps at FF on `f_addr[0]`,
+  whose buffers have no slower flavour, and 101 pins break the slew limit
+  at SS. Buffering needs a detailed route of the top, and an ECO that
+  rerouted the changed nets went past 19,000 markers (run
+  `top-eco-reroute`).
+- Port skew is 60.0 ps against 46.9 (5 of 463 port registers) and the
+  clock-pin slew 129.8 ps at TT on three list registers. The top's static
+  drop is 1.37% (VDD) and 1.36% (VSS) against 1.2%, worst inside the
+  slices. drc, levels and the record had not reported when this was
+  written.
+- The top's synthesis now keeps register arrays one word an element, and
+  its RTL comparison after scan insertion finds no differing register, but
+  no layout has been built from that synthesis. The 16 slice scan inputs
+  still differ between the netlists (equiv, rtl), because the flow stitches
+  them after synthesis; the chains into the slices have to be wired in the
+  RTL.
+- Flat timing misses hold by 0.4 ps at FF and fails the shift mode at SS by
+  876.4 ps: scan_en's hold delay chain of about 60 buffers takes 4.2 ns at
+  SS into the slices' SE pins behind a 5 ns budget. The clock skew script
+  passes at both corners.
+- The next full top run should take the new synthesis, the final slice
+  views, the slice's tap flavour in the taps stage, a shorter scan_en delay
+  chain, and a stronger grid for the IR drop. `make signoff` as one command
+  has not run end to end on a routed top.
+- The top synthesizes to 38,984 cells against an estimate of 18,000.
 - The slice's mutant draw passes only with its own bench (26 of 30); the
-  top's bench alone catches 25, and a release run counts that alone. The
-  five survivors are listed in run `slice-8-final`.
-- The slice bench's run `halve_order` fails by design (review row P6) and
-  is left out of the sign-off runs.
+  top's bench alone catches 25, and a release run counts that alone.
+- The slice bench's run `halve_order` fails by design (review row P6).
 - The revision B trial is routed and extracted (run `revb-wide-routed`),
   but the changed slice has no GDS, LVS or sign-off run.
