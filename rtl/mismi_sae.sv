@@ -42,8 +42,15 @@ module mismi_sae
   localparam int STATUS_COUNT_BITS = 11;
   localparam int BINS = 16;
 
-  // Chains are stitched after synthesis
-  assign scan_out = '0;
+  // Chains 0 to 15 enter slice chain/2 at its chain chain%2; the flow puts the
+  // spine's flops between the slice's output and scan_out. Chain 16 is the
+  // ring's, which the flow stitches from scan_in[16] to scan_out[16], so the
+  // RTL leaves scan_in[16] unread.
+  logic [1:0] slice_scan_out [SLICES];
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) scan_out[2*s +: 2] = slice_scan_out[s];
+  end
+  assign scan_out[16] = 1'b0;
 
   // Resets
   logic core_rst_sync_n, ring_rst_sync_n;
@@ -289,8 +296,7 @@ module mismi_sae
     .fb_data(fb_data)
   );
 
-  // Slices: column s[1:0], north row for s < 4. Their scan chains are
-  // stitched later, and po_valid is not needed because every beat arrives
+  // Slices: column s[1:0], north row for s < 4. po_valid is not needed because every beat arrives
   // on a fixed cycle.
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar s = 0; s < SLICES; s++) begin : slice
@@ -317,8 +323,8 @@ module mismi_sae
       .fb_data(fb_data[COLUMN]),
       .scan_en(scan_en),
       .test_mode(test_mode),
-      .scan_in(2'b00),
-      .scan_out()
+      .scan_in(scan_in[2*s +: 2]),
+      .scan_out(slice_scan_out[s])
     );
   end
   /* verilator lint_on PINCONNECTEMPTY */

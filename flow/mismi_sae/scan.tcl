@@ -142,37 +142,48 @@ for {set column 0} {$column < 4} {incr column} {
   }
 }
 
-# Stitch: port, flops, slice chain, port
+# Stitch: port, slice chain, flops, port
+# The RTL wires scan_in[2s+p] to slice s's scan_in[p] and that slice's
+# scan_out[p] to scan_out[2s+p], so the slices' inputs keep their RTL drivers
+# and only the spine's flops and the scan_out ports are added or rewired.
 set released {}
 proc stitch {chain flops slice_chain} {
   global slices released
   set block [ord::get_db_block]
-  set previous [port_net "scan_in\[$chain\]"]
-  foreach inst [chain_order $flops [port_location "scan_in\[$chain\]"]] {
-    [$inst findITerm SI] connect $previous
-    set previous [output_net $inst]
-  }
   set out_bterm [$block findBTerm "scan_out\[$chain\]"]
-  if {[$out_bterm getNet] ne "NULL"} {
-    lappend released [[$out_bterm getNet] getName]
-    $out_bterm disconnect
-  }
   if {$slice_chain eq ""} {
-    $out_bterm connect $previous
+    set previous [port_net "scan_in\[$chain\]"]
+    set start [port_location "scan_in\[$chain\]"]
   } else {
     lassign $slice_chain slice part
     set inst [dict get $slices $slice]
     set slice_in [$inst findITerm "scan_in\[$part\]"]
     set slice_out [$inst findITerm "scan_out\[$part\]"]
-    lappend released [[$slice_in getNet] getName]
-    $slice_in disconnect
-    $slice_in connect $previous
-    if {[$slice_out getNet] ne "NULL"} { $slice_out disconnect }
-    set out_net [odb::dbNet_create $block "scan_chain_$chain"]
-    $slice_out connect $out_net
-    $out_bterm connect $out_net
+    set in_net [$slice_in getNet]
+    if {$in_net eq "NULL" || ![llength [$in_net getBTerms]]} {
+      error "chain $chain: [$inst getName]/scan_in\[$part\] is not on a port, as the RTL wires it"
+    }
+    # A fresh net, so that none keeps the name of the port it was on
+    set old_net [$slice_out getNet]
+    if {$old_net ne "NULL"} {
+      lappend released [$old_net getName]
+      $slice_out disconnect
+    }
+    set previous [odb::dbNet_create $block "scan_chain_$chain"]
+    $slice_out connect $previous
+    set box [$inst getBBox]
+    set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  puts "chain $chain: [llength $flops] flops[expr {$slice_chain eq "" ? "" : ", then slice [lindex $slice_chain 0] chain [lindex $slice_chain 1]"}]"
+  if {[$out_bterm getNet] ne "NULL"} {
+    lappend released [[$out_bterm getNet] getName]
+    $out_bterm disconnect
+  }
+  foreach inst [chain_order $flops $start] {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+  }
+  $out_bterm connect $previous
+  puts "chain $chain: [expr {$slice_chain eq "" ? "" : "slice [lindex $slice_chain 0] chain [lindex $slice_chain 1], then "}][llength $flops] flops"
 }
 
 dict for {chain flops} [lsort -stride 2 -integer -index 0 $chains] {
