@@ -20,8 +20,147 @@ set_false_path -from [get_ports {scan_en test_mode}]
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
 estimate_parasitics -placement
 
-# Port buffers, then slew, load and fanout repair
+# Port buffers
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+
+# scan_en's tree
+# Left to repair_design, the scan enable's loads were buffered as one chain
+# of 45 BUFx16f, 4.2 ns at SS (run top-eco), and the slices' SE pins missed
+# the shift mode by 876 ps in flat timing. Recursive cuts of the loads'
+# locations build a tree instead: leaves of about tree_leaf loads under a
+# BUFx4f, at most four branches under each BUFx12f above. Each node's
+# leaves are shared among its branches first, so that no level splits a
+# group that is already small (cutting every group in four left leaves of
+# nine loads and 1,364 buffers in a trial).
+set tree_leaf 32
+proc load_point {iterm} {
+  set box [$iterm getBBox]
+  return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# Cuts loads into groups of the given leaf counts, across their longer spread
+proc cut {loads leaves} {
+  if {[llength $leaves] == 1} { return [list $loads] }
+  set xs [lsort -integer [lmap load $loads { lindex $load 1 }]]
+  set ys [lsort -integer [lmap load $loads { lindex $load 2 }]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $leaves] / 2}]
+  set first [lrange $leaves 0 [expr {$half - 1}]]
+  set share [expr {[tcl::mathop::+ {*}$first] / double([tcl::mathop::+ {*}$leaves])}]
+  set at [expr {int(round([llength $sorted] * $share))}]
+  return [concat [cut [lrange $sorted 0 [expr {$at - 1}]] $first] \
+    [cut [lrange $sorted $at end] [lrange $leaves $half end]]]
+}
+# A point inside a slice moves to the slice's edge that faces the spine
+proc outside_slices {x y} {
+  global slice_boxes die_middle
+  foreach box $slice_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return [list $x [expr {$y0 >= $die_middle ? $y0 - 2000 : $y1 + 1000}]]
+    }
+  }
+  return [list $x $y]
+}
+set slice_boxes {}
+dict for {number inst} [slice_numbers] {
+  set box [$inst getBBox]
+  lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set die_box [[ord::get_db_block] getDieArea]
+set die_middle [expr {([$die_box yMin] + [$die_box yMax]) / 2}]
+proc tree_buffer {net group cell name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
+  lassign [outside_slices $x $y] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+# Returns the number of buffers under net for loads spread over leaves
+proc fanout_tree {net loads leaves prefix} {
+  if {$leaves <= 4} {
+    set index 0
+    foreach group [cut $loads [lrepeat $leaves 1]] {
+      set output [tree_buffer $net $group BUFx4f_ASAP7_75t_R ${prefix}_$index]
+      foreach load $group { [lindex $load 0] connect $output }
+      incr index
+    }
+    return $leaves
+  }
+  set shares [lmap part {0 1 2 3} { expr {($leaves * ($part + 1)) / 4 - ($leaves * $part) / 4} }]
+  set count 0
+  set index 0
+  foreach group [cut $loads $shares] share $shares {
+    set output [tree_buffer $net $group BUFx12f_ASAP7_75t_R ${prefix}_$index]
+    incr count [expr {1 + [fanout_tree $output $group $share ${prefix}_$index]}]
+    incr index
+  }
+  return $count
+}
+set enable_port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+set enable_net ""
+foreach iterm [$enable_port_net getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set enable_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if {$enable_net eq ""} { error "scan_en has no port buffer" }
+set enable_loads {}
+foreach iterm [$enable_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend enable_loads [load_point $iterm] }
+}
+foreach load $enable_loads { [lindex $load 0] disconnect }
+set tree_buffers [fanout_tree $enable_net $enable_loads \
+  [expr {max(1, int(round([llength $enable_loads] / double($tree_leaf))))}] scan_en_tree]
+puts "scan_en: [llength $enable_loads] loads under $tree_buffers tree buffers"
+
+# Scan inputs of the slices
+# scan_in[2s+p] runs from its pin on the west edge straight to slice s, up
+# to 450 um. The functional mode times the slice's view from that pin, and
+# unbuffered the wire took 619 ps at SS into slice 3 (a trial of the run
+# top-next), which repair after the tree left. A repeater every 100 um.
+set repeater_pitch 100.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set repeaters 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set port_net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+  set net ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set driver [$iterm getInst]
+      set net [[$driver findITerm Y] getNet]
+    }
+  }
+  if {$net eq ""} { error "scan_in\[$chain\] has no port buffer" }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [load_point $iterm] }
+  }
+  set box [$driver getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [lindex $loads 0] -> x1 y1
+  set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / ($repeater_pitch * $dbu))}]
+  if {$count == 0} continue
+  foreach load $loads { [lindex $load 0] disconnect }
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$x0 + ($x1 - $x0) * $index / ($count + 1)}]
+    set y [expr {$y0 + ($y1 - $y0) * $index / ($count + 1)}]
+    set net [tree_buffer $net [list [list {} $x $y]] BUFx4f_ASAP7_75t_R scan_in_${chain}_repeater_$index]
+    incr repeaters
+  }
+  foreach load $loads { [lindex $load 0] connect $net }
+}
+puts "scan_in: $repeaters repeaters into the slices"
+global_connect
+
+# Slew, load and fanout repair
 repair_design
 repair_timing -setup -skip_last_gasp
 estimate_parasitics -placement

@@ -38,7 +38,9 @@ set m89_width 1.6
 set m89_pitch 10.8
 
 # Taps
-set tap_master TAPCELL_ASAP7_75t_R
+# The slice's rows carry L taps, and lvs traces the n-wells to a tap of that
+# flavour (run top-early left 3,976 wells without one in the east of the spine)
+set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Spares
