@@ -116,11 +116,11 @@ if {$step eq "setup"} {
   # Well taps
   # Sign-off counts a tap inside a slice only if the top places the same
   # tap cell, so the spine's taps take the slice's flavour. The two share
-  # one abstract.
+  # one abstract. A top from the taps stage since then has them already.
   set slice_tap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
   set swapped 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tap_master || $slice_tap eq [$inst getMaster]} continue
+    if {![string match TAPCELL_ASAP7_75t_* [[$inst getMaster] getName]] || $slice_tap eq [$inst getMaster]} continue
     $inst swapMaster $slice_tap
     incr swapped
   }
@@ -169,6 +169,20 @@ if {$step eq "setup"} {
   report_lines [list "slew: [expr {[llength $pins] / 2}] pins over, $swapped of [dict size $drivers] drivers to SL"] $summary
   report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_slew_after.txt
   report_step {after flavour swaps on slew}
+
+  # Setup margin of each flop at SS, for the hold step: the worse of the
+  # paths into its D and out of its QN, in ps
+  set channel [open $build/5_2_eco_margins.txt w]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} continue
+    set margin 1e9
+    foreach pin {D QN} {
+      set slack [get_property [get_pins [$inst getName]/$pin] slack_max]
+      if {$slack ne "" && $slack < $margin} { set margin $slack }
+    }
+    puts $channel [list [$inst getName] $margin]
+  }
+  close $channel
 } else {
   # Hold
   # Each failing path's cells after its launch take the slowest flavour. A
@@ -190,6 +204,28 @@ if {$step eq "setup"} {
   }
   report_lines [list "hold: [llength $paths] failing endpoints, $swapped of [dict size $cells] cells to R"] $summary
   report_step {after flavour swaps on hold paths}
+
+  # A capture flop of a path that still fails takes the slowest flavour
+  # too, if its setup margin at SS allows: an R flop for an L one cost
+  # 8 ps on its D and 27 ps on its QN at SS, and gained 2.5 ps of hold at FF
+  # on f_addr[0] to fill/taken_addr[0] (run top-eco, sign-off parasitics).
+  set capture_margin 40.0
+  set margins [read [set channel [open $build/5_2_eco_margins.txt]]]
+  close $channel
+  set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+  set swapped 0
+  set short 0
+  foreach path_end $paths {
+    set end [sta::sta_to_db_inst [[$path_end pin] instance]]
+    if {$end eq "NULL" || [[$end getMaster] isBlock]} continue
+    if {![dict exists $margins [$end getName]] || [dict get $margins [$end getName]] < $capture_margin} {
+      incr short
+      continue
+    }
+    incr swapped [swap_flavour $end R]
+  }
+  report_lines [list "hold: [llength $paths] endpoints still failing, $swapped capture flops to R, $short without the setup margin"] $summary
+  report_step {after flavour swaps on capture flops}
 }
 
 # No cell moved, grew or appeared, and every wire stayed
