@@ -46,11 +46,8 @@ module mismi_sae
   // spine's flops between the slice's output and scan_out. Chain 16 is the
   // ring's, which the flow stitches from scan_in[16] to scan_out[16], so the
   // RTL leaves scan_in[16] unread.
-  logic [1:0] slice_scan_out [SLICES];
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) scan_out[2*s +: 2] = slice_scan_out[s];
-  end
-  assign scan_out[16] = 1'b0;
+  logic [2*SLICES-1:0] slice_scan_out;
+  assign scan_out = {1'b0, slice_scan_out};
 
   // Resets
   logic core_rst_sync_n, ring_rst_sync_n;
@@ -324,7 +321,7 @@ module mismi_sae
       .scan_en(scan_en),
       .test_mode(test_mode),
       .scan_in(scan_in[2*s +: 2]),
-      .scan_out(slice_scan_out[s])
+      .scan_out(slice_scan_out[2*s +: 2])
     );
   end
   /* verilator lint_on PINCONNECTEMPTY */
