@@ -23,54 +23,6 @@ estimate_parasitics -placement
 # Port buffers
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
-# Port registers
-# A register that an input port feeds through its buffer, or that feeds an
-# output port, moves to the port's pin, 3 um inside the core. The placer
-# had put fill/taken_data[12] among its loads, 150 ps of wire from
-# f_data[12] behind a 515 ps input budget: -125.3 ps at SS after global
-# routing (run top-next, first pass). Detailed placement legalizes them.
-proc is_register {inst} {
-  return [regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]
-}
-proc through_buffers {net direction} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set buffer [string match BUF* [[$inst getMaster] getName]]
-    if {$direction eq "input" && [$iterm isInputSignal]} {
-      if {$buffer} {
-        lappend found {*}[through_buffers [[$inst findITerm Y] getNet] input]
-      } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
-        lappend found $inst
-      } else {
-        lappend found ""
-      }
-    } elseif {$direction eq "output" && [$iterm isOutputSignal]} {
-      if {$buffer} {
-        lappend found {*}[through_buffers [[$inst findITerm A] getNet] output]
-      } elseif {[is_register $inst]} {
-        lappend found $inst
-      }
-    }
-  }
-  return $found
-}
-set core_box [[ord::get_db_block] getCoreArea]
-set inset [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-set moved 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getNet] eq "NULL"} continue
-  set direction [expr {[$bterm getIoType] eq "OUTPUT" ? "output" : "input"}]
-  set registers [through_buffers [$bterm getNet] $direction]
-  if {[llength $registers] != 1 || [lindex $registers 0] eq ""} continue
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin] + $inset), [$core_box xMax] - $inset)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin] + $inset), [$core_box yMax] - $inset)}]
-  [lindex $registers 0] setLocation $x $y
-  incr moved
-}
-puts "port registers moved to their pins: $moved"
-
 # scan_en's tree
 # Left to repair_design, the scan enable's loads were buffered as one chain
 # of 45 BUFx16f, 4.2 ns at SS (run top-eco), and the slices' SE pins missed
