@@ -164,6 +164,33 @@ database.
      - 0
      - 0
      - 189,513
+   * - ``top-eco2``
+     - ``mismi_sae``, 8
+     - flavour-swap ECO with capture flops, GDS and a sign-off run
+     - +6.9 (extracted)
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 189,513
+   * - ``top-next`` (first pass)
+     - ``mismi_sae``, 8
+     - global routing
+     - -125.3
+     - -240.1
+     - -14.1
+     - 0
+     - not run
+     - 189,513
+   * - ``top-next`` (second pass)
+     - ``mismi_sae``, 8
+     - clock tree, stopped
+     - -335.9
+     - -581.8
+     - +9.5
+     - not run
+     - not run
+     - 189,513
 
 
 Records
@@ -565,12 +592,86 @@ Records
    routing; hold misses by 0.2 ps on ``f_addr[0]``, whose buffers are R
    already. Port skew (60.0 ps), clock-pin slew (129.8 ps at TT), IR drop
    (1.37%), 101 slew pins, the slices' scan inputs (equiv and rtl) and the
-   register naming (rtl) stay open. drc, levels and record had not
-   reported when this record was written. The own checks on the final
+   register naming (rtl) stay open. drc passed later in the run (396 of
+   1,980 windows, 0 markers beyond the rules that stock blocks break),
+   levels failed because the slice's sign-off report predated the change
+   to ``rtl/cfg_ring.sv``, and record failed only on its stale pending row.
+   The own checks on the final
    database: cell mix passes (SLVT 15.1%, spares 2.49%, 14.2 um), scan shift
    passes (17 chains, 49,980 bits), clock skew passes at SS and FF, and flat
    timing fails on 0.4 ps of hold at FF and on the shift mode's scan_en
    (-876.4 ps at SS on 1,120 slice SE pins).
+
+``top-eco2`` (the ECO of ``top-eco`` with capture flops for hold)
+   The same routed database of ``top-early``, rebuilt from its ECO stage
+   (``make -o`` on ``5_2_route.odb``, its SPEF and the slice's GDS) after
+   commit ``c92197d``. The setup step now writes each flop's setup margin
+   at SS, and the hold step takes the capture flop of a path that still
+   fails to R where that margin is 40 ps or more. A probe at sign-off
+   parasitics had shown the capture flop of ``f_addr[0]`` to
+   ``fill/taken_addr[0]`` at R go from -0.2 to +2.3 ps of hold at FF, for
+   8 ps of its D's setup margin (137 ps) at SS. The ECO's own parasitics
+   see 13 such endpoints, and all 13 capture flops took R. ECO, fill,
+   final and GDS took 17 minutes.
+
+   The sign-off run (``runs/mismi_sae_signoff.txt``, with ``--record``)
+   meets setup at SS and hold at FF (+0.6 ps) in both modes. bench,
+   coverage, mutants, gatesim, crossings, routing, lvs, macros, grid,
+   power and the timing set-up checks pass on the RTL of commit
+   ``af3bfa4``. Open as in ``top-eco``: 101 slew and 8 capacitance pins at
+   SS, port skew 60.0 ps, clock-pin slew 129.8 ps at TT, IR drop 1.37% and
+   1.36%, and equiv and rtl on the old netlist. drc passed on 396 of 1,980
+   windows (8,320 s into the run); drc, slack and record failed only on
+   pending rows that the run had read before they were removed, and
+   levels on the slice's report, which was being rewritten beside it
+   (``--only levels`` after it passes). A first
+   reading of ir in this run gave 0.21%, because the slice's own sign-off
+   was being run again beside it and its report, which gives each slice's
+   power, was missing: the figure is void, and ``--only ir`` after it gave
+   1.37% and 1.36% again. The record's power figure (17.4 mW) is void for
+   the same reason, so ``runs/signoff.csv`` keeps the rows of ``top-eco``.
+
+   Own checks on the final database: cell mix passes (SLVT 15.1%, spares
+   2.49%, 14.2 um); flat timing passes the functional mode at SS (+6.7 ps,
+   +2.4 ps) and misses hold by 0.4 ps at FF in both modes on three slice
+   outputs (``slice[6]`` ``cand_slot`` into ``merge/column_entry[1]``),
+   and the shift mode at SS by 876.1 ps on 1,120 slice SE pins, as before.
+
+``top-next`` (the next full top, through global routing)
+   A full top from synthesis with the changes that run ``top-eco`` called
+   for: the synthesis of commit ``3232b14`` (38,968 cells), the final
+   slice views, L taps in the taps stage, the slices' scan ports wired in
+   the RTL with each chain stitched slice first, a tree for scan_en, and
+   repeaters on the slices' scan inputs. Four threads to the tree, eight
+   for global routing.
+
+   The first pass let ``repair_design`` buffer the scan enable as it had
+   before, which showed why flat timing failed: one chain of 45 BUFx16f
+   for 9,080 loads. The placement stage now builds the tree by cutting the
+   loads' locations in two along their longer spread, 284 leaves of about
+   32 loads under a BUFx4f and at most four branches under each BUFx12f,
+   480 buffers in all (cutting every group in four gave 1,364). CTS then
+   added no hold delay chain (worst scan_en hold +75.9 ps at FF). The
+   slices' scan inputs, now straight from the west edge, took 619 ps of
+   wire into slice 3 (-181.9 ps at SS after the tree), so they got a
+   repeater every 100 um (40 in all), and setup after the tree went to
+   -27.5 ps. Global routing closed with no overflow (M2 30.7%, M4 30.6%,
+   972,128 um in 25 minutes), but left setup at -125.3 ps at SS after
+   repair: the fill route's input registers (``fill/taken_data[12]`` and
+   others) sat among their loads, 140 to 150 ps of wire from their pins
+   on the east edge, behind a 515 ps input budget. Hold was -14.1 ps at FF.
+
+   The second pass placed every register fed from an input port through
+   its buffer, or driving an output port, at its pin (286 registers).
+   Setup after the tree went to -335.9 ps at SS: the rule took the last
+   flop of each scan chain, whose QN drives an output port and functional
+   logic too, to the west edge (``reduce/chain_carry[2][21]`` then took
+   384 ps of wire), and it did not move the fill route's input registers
+   whose D comes through an enable multiplexer (``fill/taken_data[92]``
+   kept seven repeaters of wire). The pass was stopped in global routing
+   and the rule taken back. A rule that follows D through the enable
+   multiplexer and leaves registers with other loads is the next step for
+   these paths.
 
 ``mutants-second`` and ``mutants-final``
    After the fix above, the draw caught 25 of 30 over all modules (85% is

@@ -44,12 +44,12 @@ figure that involves an SRAM is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top met at sign-off after the flavour-swap ECO (+6.9 ps in the flow's report) | `slice-8-final`, `top-eco` |
-| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top -0.2 ps (FF) at sign-off (missed, 1 endpoint), -0.4 ps at FF in flat timing | `slice-8-final`, `top-eco` |
+| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top met at sign-off after the flavour-swap ECO (+6.9 ps), +6.7 ps in flat timing | `slice-8-final`, `top-eco2` |
+| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top +0.6 ps at FF at sign-off after the capture-flop swaps, -0.4 ps at FF in flat timing on 3 slice-to-spine paths (missed) | `slice-8-final`, `top-eco2` |
 | high pass | 512 cycles at 16 lanes, `cycles x lanes` at most 8,192 | 1,024 cycles at 8 lanes, 8,192 | bench `workload` |
 | lanes | 8 to 16 | 8, the nearer to 26,000 cells a slice | `lanes` |
 | cells a slice | about 26,000 (limit 52,000 x 1.5) | 28,131 at synthesis | `slice-8-final` |
-| cells at the top | about 18,000 (limit 36,000 x 1.5) | 38,915 at synthesis (missed by a factor of 2.2) | `lanes`, `top-8-wide` |
+| cells at the top | about 18,000 (limit 36,000 x 1.5) | 38,968 at synthesis (missed by a factor of 2.2) | `lanes`, `top-next` |
 | slice utilization | 56%, spares included | 56.2% placed, 60.3% after the tree and repairs | `slice-8-final` |
 | channels between slices | at most 8 um | 7.98 um | `top-early` |
 | outline | near 2:1 | 598.968 x 329.67 um, 1.817:1 | `top-early` |
@@ -58,8 +58,8 @@ figure that involves an SRAM is an estimate.
 | revision B stages | 300 ps slack (E4), 100 ps before it (E3) | 475.0 ps and 281.0 ps after the trial ECO, routed and extracted | `revb-wide-routed` |
 | revision B changes | under 30 gates each | rounding 16 spare cells, spared slots 8 | `revb-wide-gr` |
 | routing layers | slices M6, top M7 | slice routed to M6; top to M7 | `slice-8-final`, `top-early` |
-| static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top 1.37% (VDD) and 1.36% (VSS) at sign-off, missed | `slice-8-final`, `top-eco` |
-| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top: no router marker, lvs passes, drc not yet reported | `slice-8-final`, `top-eco` |
+| static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top 1.37% (VDD) and 1.36% (VSS) at sign-off, missed | `slice-8-final`, `top-eco2` |
+| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top: no router marker, lvs passes, drc passes (396 of 1,980 windows) | `slice-8-final`, `top-eco2` |
 | bench and mutants | 12 runs under 40 s, mutants 85% and 70% | 12 runs in 16.5 s; top draw 26 of 30 and 18 of 20; slice draw 26 of 30 and 17 of 20 with the slice's own bench, 25 of 30 without | `mutants-cases3`, `slice-8-final` |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 98.8% and 98.0% | `slice-8-final`, CI |
 
@@ -115,9 +115,9 @@ inputs.
 
 ## RTL freeze
 
-The RTL was frozen at commit `963ac94`. Commit `3232b14` changed `rtl/cfg_ring.sv` for a report of the top's RTL comparison (a constant status bit without a reset), together with the top's synthesis settings. The
+The RTL was frozen at commit `963ac94`. Commit `3232b14` changed `rtl/cfg_ring.sv` for a report of the top's RTL comparison (a constant status bit without a reset), together with the top's synthesis settings. Commits `af3bfa4` and `4a95c9a` wired the slices' scan ports to the top's scan ports in `rtl/mismi_sae.sv`, for the equiv and rtl reports of run `top-eco` (16 slice scan inputs that the flow had fed after synthesis), and for the four-state reset check, which Icarus could not compile with the first form. The
 slice's sign-off run proves its final netlist equal to that RTL, and the
-tops of runs `top-final` and `top-early` were synthesized from it. From here an RTL change
+tops of runs `top-final` and `top-early` were synthesized from the RTL before `3232b14`; run `top-next` from the RTL of `af3bfa4`. From here an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit. Revision B stays a patch in `eco/` that make applies to a copy.
 
@@ -129,34 +129,38 @@ commit. Revision B stays a patch in `eco/` that make applies to a copy.
 ## Open
 
 The design is not signed off. Each miss of the top's sign-off run (run
-`top-eco`, `runs/mismi_sae_signoff.txt`) is a row of `signoff/pending`.
+`top-eco2`, `runs/mismi_sae_signoff.txt`) is a row of `signoff/pending`.
 
-- Run `top-eco` is the routed top of `top-early` after a threshold-voltage
-  ECO: setup is met at SS, hold misses by 0.2 ps at FF on `f_addr[0]`,
-  whose buffers have no slower flavour, and 101 pins break the slew limit
+- Run `top-eco2` is the routed top of `top-early` after a threshold-voltage
+  ECO: setup is met at SS and hold at FF, and 101 pins break the slew limit
   at SS. Buffering needs a detailed route of the top, and an ECO that
   rerouted the changed nets went past 19,000 markers (run
   `top-eco-reroute`).
 - Port skew is 60.0 ps against 46.9 (5 of 463 port registers) and the
   clock-pin slew 129.8 ps at TT on three list registers. The top's static
   drop is 1.37% (VDD) and 1.36% (VSS) against 1.2%, worst inside the
-  slices. drc, levels and the record had not reported when this was
-  written.
-- The top's synthesis now keeps register arrays one word an element, and
-  its RTL comparison after scan insertion finds no differing register, but
-  no layout has been built from that synthesis. The 16 slice scan inputs
-  still differ between the netlists (equiv, rtl), because the flow stitches
-  them after synthesis; the chains into the slices have to be wired in the
-  RTL.
-- Flat timing misses hold by 0.4 ps at FF and fails the shift mode at SS by
-  876.4 ps: scan_en's hold delay chain of about 60 buffers takes 4.2 ns at
-  SS into the slices' SE pins behind a 5 ns budget. The clock skew script
-  passes at both corners.
-- The next full top run should take the new synthesis, the final slice
-  views, the slice's tap flavour in the taps stage, a shorter scan_en delay
-  chain, and a stronger grid for the IR drop. `make signoff` as one command
-  has not run end to end on a routed top.
-- The top synthesizes to 38,984 cells against an estimate of 18,000.
+  slices; the grid has not changed since `top-early`.
+- equiv and rtl still judge the netlist of `top-early`, synthesized before
+  `3232b14` and with the slices' scan inputs fed after synthesis. The RTL
+  now wires those inputs to the scan ports, and the top's synthesis keeps
+  register arrays one word an element, but no routed top has been built
+  from either.
+- Flat timing of `top-eco2` passes the functional mode at SS (+6.7 ps
+  setup, +2.4 ps hold) and misses hold by 0.4 ps at FF on three slice
+  outputs into the candidate merge. The shift mode misses setup by 876.1 ps
+  at SS on 1,120 slice SE pins: `repair_design` had buffered scan_en as one
+  chain of 45 BUFx16f. The placement stage now builds a tree for it (run
+  `top-next`), which has not been routed.
+- Run `top-next` (the new synthesis, the final slice views, L taps, a
+  placed tree for scan_en, repeaters on the slices' scan inputs) reached
+  global routing with no overflow and -125.3 ps of setup at SS, on the fill
+  route's input registers, which sit 140 to 150 ps of wire from their pins
+  behind a 515 ps input budget. A rule that moved port registers to their
+  pins made it worse and was taken back (see the run's record). Detailed
+  routing of the top takes about 4.5 hours on 8 threads, so the next full
+  top needs a session of its own. `make signoff` as one command has not run
+  end to end on a routed top.
+- The top synthesizes to 38,968 cells against an estimate of 18,000.
 - The slice's mutant draw passes only with its own bench (26 of 30); the
   top's bench alone catches 25, and a release run counts that alone.
 - The slice bench's run `halve_order` fails by design (review row P6).
