@@ -17,7 +17,15 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 
 # Global placement
-global_placement -timing_driven -routability_driven -density $place_density -skip_io
+# With -skip_io the placer left out the nets to the pins, which are placed
+# by now: the fill route's input registers sat among their loads, 140 to
+# 150 ps of wire from their pins on the east edge (run top-next, -125.3 ps
+# at SS after global routing). The nets to the pins count here. The
+# placer's timing passes then repair for real, and buffered scan_en and the
+# slices' scan inputs into 65-load pieces that the trees below could not
+# see, so their repairs are taken back (-keep_resize_below_overflow 0) and
+# the repair of this stage comes after the trees.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 estimate_parasitics -placement
 
 # Port buffers

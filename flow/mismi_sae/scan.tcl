@@ -87,7 +87,9 @@ dict for {clock flops} $domains {
 global_connect
 
 # Rough placement for the chain order
-global_placement -density $place_density -skip_io
+# The pins are placed by now, and the placer pulls each port register to
+# its pin, so that no chain runs a port register through the middle.
+global_placement -density $place_density
 
 proc location {inst} {
   set box [$inst getBBox]
