@@ -27,7 +27,11 @@ proc reroute_changes {report} {
   estimate_parasitics -global_routing
 }
 
-repair_design
+# Detailed routes run longer than the global router's estimate: after the
+# routed top's ECO, 101 pins were over the 320 ps slew limit at SS (worst
+# 506 ps) and 8 outputs over their capacitance limit (run top-eco2), and
+# the ECO only swaps flavours. A fifth of each limit is kept here.
+repair_design -slew_margin 20 -cap_margin 20
 reroute_changes $build/reports/congestion_design.rpt
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

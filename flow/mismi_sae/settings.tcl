@@ -32,9 +32,17 @@ set west_pins {q_* o_* cfg_* core_clk ring_clk core_rst_n ring_rst_n scan_* test
 set east_pins {f_*}
 
 # Power
+# The slices' current reaches their M6 pins from the M9 feed through M8,
+# M7 and the vias between them. With M7 at 0.544 um every 5.4 um and M8
+# and M9 at 1.6 um, the static drop was 1.37% against 1.2%, worst inside
+# the middle slices, where each slice alone drops 0.63% (run top-eco2).
+# M7 is at its widest (0.544 um, the layer's width table) and carries
+# under 1% of the signal wire, so it gets twice the straps, which doubles
+# the vias onto the slices' pins too; M8 and M9 go to their maximum width
+# of 2.0 um.
 set m7_width 0.544
-set m7_pitch 5.4
-set m89_width 1.6
+set m7_pitch 2.7
+set m89_width 2.0
 set m89_pitch 10.8
 
 # Taps
