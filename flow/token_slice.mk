@@ -147,13 +147,26 @@ token_slice-timing: $(TS_BUILD)/10_place.odb
 TS_VIEWS := $(TS_BUILD)/views
 TS_CORNERS := ss tt ff
 
-$(TS_BUILD)/stamps/views.sum: FORCE
-	$(call ts_stamp,$(TS_FLOW)/views.tcl $(TS_SETUP),$(TS_THREADS) $(TS_CORNERS))
+# They come from the final database and its SPEF, or with
+# TS_VIEWS_SOURCE=place from the placed database, as in CI. The choice was
+# once made by whether final.odb existed when make started, so that on an
+# empty build folder 'make token_slice-gds token_slice-views' wrote the
+# views from the placed database, with the clock pin loaded by every
+# register (669 fF at SS) and no tree, while the top took them for the
+# routed slice's.
+TS_VIEWS_SOURCE ?= final
+ifeq ($(TS_VIEWS_SOURCE),final)
+TS_VIEWS_ODB := $(TS_BUILD)/final.odb
+TS_VIEWS_SPEF := $(TS_BUILD)/final.spef
+else ifeq ($(TS_VIEWS_SOURCE),place)
+TS_VIEWS_ODB := $(TS_BUILD)/10_place.odb
+TS_VIEWS_SPEF :=
+else
+$(error TS_VIEWS_SOURCE is final or place, not '$(TS_VIEWS_SOURCE)')
+endif
 
-# They come from the final database and its SPEF once those exist, and from
-# the placed database before.
-TS_VIEWS_ODB := $(if $(wildcard $(TS_BUILD)/final.odb),$(TS_BUILD)/final.odb,$(TS_BUILD)/10_place.odb)
-TS_VIEWS_SPEF := $(if $(wildcard $(TS_BUILD)/final.odb),$(TS_BUILD)/final.spef)
+$(TS_BUILD)/stamps/views.sum: FORCE
+	$(call ts_stamp,$(TS_FLOW)/views.tcl $(TS_SETUP),$(TS_THREADS) $(TS_CORNERS) $(TS_VIEWS_SOURCE))
 
 $(TS_VIEWS)/token_slice_%.lib: $(TS_VIEWS_ODB) $(TS_BUILD)/stamps/views.sum
 	@mkdir -p $(@D)

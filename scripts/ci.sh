@@ -54,7 +54,7 @@ step reset_x make check-reset
 step reset_x.test make check-reset-test
 
 # Slice through placement, then its early sign-off on the placed database
-step token_slice.place make token_slice-place token_slice-views
+step token_slice.place make token_slice-place token_slice-views TS_VIEWS_SOURCE=place
 signoff_step token_slice.early signoff/token_slice.toml --early build/token_slice/10_place.odb
 
 # Floorplan and scan targets of the placed slice, and the check's own failing inputs
