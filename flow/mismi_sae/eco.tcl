@@ -22,6 +22,14 @@ read_sdc $flow_sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
 read_spef $build/5_2_route.spef
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose from the timing at the time they are read.
+# Read before the parasitics, they chose a register 70 ps from the mean at
+# FF (run top-c at global routing), and hold repair slowed every fill input
+# by that much. They are read again with the parasitics in, and these are
+# read after them once more, as a load set by the constraints needs.
+read_sdc $flow_sdc
+read_spef $build/5_2_route.spef
 set summary $build/reports/eco_timing.txt
 if {$step eq "setup"} { file delete $summary }
 set block [ord::get_db_block]

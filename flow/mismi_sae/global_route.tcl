@@ -15,6 +15,13 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 pin_access
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The port budgets count from the register nearest the mean clock arrival,
+# chosen when the constraints are read. Read before any parasitics, they
+# chose one 70 ps from the mean at FF (run top-c), and hold repair slowed
+# every fill input by that much, which then missed setup at SS by 29.9 ps.
+# They are read again with this stage's parasitics in.
+read_sdc $flow_sdc
+estimate_parasitics -global_routing
 report_lines {{after global routing}} $summary
 report_top_timing $summary
 
