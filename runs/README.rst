@@ -673,6 +673,72 @@ Records
    multiplexer and leaves registers with other loads is the next step for
    these paths.
 
+``top-a`` and ``top-b`` (placement with the pins in view, on a new machine)
+   The build folder was lost with the machine that held it, so both levels
+   were built again from the committed files. The slice (synthesis to GDS
+   on 8 threads, detailed routing 24 minutes) gave the figures of
+   ``slice-8-final`` again, and its full sign-off run ends ``SIGNOFF PASS``
+   (setup +2.9 ps at SS, hold +4.1 ps at FF, power 52.606 mW).
+
+   ``top-a`` placed this synthesis (38,968 cells) with the scripts of
+   ``top-next``. The placement stage and the chain-order placement ran
+   ``global_placement -skip_io``, which leaves out every net to a pin, and
+   the pins are placed before it, so the placer never saw them: the fill
+   route's input registers sat 209.6 um from their pins on average (worst
+   296.1 um) and the query's 242.4 um. That is the cause of the 140 to
+   150 ps of wire in ``top-next``. The placer's log of that run shows no
+   timing pass either.
+
+   ``top-b`` (the slice's clock-tree views) placed with the nets to the pins
+   counted, in the chain-order placement and in the final one. The fill
+   inputs' registers came to 41.1 um of their pins on average and the
+   query's to 21.6 um. The placer's timing passes then kept their own
+   buffers (2,897 in the first), which cut scan_en and the slices' scan
+   inputs into pieces of 65 loads, so the trees of the stage saw one
+   piece only; with ``-keep_resize_below_overflow 0`` the passes are
+   taken back and the trees see all 9,080 loads again (480 buffers, 40
+   repeaters). After the tree setup was +3.8 ps at SS and hold +9.6 ps at
+   FF (``top-next``: -27.5 ps), and after global routing and repair
+   -35.6 ps and +7.7 ps: ``fill/f_ready``, which drives its port on the
+   east edge, sat at x = 182.8 um, pulled west by the query's state, and
+   four fill inputs missed by up to 10.4 ps behind nine hold buffers each.
+
+``top-c`` (the full top with the routed slice's views)
+   A first try read views that ``make token_slice-gds token_slice-views``
+   had written from the placed slice: the views' source was chosen by
+   whether ``final.odb`` existed when make started, and on an empty build
+   folder it did not. Their clock pin carried every register's load
+   (669 fF at SS against 8.2 fF routed) and no tree, the clock tree put 47
+   buffers ahead of the registers, and hold repair stopped at 10,087
+   buffers (RSZ-0060). The source is now named (``TS_VIEWS_SOURCE``, the
+   routed slice unless CI asks for the placed one).
+
+   The run itself: the grid with M7 straps every 2.7 um and 2.0 um M8 and
+   M9, and a fifth of the slew and load limits kept at global routing.
+   Placement took 582 s (+25.5 ps at SS), the tree 240 s (+2.8 ps setup,
+   +9.7 ps hold after repair, the slices' registers -7.8 ps at SS and
+   +9.5 ps at FF from the top's). Global routing (1,724 s on 8 threads)
+   had no overflow (M2 28.4%, M4 30.5%, M7 0.3%, 955,459 um), -189.6 ps
+   before repair and -29.9 ps (TNS -764.1 ps) and +7.4 ps after it. Every
+   miss is a fill input, ``f_data[82]`` to ``fill/taken_data[82]`` the
+   worst, behind nine hold buffers (300 ps at SS). The constraints count
+   the port budgets from the register nearest the mean clock arrival, and
+   they choose it when they are read: the stage read them before any
+   parasitics, and the register they chose was clocked 70 ps before the
+   mean at FF (376.5 against 446.2 ps), so hold repair slowed each fill
+   input by that much. Global routing and the ECO now read the
+   constraints again once the parasitics are in.
+
+``top-d`` (global routing of ``top-c`` with the constraints read again)
+   The tree of ``top-c`` routed again by the changed global-route script,
+   as a probe on 4 threads (the stage pins 8). With the constraints read
+   after the parasitics, hold before repair was -11.1 ps (TNS -172.6 ps)
+   against -40.0 ps (TNS -7,765.8 ps), repair added 292 hold buffers
+   against 703, and setup ended at +0.1 ps at SS and hold at +9.5 ps at
+   FF. Routing was the same as in ``top-c`` (no overflow, 955,459 um). The
+   detailed route of ``top-c`` had run for an hour when this came in, and
+   was left to finish.
+
 ``mutants-second`` and ``mutants-final``
    After the fix above, the draw caught 25 of 30 over all modules (85% is
    needed) and 16 of 20 in control logic. Two survivors were a lost
