@@ -191,6 +191,33 @@ database.
      - not run
      - not run
      - 189,513
+   * - ``top-b``
+     - ``mismi_sae``, 8
+     - global routing (clock-tree views)
+     - -35.6
+     - -116.6
+     - +7.7
+     - 0
+     - not run
+     - 189,513
+   * - ``top-c``
+     - ``mismi_sae``, 8
+     - flavour-swap ECO, GDS and a sign-off run without drc
+     - -11.8 (extracted)
+     - -11.8
+     - -12.6
+     - 0
+     - not run (no router marker)
+     - 189,513
+   * - ``top-d``
+     - ``mismi_sae``, 8
+     - global routing (probe on 4 threads)
+     - +0.1
+     - 0
+     - +9.5
+     - 0
+     - not run
+     - 189,513
 
 
 Records
@@ -728,6 +755,42 @@ Records
    mean at FF (376.5 against 446.2 ps), so hold repair slowed each fill
    input by that much. Global routing and the ECO now read the
    constraints again once the parasitics are in.
+
+   The detailed route ran from that global route, on 8 threads, and ended
+   after 6,266 s with ``[INFO DRT-0199] Number of violations = 0.``,
+   through 29,064, 5,955, 4,272, 215, 3 and 0 markers. Extracted, setup was
+   -97.7 ps at SS (TNS -9,000.2 ps); the ECO made 1,699 cells faster and
+   left -11.8 ps, and 29 of the 31 drivers of 99 slew pins took SL. Hold at
+   FF was -10.4 ps after the path swaps and -12.6 ps after the
+   capture-flop rule, which took 28 capture flops to R: all 28 are scan
+   links (QN to SI) into the list's entry registers, and R made the SI
+   hold worse. ECO, fill, final and GDS took 11 minutes after the extraction.
+
+   The sign-off run (``runs/mismi_sae_signoff.txt``) left out drc and
+   the function checks, which ran in a run of their own on the same RTL
+   (lock, design, bench, coverage and mutants pass). equiv and rtl pass on
+   this netlist for the first time, and so do lvs, ir (0.89% on VDD and
+   0.88% on VSS, against 1.37% and 1.36% with the old grid), power
+   (438 mW), placement, grid, macros, crossings, gatesim, structure, size
+   and the timing set-up checks, and port skew within clocks. Open: setup
+   -11.8 ps at SS (``o_ready`` to ``reduce/fifo/output_gate/gate``), hold
+   -12.6 ps at FF on the 28 scan links and -0.2 ps at TT, 35 slew pins at
+   SS (worst 382.3 ps on the reduce chain's fourth stage, against 101 and
+   506 ps in ``top-eco2``; no capacitance miss), and a clock-pin slew of
+   66.7 ps at TT on ``ring_reset/stages[0]`` (against 129.8 ps).
+
+   Own checks on the final database: cell mix passes (SLVT 16.4%, spares
+   2.52%, 14.2 um), the floorplan check passes on the placed database, and
+   the scan shift passes (17 chains, 49,963 bits). Clock skew across the
+   slice ports passes at SS and FF. Flat timing fails 3 of 4 sessions: the
+   functional mode misses setup at SS by 25.6 ps on four slice scan inputs
+   (``scan_in[6]`` into ``slice[3]``), hold at SS by 0.2 ps on one slice
+   output and at FF by 12.6 ps on the scan links; the shift mode meets
+   setup at SS with +700.6 ps, against -876.1 ps behind the old scan_en
+   chain, and misses hold at SS by 0.2 ps.
+
+.. image:: mismi_sae_top_c_gr.png
+   :width: 600
 
 ``top-d`` (global routing of ``top-c`` with the constraints read again)
    The tree of ``top-c`` routed again by the changed global-route script,

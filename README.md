@@ -11,19 +11,22 @@ eight hardened token slices (`token_slice`, two banks of four SRAMs each,
 64 SRAMs in all) placed in two rows of four around a spine of top logic
 (`mismi_sae`).
 
-![Globally routed top level: eight slices around the spine](runs/mismi_sae_early_gr.png)
+![Globally routed top level: eight slices around the spine](runs/mismi_sae_top_c_gr.png)
 
-The picture is the globally routed top level of run `top-early` (slices
-grey, spine cells colored by unit: the reduce chain yellow, the list teal,
-softmax orange, spare clusters red). The design is **not signed off**.
-The slice is routed on the committed floorplan and its full sign-off run
-ends in `SIGNOFF PASS` (run `slice-8-final`, rebuilt from an empty build
-folder with the same figures). The top on a 60 um spine is routed with no
-router marker and streamed to GDS (run `top-early`, placed and routed
-against the slice's clock-tree views), and its full sign-off run fails:
-setup misses by 62.3 ps after extraction, hold by 0.5 ps, and slew, clock
-skew at the ports, static drop, well taps in the GDS and the RTL
-comparison fail too. The open items are below and in `signoff/pending`.
+The picture is the globally routed top level of run `top-c` (slices grey,
+spine cells colored by unit: the reduce chain yellow, the list teal,
+softmax orange, the fill route grey at the east end, port buffers blue,
+spare clusters red). The design is **not signed off**.
+Both levels were rebuilt from the committed files on a new machine. The
+slice's full sign-off run ends in `SIGNOFF PASS` with the figures of run
+`slice-8-final`. The top (run `top-c`, the routed slice's views from the
+start) is routed with no router marker, streamed to GDS, and judged by
+every check of `signoff run` but drc, which at the top takes longer than
+this run's session allowed: equiv, rtl, lvs, ir (0.89%), power, placement,
+grid, macros, crossings, gatesim and the timing set-up checks pass; setup
+misses by 11.8 ps at SS on one endpoint and hold by 12.6 ps at FF on 28
+scan links, 35 pins break the slew limit at SS and two clock pins the
+clock slew limit at TT. The open items are below and in `signoff/pending`.
 
 ## Documents
 
@@ -44,8 +47,8 @@ figure that involves an SRAM is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top met at sign-off after the flavour-swap ECO (+6.9 ps), +6.7 ps in flat timing | `slice-8-final`, `top-eco2` |
-| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top +0.6 ps at FF at sign-off after the capture-flop swaps, -0.4 ps at FF in flat timing on 3 slice-to-spine paths (missed) | `slice-8-final`, `top-eco2` |
+| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top -11.8 ps at sign-off on one endpoint (`o_ready` to the output FIFO's clock gate), -25.6 ps in flat timing on 4 slice scan inputs (missed) | `slice-8-final`, `top-c` |
+| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top -12.6 ps at FF on 28 scan links into the list's gated registers, -0.2 ps at TT (missed) | `slice-8-final`, `top-c` |
 | high pass | 512 cycles at 16 lanes, `cycles x lanes` at most 8,192 | 1,024 cycles at 8 lanes, 8,192 | bench `workload` |
 | lanes | 8 to 16 | 8, the nearer to 26,000 cells a slice | `lanes` |
 | cells a slice | about 26,000 (limit 52,000 x 1.5) | 28,131 at synthesis | `slice-8-final` |
@@ -53,13 +56,13 @@ figure that involves an SRAM is an estimate.
 | slice utilization | 56%, spares included | 56.2% placed, 60.3% after the tree and repairs | `slice-8-final` |
 | channels between slices | at most 8 um | 7.98 um | `top-early` |
 | outline | near 2:1 | 598.968 x 329.67 um, 1.817:1 | `top-early` |
-| spares | 2% of cell area, one within 15 um of any row point | slice 2.28% routed, worst point 14.5 um; top 2.49% routed, 14.2 um | `slice-8-final`, `top-early` |
-| SLVT | at most 25% of cells | slice 18.3% routed; top 14.7% routed | `slice-8-final`, `top-early` |
+| spares | 2% of cell area, one within 15 um of any row point | slice 2.28% routed, worst point 14.5 um; top 2.52% routed, 14.2 um | `slice-8-final`, `top-c` |
+| SLVT | at most 25% of cells | slice 18.3% routed; top 16.4% routed | `slice-8-final`, `top-c` |
 | revision B stages | 300 ps slack (E4), 100 ps before it (E3) | 475.0 ps and 281.0 ps after the trial ECO, routed and extracted | `revb-wide-routed` |
 | revision B changes | under 30 gates each | rounding 16 spare cells, spared slots 8 | `revb-wide-gr` |
-| routing layers | slices M6, top M7 | slice routed to M6; top to M7 | `slice-8-final`, `top-early` |
-| static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top 1.37% (VDD) and 1.36% (VSS) at sign-off, missed | `slice-8-final`, `top-eco2` |
-| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top: no router marker, lvs passes, drc passes (396 of 1,980 windows) | `slice-8-final`, `top-eco2` |
+| routing layers | slices M6, top M7 | slice routed to M6; top to M7 | `slice-8-final`, `top-c` |
+| static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top 0.89% (VDD) and 0.88% (VSS) at sign-off, with M7 straps every 2.7 um and 2.0 um M8 and M9 | `slice-8-final`, `top-c` |
+| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top: no router marker and lvs passes (`top-c`); drc of `top-c` not run, last passed on `top-eco2` (396 of 1,980 windows) | `slice-8-final`, `top-c` |
 | bench and mutants | 12 runs under 40 s, mutants 85% and 70% | 12 runs in 16.5 s; top draw 26 of 30 and 18 of 20; slice draw 26 of 30 and 17 of 20 with the slice's own bench, 25 of 30 without | `mutants-cases3`, `slice-8-final` |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 98.8% and 98.0% | `slice-8-final`, CI |
 
@@ -86,7 +89,7 @@ database under `build/`:
 
 | target | what it builds |
 |---|---|
-| `make token_slice-gds`, `make token_slice-views` | the slice from synthesis to GDS (8 threads), then its LEF and one Liberty view per corner, each written in a session of its own |
+| `make token_slice-gds`, `make token_slice-views` | the slice from synthesis to GDS (8 threads), then its LEF and one Liberty view per corner, each written in a session of its own from the routed slice (`TS_VIEWS_SOURCE=place` writes them from the placed slice, as CI does) |
 | `make token_slice-views-cts` | early slice views from the slice's clock-tree stage, with the tree's estimated latency, so that the top can start while the slice routes |
 | `make mismi_sae-gds` | the top from synthesis to GDS against the slice's views (4 threads, 8 for global and detailed routing), with a threshold-voltage ECO on the routed database (`mismi_sae-eco`); `TOP_VIEWS` and `TOP_BUILD` pick other views and another build folder, and `TOP_FINAL_VIEWS` the views that the ECO and later stages read |
 | `make token_slice-revision-b` | the revision B trial on the routed slice (`eco/README.rst`) |
@@ -117,49 +120,47 @@ inputs.
 
 The RTL was frozen at commit `963ac94`. Commit `3232b14` changed `rtl/cfg_ring.sv` for a report of the top's RTL comparison (a constant status bit without a reset), together with the top's synthesis settings. Commits `af3bfa4` and `4a95c9a` wired the slices' scan ports to the top's scan ports in `rtl/mismi_sae.sv`, for the equiv and rtl reports of run `top-eco` (16 slice scan inputs that the flow had fed after synthesis), and for the four-state reset check, which Icarus could not compile with the first form. The
 slice's sign-off run proves its final netlist equal to that RTL, and the
-tops of runs `top-final` and `top-early` were synthesized from the RTL before `3232b14`; run `top-next` from the RTL of `af3bfa4`. From here an RTL change
+tops of runs `top-final` and `top-early` were synthesized from the RTL before `3232b14`; run `top-next` from the RTL of `af3bfa4`, and run `top-c` from that of `4a95c9a`, the RTL of this commit. From here an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit. Revision B stays a patch in `eco/` that make applies to a copy.
 
 | level | die (um) | core (um) | core area (um2) | instances | cell area (um2) | run |
 |---|---|---|---|---|---|---|
 | `token_slice` | 141.588 x 130.41 | 139.428 x 128.25 | 17,882 | 37,385 and 8 SRAMs | 4,917 | `slice-8-final` |
-| `mismi_sae` | 598.968 x 329.67 | 590.328 x 321.03 | 189,513 | 57,285 routed, taps included, and 8 slices | 8,459 | `top-early` |
+| `mismi_sae` | 598.968 x 329.67 | 590.328 x 321.03 | 189,513 | 58,080 routed, taps included, and 8 slices | 8,359 | `top-c` |
 
 ## Open
 
 The design is not signed off. Each miss of the top's sign-off run (run
-`top-eco2`, `runs/mismi_sae_signoff.txt`) is a row of `signoff/pending`.
+`top-c`, `runs/mismi_sae_signoff.txt`) is a row of `signoff/pending`.
 
-- Run `top-eco2` is the routed top of `top-early` after a threshold-voltage
-  ECO: setup is met at SS and hold at FF, and 101 pins break the slew limit
-  at SS. Buffering needs a detailed route of the top, and an ECO that
-  rerouted the changed nets went past 19,000 markers (run
-  `top-eco-reroute`).
-- Port skew is 60.0 ps against 46.9 (5 of 463 port registers) and the
-  clock-pin slew 129.8 ps at TT on three list registers. The top's static
-  drop is 1.37% (VDD) and 1.36% (VSS) against 1.2%, worst inside the
-  slices; the grid has not changed since `top-early`.
-- equiv and rtl still judge the netlist of `top-early`, synthesized before
-  `3232b14` and with the slices' scan inputs fed after synthesis. The RTL
-  now wires those inputs to the scan ports, and the top's synthesis keeps
-  register arrays one word an element, but no routed top has been built
-  from either.
-- Flat timing of `top-eco2` passes the functional mode at SS (+6.7 ps
-  setup, +2.4 ps hold) and misses hold by 0.4 ps at FF on three slice
-  outputs into the candidate merge. The shift mode misses setup by 876.1 ps
-  at SS on 1,120 slice SE pins: `repair_design` had buffered scan_en as one
-  chain of 45 BUFx16f. The placement stage now builds a tree for it (run
-  `top-next`), which has not been routed.
-- Run `top-next` (the new synthesis, the final slice views, L taps, a
-  placed tree for scan_en, repeaters on the slices' scan inputs) reached
-  global routing with no overflow and -125.3 ps of setup at SS, on the fill
-  route's input registers, which sit 140 to 150 ps of wire from their pins
-  behind a 515 ps input budget. A rule that moved port registers to their
-  pins made it worse and was taken back (see the run's record). Detailed
-  routing of the top takes about 4.5 hours on 8 threads, so the next full
-  top needs a session of its own. `make signoff` as one command has not run
-  end to end on a routed top.
+- The top's drc has not been run on `top-c`: at the top it takes over two
+  hours (run `top-eco2` had passed 396 of 1,980 windows after 8,320 s),
+  and the run was judged by every other check. `make signoff` as one
+  command has not run end to end on a routed top.
+- Hold misses by 12.6 ps at FF on 28 scan links (QN to SI) into the
+  list's entry registers, whose gated clocks the tree delays for their
+  enables; the flavour-swap ECO cannot mend them, and its capture-flop
+  rule took the worst from -10.4 to -12.6 ps on these SI pins. Setup
+  misses by 11.8 ps at SS from `o_ready` to the output FIFO's clock gate.
+  Both need hold or setup buffers and a detailed route of the changed
+  nets as an ECO stage; none is written yet.
+- 35 pins break the 320 ps slew limit at SS (worst 382.3 ps, the reduce
+  chain's fourth stage), against 101 in `top-eco2`; two clock pins break
+  the 60 ps clock slew limit at TT (66.7 ps on `ring_reset`). Port skew
+  and the static drop now pass.
+- Run `top-c` was routed from a global route whose constraints chose the
+  port budgets' reference register before any parasitics, 70 ps from the
+  mean at FF, which slowed every fill input by that much (-29.9 ps at
+  SS after repair). Global routing and the ECO now read the constraints
+  again with the parasitics in, and a probe of that stage on `top-c`'s
+  tree (run `top-d`) closed at +0.1 ps and +9.5 ps; no top has been
+  routed from it.
+- Flat timing of `top-c` misses setup at SS by 25.6 ps on four slice scan
+  inputs in the functional mode, where the slice's view meets them, hold
+  by 12.6 ps at FF on the scan links above and by 0.2 ps at SS on one
+  slice output; the shift mode now meets setup (+700.6 ps) with the
+  placed scan_en tree.
 - The top synthesizes to 38,968 cells against an estimate of 18,000.
 - The slice's mutant draw passes only with its own bench (26 of 30); the
   top's bench alone catches 25, and a release run counts that alone.
