@@ -768,7 +768,9 @@ Records
 
    The sign-off run (``runs/mismi_sae_signoff.txt``) left out drc and
    the function checks, which ran in a run of their own on the same RTL
-   (lock, design, bench, coverage and mutants pass). equiv and rtl pass on
+   (lock, design, bench, coverage and mutants pass); goals, which read
+   bench's figures, passed in a third with bench. routing (1,261 s) and
+   levels pass. equiv and rtl pass on
    this netlist for the first time, and so do lvs, ir (0.89% on VDD and
    0.88% on VSS, against 1.37% and 1.36% with the old grid), power
    (438 mW), placement, grid, macros, crossings, gatesim, structure, size

@@ -21,9 +21,10 @@ Both levels were rebuilt from the committed files on a new machine. The
 slice's full sign-off run ends in `SIGNOFF PASS` with the figures of run
 `slice-8-final`. The top (run `top-c`, the routed slice's views from the
 start) is routed with no router marker, streamed to GDS, and judged by
-every check of `signoff run` but drc, which at the top takes longer than
-this run's session allowed: equiv, rtl, lvs, ir (0.89%), power, placement,
-grid, macros, crossings, gatesim and the timing set-up checks pass; setup
+every check of `signoff run` but drc, in three runs (drc at the top takes
+over two hours): equiv, rtl, lvs, routing, ir (0.89%), power, placement,
+grid, macros, crossings, gatesim, levels, goals, the function checks and
+the timing set-up checks pass; setup
 misses by 11.8 ps at SS on one endpoint and hold by 12.6 ps at FF on 28
 scan links, 35 pins break the slew limit at SS and two clock pins the
 clock slew limit at TT. The open items are below and in `signoff/pending`.
