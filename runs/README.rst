@@ -765,6 +765,12 @@ Records
    capture-flop rule, which took 28 capture flops to R: all 28 are scan
    links (QN to SI) into the list's entry registers, and R made the SI
    hold worse. ECO, fill, final and GDS took 11 minutes after the extraction.
+   A probe of the worst, ``list/a_old[12]`` to ``list/entry[6].value[30]``
+   SI, at FF: at global-route parasitics the capture clock came 62.3 ps
+   after the launch clock and the path kept +11.4 ps; extracted it comes
+   79.9 ps after, and the R flop's hold time is 2.2 ps longer, so -12.6 ps.
+   The gated entry registers' clock grew 17.6 ps later than the estimate
+   said, more than the 10 ps of hold margin that repair keeps.
 
    The sign-off run (``runs/mismi_sae_signoff.txt``) left out drc and
    the function checks, which ran in a run of their own on the same RTL
