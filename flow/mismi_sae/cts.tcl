@@ -191,6 +191,41 @@ for {set round 0} {$round < 2} {incr round} {
   delay_pins $ring_loads $count ring_delay_$round
 }
 
+# Far clock pins
+# The tree builder clusters sinks by count, and a cluster can hold a pin far
+# from the rest: ring_clk's leaf at x = 114.6 um drove four settings
+# registers at 156 to 160 um and the ring's reset synchronizer at 4.6 um,
+# whose clock pins then had 66.7 ps of slew at TT against the limit of
+# 60 ps (run top-c). Pins more than far_clock_pin um from their leaf driver
+# get a buffer of their own, one for each 20 um square of them.
+set far_clock_pin 60.0
+set far_groups {}
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { set driver $other }
+  }
+  if {$driver eq ""} continue
+  set driver_xy [$driver getAvgXY]
+  set pin_xy [$iterm getAvgXY]
+  if {[lindex $driver_xy 0] == 0 || [lindex $pin_xy 0] == 0} continue
+  set distance [expr {(abs([lindex $driver_xy 1] - [lindex $pin_xy 1]) + abs([lindex $driver_xy 2] - [lindex $pin_xy 2])) / double($dbu)}]
+  if {$distance <= $far_clock_pin} continue
+  set square [list [$net getName] [expr {int([lindex $pin_xy 1] / (20.0 * $dbu))}] [expr {int([lindex $pin_xy 2] / (20.0 * $dbu))}]]
+  dict lappend far_groups $square $iterm
+  puts [format "far clock pin %s: %.1f um from %s" [get_full_name $pin] $distance [[$driver getInst] getName]]
+}
+set far_index 0
+dict for {square pins} $far_groups {
+  delay_pins $pins 1 far_clock_$far_index BUFx4f_ASAP7_75t_L
+  incr far_index
+}
+puts "far clock pins: $far_index buffers"
+
 global_connect
 detailed_placement
 

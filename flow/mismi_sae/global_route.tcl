@@ -25,6 +25,51 @@ estimate_parasitics -global_routing
 report_lines {{after global routing}} $summary
 report_top_timing $summary
 
+# Gated registers
+# The tree builder drives the clock gates from a tree of few, long nets
+# (one of 46 fF to eight leaves in run top-c), and the routed wires came
+# out slower than this stage's estimate: the clock of list/entry[6] arrived
+# 17.6 ps later at FF once extracted, and 42 endpoints behind gates missed
+# hold by up to 12.6 ps after the ECO, all but six of them scan links. The
+# registers behind a gate therefore keep gated_hold_extra ps more of hold
+# margin in this stage's repair. The margin is set as hold uncertainty on
+# their clock pins, which the timer uses in place of the clock's 8 ps.
+set gated_hold_extra 15.0
+proc gated_clock_pins {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend nets [[$inst findITerm GCLK] getNet] }
+  }
+  set pins {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        set pin [get_pins -quiet "[string map {\\ {}} [$inst getName]]/CLK"]
+        if {$pin eq ""} { error "no clock pin found for [$inst getName]" }
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+set gated_pins [gated_clock_pins]
+set_clock_uncertainty -hold [expr {8.0 + $gated_hold_extra}] $gated_pins
+estimate_parasitics -global_routing
+report_lines [list [format "%d registers behind clock gates keep %.1f ps more of hold margin" \
+  [llength $gated_pins] $gated_hold_extra]] $summary
+report_top_timing $summary
+
 # Repair
 # Each round legalizes the new cells and reroutes only the nets it moved
 proc reroute_changes {report} {

@@ -166,6 +166,49 @@ for {set chain 0} {$chain < 16} {incr chain} {
   foreach load $loads { [lindex $load 0] connect $net }
 }
 puts "scan_in: $repeaters repeaters into the slices"
+
+# Outputs of the slices
+# The views drive each output through a weak cell (137 ps of rise slew at
+# 23 fF at SS), and repair judges the top's wires by estimates: routed, the
+# reduce chain's fourth stage had 35 D pins over the 320 ps slew limit at
+# SS, each one wire of about 150 um from a pin of slice 3 or 7 (run top-c,
+# worst 382.3 ps). An output whose farthest load lies more than
+# slice_output_reach um from its pin gets a buffer at the pin, in the
+# spine, which then drives the wire.
+set slice_output_reach 60.0
+set output_buffers 0
+dict for {number slice} [slice_numbers] {
+  foreach iterm [$slice getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set loads {}
+    set reach 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lappend loads $load
+      set load_box [$load getBBox]
+      set reach [expr {max($reach, abs(([$load_box xMin] + [$load_box xMax]) / 2 - $x0) \
+        + abs(([$load_box yMin] + [$load_box yMax]) / 2 - $y0))}]
+    }
+    if {[llength [$net getBTerms]] || ![llength $loads] || $reach <= $slice_output_reach * $dbu} continue
+    foreach load $loads { $load disconnect }
+    set name slice_output_${number}_$output_buffers
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] $name]
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [outside_slices $x0 $y0] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach load $loads { $load connect $output }
+    incr output_buffers
+  }
+}
+puts "slice outputs: $output_buffers buffers at their pins"
 global_connect
 
 # Slew, load and fanout repair
