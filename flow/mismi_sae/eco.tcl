@@ -223,16 +223,30 @@ if {$step eq "setup"} {
   set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
   set swapped 0
   set short 0
-  foreach path_end $paths {
-    set end [sta::sta_to_db_inst [[$path_end pin] instance]]
+  set kept 0
+  # The timer's path ends go stale once a cell changes: their pins are taken first
+  set ends [lmap path_end $paths { $path_end pin }]
+  foreach pin $ends {
+    set end [sta::sta_to_db_inst [$pin instance]]
     if {$end eq "NULL" || [[$end getMaster] isBlock]} continue
     if {![dict exists $margins [$end getName]] || [dict get $margins [$end getName]] < $capture_margin} {
       incr short
       continue
     }
-    incr swapped [swap_flavour $end R]
+    # An R flop has a longer hold time on SI: the 28 scan links of run
+    # top-c went from -10.4 to -12.6 ps, so a swap stays only if the
+    # endpoint gains
+    set slack [get_property $pin slack_min]
+    regexp {_ASAP7_75t_(R|L|SL)$} [[$end getMaster] getName] -> flavour
+    if {![swap_flavour $end R]} continue
+    if {[get_property $pin slack_min] > $slack} {
+      incr swapped
+    } else {
+      swap_flavour $end $flavour
+      incr kept
+    }
   }
-  report_lines [list "hold: [llength $paths] endpoints still failing, $swapped capture flops to R, $short without the setup margin"] $summary
+  report_lines [list "hold: [llength $ends] endpoints still failing, $swapped capture flops to R, $short without the setup margin, $kept kept as they were since R did not help"] $summary
   report_step {after flavour swaps on capture flops}
 }
 
