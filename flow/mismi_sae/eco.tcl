@@ -154,6 +154,21 @@ if {$step eq "setup"} {
   }
   report_step {after flavour swaps on setup paths}
 
+  # Scan inputs of the slices
+  # Timed flat across the hierarchy, scan_in[6] into slice 3's first scan
+  # flop missed setup at SS by 25.6 ps (run top-c), while the slice's view,
+  # which this timer reads, meets it; the path is the port buffer and the
+  # repeaters of the placement stage, up to 450 um of wire. They take SL.
+  set swapped 0
+  set repeaters 0
+  foreach inst [$block getInsts] {
+    if {![string match scan_in_*_repeater_* [$inst getName]]} continue
+    incr repeaters
+    incr swapped [swap_flavour $inst SL]
+  }
+  report_lines [list "scan inputs: $swapped of $repeaters repeaters to SL"] $summary
+  report_step {after the scan input repeaters}
+
   # Slew
   # The driver of each net over the slew limit takes the fastest flavour
   set file $build/reports/eco_slew_before.txt
