@@ -218,6 +218,15 @@ database.
      - 0
      - not run
      - 189,513
+   * - ``top-e``
+     - ``mismi_sae``, 8
+     - flavour-swap ECO, GDS and a full sign-off run
+     - +5.9 (extracted)
+     - 0
+     - +4.0
+     - 0
+     - see the record
+     - 189,513
 
 
 Records
@@ -809,6 +818,64 @@ Records
    FF. Routing was the same as in ``top-c`` (no overflow, 955,459 um). The
    detailed route of ``top-c`` had run for an hour when this came in, and
    was left to finish.
+
+``top-e`` (the top from placement with the fixes of ``top-c``)
+   The full top from its placement stage on, with the global-route stage
+   of ``top-d`` and three changes that run ``top-c``'s misses called for.
+   Placement (590 s) gives each slice output whose farthest load lies more
+   than 60 um from its pin a BUFx4f at the pin, 589 of them: the views
+   drive their outputs through weak cells (137 ps of rise slew at 23 fF
+   at SS), and the 35 slew misses of ``top-c`` were single wires of about
+   150 um from pins of slices 3 and 7 into the reduce chain. The tree
+   stage (249 s) gives clock pins over 60 um from their leaf driver a
+   buffer of their own: the ring's reset synchronizer (115 um from its
+   leaf, the 66.7 ps clock-pin slew of ``top-c``) and three core_clk
+   registers at 61 to 64 um, four buffers; after repair, setup +2.8 ps and
+   hold +9.7 ps as in ``top-c``. Global routing (2,872 s on 8 threads)
+   repairs the 3,935 registers behind clock gates with 15 ps more of hold
+   margin, set as hold uncertainty on their clock pins, since the gates'
+   tree of few long nets came out 17.6 ps slower routed than estimated in
+   ``top-c``. No overflow (M2 29.5%, M4 29.5%, M7 0.3%, 955,994 um);
+   -83.3 ps and -16.3 ps before repair; 1,120 buffers for slew and load,
+   909 hold buffers for 4,603 endpoints under their margins, and +2.5 ps
+   at SS and +8.7 ps at FF after it (the gated registers' 15 ps on top).
+
+   The detailed route took 6,066 s on 8 threads, through 29,749, 5,971,
+   4,491, 135, 3 and 0 markers. Extracted, setup was -54.5 ps at SS (TNS
+   -368.4 ps): the ECO took 78 cells one flavour faster and left +5.9 ps,
+   took 32 of the 36 scan input repeaters to SL (flat timing of
+   ``top-c``), and took 29 of 30 drivers of 72 slew pins to SL. Hold at FF
+   was +4.0 ps with no failing endpoint, so the hold step changed nothing.
+   The flow's final report: clock-pin slew at TT at most 42.2 ps (0 pins
+   over 60 ps), 7 slew pins at SS, 61,783 cells and 8 slices, cell area
+   8,627 um2 (``top-c``: 58,080 and 8,359 um2). ECO, fill, final and GDS
+   took 12 minutes.
+
+   Sign-off, one full run with ``--record`` (``runs/mismi_sae_signoff.txt``):
+   slack passes all 36 items, setup and hold at every corner in both
+   modes; clocks pass (clock-pin slew and port skew); equiv, rtl, lvs, ir
+   (0.89% on VDD, 0.88% on VSS), power, placement, grid, macros,
+   crossings, gatesim, the function checks and the timing set-up checks
+   pass. electrical stays open: 7 slew pins at SS (six A2 pins of the
+   list's entry-16 next pointers on one net, whose driver, a BUFx2, is
+   already SL, 354.5 ps; and ``merge/_0967_/B`` at 320.15 ps), 5 at TT and
+   3 at FF, and ``reduce/_17016_/Y`` at 23.1 fF against 23.04 at FF.
+
+   Own checks on the final database: cell mix passes (SLVT 15.2%, spares
+   2.44%, 14.2 um), floorplan passes on the placed database, scan shift
+   passes through the 17 chains, and flat timing passes in all four
+   sessions (functional mode +5.9 ps setup at SS, +7.6 ps hold at SS and
+   +3.4 ps at FF; shift mode +700.6 ps setup at SS). Clock skew passes at
+   SS and misses at FF: the slices' capturing registers trail the top's
+   launching ones by 12.2 ps on average against the 8 ps hold uncertainty.
+   The slices' clock pins came 14 ps later at SS than in ``top-c`` (mean
+   423.3 against 409.1 ps, spread 384.8 to 457.8 ps) while the top's
+   registers stayed (670.3 against 669.3 ps).
+
+   The picture is the globally routed database.
+
+.. image:: mismi_sae_top_e_gr.png
+   :width: 600
 
 ``mutants-second`` and ``mutants-final``
    After the fix above, the draw caught 25 of 30 over all modules (85% is

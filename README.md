@@ -11,23 +11,24 @@ eight hardened token slices (`token_slice`, two banks of four SRAMs each,
 64 SRAMs in all) placed in two rows of four around a spine of top logic
 (`mismi_sae`).
 
-![Globally routed top level: eight slices around the spine](runs/mismi_sae_top_c_gr.png)
+![Globally routed top level: eight slices around the spine](runs/mismi_sae_top_e_gr.png)
 
-The picture is the globally routed top level of run `top-c` (slices grey,
+The picture is the globally routed top level of run `top-e` (slices grey,
 spine cells colored by unit: the reduce chain yellow, the list teal,
-softmax orange, the fill route grey at the east end, port buffers blue,
-spare clusters red). The design is **not signed off**.
-Both levels were rebuilt from the committed files on a new machine. The
-slice's full sign-off run ends in `SIGNOFF PASS` with the figures of run
-`slice-8-final`. The top (run `top-c`, the routed slice's views from the
-start) is routed with no router marker, streamed to GDS, and judged by
-every check of `signoff run` in four runs (drc alone took 80 minutes on
-4 cores): drc, equiv, rtl, lvs, routing, ir (0.89%), power, placement,
-grid, macros, crossings, gatesim, levels, goals, the function checks and
-the timing set-up checks pass; setup
-misses by 11.8 ps at SS on one endpoint and hold by 12.6 ps at FF on 28
-scan links, 35 pins break the slew limit at SS and two clock pins the
-clock slew limit at TT. The open items are below and in `signoff/pending`.
+softmax orange, the fill route grey at the east end, port and slice output
+buffers blue, spare clusters red). The design is **not signed off**.
+The slice's full sign-off run ends in `SIGNOFF PASS` with the figures of
+run `slice-8-final`. The top (run `top-e`) is routed with no router
+marker, streamed to GDS and judged by one full `signoff run`
+(`runs/mismi_sae_signoff.txt`): setup and hold are met at every corner
+in both modes (+5.9 ps at SS, +4.0 ps at FF in the flow's own report),
+and equiv, rtl, lvs, ir (0.89%), power, clocks, placement, grid, macros,
+crossings, gatesim, the function checks and the timing set-up checks pass.
+The one miss is electrical: 7 pins over the slew limit at SS and one
+output 0.06 fF over its load limit at FF. Of the project's own checks,
+flat timing across the levels, scan shift, cell mix and floorplan pass on
+it; clock skew misses at FF, where the slices' registers trail the top's
+launching registers by 12.2 ps on average against 8 ps. The open items are below and in `signoff/pending`.
 
 ## Documents
 
@@ -48,8 +49,8 @@ figure that involves an SRAM is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top -11.8 ps at sign-off on one endpoint (`o_ready` to the output FIFO's clock gate), -25.6 ps in flat timing on 4 slice scan inputs (missed) | `slice-8-final`, `top-c` |
-| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top -12.6 ps at FF on 28 scan links into the list's gated registers, -0.2 ps at TT (missed) | `slice-8-final`, `top-c` |
+| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top met at sign-off (+5.9 ps in the flow's extracted report), +5.9 ps in flat timing across the levels | `slice-8-final`, `top-e` |
+| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top met at every corner at sign-off (+4.0 ps at FF in the flow's report), +7.6 ps (SS) and +3.4 ps (FF) in flat timing | `slice-8-final`, `top-e` |
 | high pass | 512 cycles at 16 lanes, `cycles x lanes` at most 8,192 | 1,024 cycles at 8 lanes, 8,192 | bench `workload` |
 | lanes | 8 to 16 | 8, the nearer to 26,000 cells a slice | `lanes` |
 | cells a slice | about 26,000 (limit 52,000 x 1.5) | 28,131 at synthesis | `slice-8-final` |
@@ -57,12 +58,12 @@ figure that involves an SRAM is an estimate.
 | slice utilization | 56%, spares included | 56.2% placed, 60.3% after the tree and repairs | `slice-8-final` |
 | channels between slices | at most 8 um | 7.98 um | `top-early` |
 | outline | near 2:1 | 598.968 x 329.67 um, 1.817:1 | `top-early` |
-| spares | 2% of cell area, one within 15 um of any row point | slice 2.28% routed, worst point 14.5 um; top 2.52% routed, 14.2 um | `slice-8-final`, `top-c` |
-| SLVT | at most 25% of cells | slice 18.3% routed; top 16.4% routed | `slice-8-final`, `top-c` |
+| spares | 2% of cell area, one within 15 um of any row point | slice 2.28% routed, worst point 14.5 um; top 2.44% routed, 14.2 um | `slice-8-final`, `top-e` |
+| SLVT | at most 25% of cells | slice 18.3% routed; top 15.2% routed | `slice-8-final`, `top-e` |
 | revision B stages | 300 ps slack (E4), 100 ps before it (E3) | 475.0 ps and 281.0 ps after the trial ECO, routed and extracted | `revb-wide-routed` |
 | revision B changes | under 30 gates each | rounding 16 spare cells, spared slots 8 | `revb-wide-gr` |
-| routing layers | slices M6, top M7 | slice routed to M6; top to M7 | `slice-8-final`, `top-c` |
-| static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top 0.89% (VDD) and 0.88% (VSS) at sign-off, with M7 straps every 2.7 um and 2.0 um M8 and M9 | `slice-8-final`, `top-c` |
+| routing layers | slices M6, top M7 | slice routed to M6; top to M7 | `slice-8-final`, `top-e` |
+| static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top 0.89% (VDD) and 0.88% (VSS) at sign-off, with M7 straps every 2.7 um and 2.0 um M8 and M9 | `slice-8-final`, `top-e` |
 | DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top: no router marker, drc (396 of 1,980 windows) and lvs pass (`top-c`) | `slice-8-final`, `top-c` |
 | bench and mutants | 12 runs under 40 s, mutants 85% and 70% | 12 runs in 16.5 s; top draw 26 of 30 and 18 of 20; slice draw 26 of 30 and 17 of 20 with the slice's own bench, 25 of 30 without | `mutants-cases3`, `slice-8-final` |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 98.8% and 98.0% | `slice-8-final`, CI |
@@ -121,46 +122,44 @@ inputs.
 
 The RTL was frozen at commit `963ac94`. Commit `3232b14` changed `rtl/cfg_ring.sv` for a report of the top's RTL comparison (a constant status bit without a reset), together with the top's synthesis settings. Commits `af3bfa4` and `4a95c9a` wired the slices' scan ports to the top's scan ports in `rtl/mismi_sae.sv`, for the equiv and rtl reports of run `top-eco` (16 slice scan inputs that the flow had fed after synthesis), and for the four-state reset check, which Icarus could not compile with the first form. The
 slice's sign-off run proves its final netlist equal to that RTL, and the
-tops of runs `top-final` and `top-early` were synthesized from the RTL before `3232b14`; run `top-next` from the RTL of `af3bfa4`, and run `top-c` from that of `4a95c9a`, the RTL of this commit. From here an RTL change
+tops of runs `top-final` and `top-early` were synthesized from the RTL before `3232b14`; run `top-next` from the RTL of `af3bfa4`, and runs `top-c` and `top-e` from that of `4a95c9a`, the RTL of this commit. From here an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit. Revision B stays a patch in `eco/` that make applies to a copy.
 
 | level | die (um) | core (um) | core area (um2) | instances | cell area (um2) | run |
 |---|---|---|---|---|---|---|
 | `token_slice` | 141.588 x 130.41 | 139.428 x 128.25 | 17,882 | 37,385 and 8 SRAMs | 4,917 | `slice-8-final` |
-| `mismi_sae` | 598.968 x 329.67 | 590.328 x 321.03 | 189,513 | 58,080 routed, taps included, and 8 slices | 8,359 | `top-c` |
+| `mismi_sae` | 598.968 x 329.67 | 590.328 x 321.03 | 189,513 | 61,783 routed, taps included, and 8 slices | 8,627 | `top-e` |
 
 ## Open
 
-The design is not signed off. Each miss of the top's sign-off run (run
-`top-c`, `runs/mismi_sae_signoff.txt`) is a row of `signoff/pending`.
+The design is not signed off. The top's full sign-off run (run `top-e`,
+`runs/mismi_sae_signoff.txt`) ends OPEN: its one miss is the row of
+`signoff/pending`.
 
-- The top's sign-off of `top-c` ran in four runs (drc in one of its own,
-  80 minutes on 4 cores), not as one. `make signoff` as one command has
-  not run end to end on a routed top.
-- Hold misses by 12.6 ps at FF on 28 scan links (QN to SI) into the
-  list's entry registers, whose gated clocks the tree delays for their
-  enables; the flavour-swap ECO cannot mend them, and its capture-flop
-  rule took the worst from -10.4 to -12.6 ps on these SI pins. Setup
-  misses by 11.8 ps at SS from `o_ready` to the output FIFO's clock gate.
-  Both need hold or setup buffers and a detailed route of the changed
-  nets as an ECO stage; none is written yet.
-- 35 pins break the 320 ps slew limit at SS (worst 382.3 ps, the reduce
-  chain's fourth stage), against 101 in `top-eco2`; two clock pins break
-  the 60 ps clock slew limit at TT (66.7 ps on `ring_reset`). Port skew
-  and the static drop now pass.
-- Run `top-c` was routed from a global route whose constraints chose the
-  port budgets' reference register before any parasitics, 70 ps from the
-  mean at FF, which slowed every fill input by that much (-29.9 ps at
-  SS after repair). Global routing and the ECO now read the constraints
-  again with the parasitics in, and a probe of that stage on `top-c`'s
-  tree (run `top-d`) closed at +0.1 ps and +9.5 ps; no top has been
-  routed from it.
-- Flat timing of `top-c` misses setup at SS by 25.6 ps on four slice scan
-  inputs in the functional mode, where the slice's view meets them, hold
-  by 12.6 ps at FF on the scan links above and by 0.2 ps at SS on one
-  slice output; the shift mode now meets setup (+700.6 ps) with the
-  placed scan_en tree.
+- Electrical: 7 pins over the 320 ps slew limit at SS, 5 at TT and 3 at
+  FF. Six are A2 pins of the list's entry-16 next pointers on one net,
+  driven by a BUFx2 that is already SL (354.5 ps at SS); the seventh is
+  `merge/_0967_/B` at 320.15 ps. One output, `reduce/_17016_/Y`, carries
+  23.1 fF at FF against its 23.04 fF limit. The ECO swaps flavours only;
+  a larger driver or a buffer needs a detailed route of the changed nets,
+  and the top's detailed route took 6,066 s on 8 threads, so no such ECO
+  stage is written yet.
+- Clock skew (own check) misses at FF: the slices' capturing registers
+  trail the top's launching registers by 12.2 ps on average, against the
+  8 ps hold uncertainty (4.2 ps over); at SS the sides are within 1.9 and
+  5.1 ps. Flat timing meets hold there (+3.4 ps at FF). The tree stage
+  balances the slices at SS from placement estimates; routed, the slices'
+  clock pins came 14 ps later at SS than in run `top-c` (mean 423.3
+  against 409.1 ps) and spread from 384.8 to 457.8 ps.
+- `make signoff` as one command has not run end to end on a routed top;
+  its parts ran one by one on `top-e` (the full top sign-off run and each
+  own check of the table above).
+- Hold margin behind clock gates: global routing repairs the registers
+  behind a gate with 15 ps more hold margin than the rest, since the
+  gates' tree of few long nets came out 17.6 ps slower once routed than
+  estimated (run `top-c`). The margin cost 909 hold buffers; the tree
+  itself was not rebuilt with shorter nets.
 - The top synthesizes to 38,968 cells against an estimate of 18,000.
 - The slice's mutant draw passes only with its own bench (26 of 30); the
   top's bench alone catches 25, and a release run counts that alone.
