@@ -225,7 +225,7 @@ database.
      - 0
      - +4.0
      - 0
-     - see the record
+     - passes (396 of 1,980 windows)
      - 189,513
 
 
@@ -781,7 +781,7 @@ Records
    The gated entry registers' clock grew 17.6 ps later than the estimate
    said, more than the 10 ps of hold margin that repair keeps.
 
-   The sign-off run (``runs/mismi_sae_signoff.txt``) left out drc and
+   The sign-off run (``runs/mismi_sae_signoff_top_c.txt``) left out drc and
    the function checks, which ran in a run of their own on the same RTL
    (lock, design, bench, coverage and mutants pass); goals, which read
    bench's figures, passed in a third with bench. routing (1,261 s) and
@@ -851,18 +851,24 @@ Records
    8,627 um2 (``top-c``: 58,080 and 8,359 um2). ECO, fill, final and GDS
    took 12 minutes.
 
-   Sign-off, one full run with ``--record`` (``runs/mismi_sae_signoff.txt``):
-   slack passes all 36 items, setup and hold at every corner in both
-   modes; clocks pass (clock-pin slew and port skew); equiv, rtl, lvs, ir
-   (0.89% on VDD, 0.88% on VSS), power, placement, grid, macros,
-   crossings, gatesim, the function checks and the timing set-up checks
-   pass. electrical stays open: 7 slew pins at SS (six A2 pins of the
+   Sign-off, one full run with ``--record`` (``runs/mismi_sae_signoff.txt``,
+   8 cores, drc 3,330 s of it) ends ``SIGNOFF OPEN mismi_sae (not signed
+   off): 28 passed; open: electrical``. slack passes all 36 items: setup
+   +5.9 ps and hold +4.0 ps, at every corner in both modes; clocks pass
+   (clock-pin slew and port skew); drc (396 of 1,980 windows, no marker
+   outside the rules that stock blocks break), equiv, rtl, lvs, routing,
+   levels, ir (0.89% on VDD, 0.88% on VSS), power (438.1 mW), placement,
+   grid, macros, crossings, gatesim, the function checks and the timing
+   set-up checks pass, and ``runs/signoff.csv`` now holds this run's
+   figures. electrical stays open: 7 slew pins at SS (six A2 pins of the
    list's entry-16 next pointers on one net, whose driver, a BUFx2, is
    already SL, 354.5 ps; and ``merge/_0967_/B`` at 320.15 ps), 5 at TT and
    3 at FF, and ``reduce/_17016_/Y`` at 23.1 fF against 23.04 at FF.
 
    Own checks on the final database: cell mix passes (SLVT 15.2%, spares
-   2.44%, 14.2 um), floorplan passes on the placed database, scan shift
+   2.44%, 14.2 um), the IR split passes (0.628% slice, 0.886% top; a slice
+   cell sees up to 1.514% against 2.0%), floorplan passes on the placed
+   database, scan shift
    passes through the 17 chains, and flat timing passes in all four
    sessions (functional mode +5.9 ps setup at SS, +7.6 ps hold at SS and
    +3.4 ps at FF; shift mode +700.6 ps setup at SS). Clock skew passes at

@@ -1,20 +1,20 @@
 name,figure,value
 mismi_sae,bench_lanes,8
 mismi_sae,bench_score_pass_cycles,1024
-mismi_sae,cell_area_um2,8459.08
+mismi_sae,cell_area_um2,8627.42
 mismi_sae,core_area_um2,189513
 mismi_sae,die_area_um2,197462
 mismi_sae,excepted_endpoints,996
 mismi_sae,exceptions,19
-mismi_sae,hold_slack_ns,-0.000208
+mismi_sae,hold_slack_ns,0.00402
 mismi_sae,max_delays_ns,15.9375
 mismi_sae,period_ns,0.9375
-mismi_sae,power_mw,438.23
+mismi_sae,power_mw,438.123
 mismi_sae,score_pass_lane_cycles,8192
-mismi_sae,setup_slack_ns,0.006881
-mismi_sae,synth_cells,38915
-mismi_sae,timed_endpoints,51377
-mismi_sae,wire_length_um,874832
+mismi_sae,setup_slack_ns,0.005888
+mismi_sae,synth_cells,38968
+mismi_sae,timed_endpoints,51309
+mismi_sae,wire_length_um,864972
 token_slice,bench_lanes,8
 token_slice,bench_score_pass_cycles,1024
 token_slice,cell_area_um2,4917.06

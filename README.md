@@ -20,10 +20,11 @@ buffers blue, spare clusters red). The design is **not signed off**.
 The slice's full sign-off run ends in `SIGNOFF PASS` with the figures of
 run `slice-8-final`. The top (run `top-e`) is routed with no router
 marker, streamed to GDS and judged by one full `signoff run`
-(`runs/mismi_sae_signoff.txt`): setup and hold are met at every corner
-in both modes (+5.9 ps at SS, +4.0 ps at FF in the flow's own report),
-and equiv, rtl, lvs, ir (0.89%), power, clocks, placement, grid, macros,
-crossings, gatesim, the function checks and the timing set-up checks pass.
+(`runs/mismi_sae_signoff.txt`), which ends `SIGNOFF OPEN` with 28 checks
+passed: setup and hold are met at every corner in both modes (+5.9 ps at
+SS, +4.0 ps at FF), and drc, lvs, equiv, rtl, routing, ir (0.89%), power,
+clocks, placement, grid, macros, crossings, gatesim, levels, the function
+checks and the timing set-up checks pass.
 The one miss is electrical: 7 pins over the slew limit at SS and one
 output 0.06 fF over its load limit at FF. Of the project's own checks,
 flat timing across the levels, scan shift, cell mix and floorplan pass on
@@ -49,8 +50,8 @@ figure that involves an SRAM is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top met at sign-off (+5.9 ps in the flow's extracted report), +5.9 ps in flat timing across the levels | `slice-8-final`, `top-e` |
-| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top met at every corner at sign-off (+4.0 ps at FF in the flow's report), +7.6 ps (SS) and +3.4 ps (FF) in flat timing | `slice-8-final`, `top-e` |
+| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top +5.9 ps at sign-off and in flat timing across the levels | `slice-8-final`, `top-e` |
+| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top met at every corner at sign-off (+4.0 ps at FF), +7.6 ps (SS) and +3.4 ps (FF) in flat timing | `slice-8-final`, `top-e` |
 | high pass | 512 cycles at 16 lanes, `cycles x lanes` at most 8,192 | 1,024 cycles at 8 lanes, 8,192 | bench `workload` |
 | lanes | 8 to 16 | 8, the nearer to 26,000 cells a slice | `lanes` |
 | cells a slice | about 26,000 (limit 52,000 x 1.5) | 28,131 at synthesis | `slice-8-final` |
@@ -64,7 +65,7 @@ figure that involves an SRAM is an estimate.
 | revision B changes | under 30 gates each | rounding 16 spare cells, spared slots 8 | `revb-wide-gr` |
 | routing layers | slices M6, top M7 | slice routed to M6; top to M7 | `slice-8-final`, `top-e` |
 | static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top 0.89% (VDD) and 0.88% (VSS) at sign-off, with M7 straps every 2.7 um and 2.0 um M8 and M9 | `slice-8-final`, `top-e` |
-| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top: no router marker, drc (396 of 1,980 windows) and lvs pass (`top-c`) | `slice-8-final`, `top-c` |
+| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top: no router marker, drc (396 of 1,980 windows) and lvs pass | `slice-8-final`, `top-e` |
 | bench and mutants | 12 runs under 40 s, mutants 85% and 70% | 12 runs in 16.5 s; top draw 26 of 30 and 18 of 20; slice draw 26 of 30 and 17 of 20 with the slice's own bench, 25 of 30 without | `mutants-cases3`, `slice-8-final` |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 98.8% and 98.0% | `slice-8-final`, CI |
 
