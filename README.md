@@ -25,11 +25,12 @@ passed: setup and hold are met at every corner in both modes (+5.9 ps at
 SS, +4.0 ps at FF), and drc, lvs, equiv, rtl, routing, ir (0.89%), power,
 clocks, placement, grid, macros, crossings, gatesim, levels, the function
 checks and the timing set-up checks pass.
-The one miss is electrical: 7 pins over the slew limit at SS and one
-output 0.06 fF over its load limit at FF. Of the project's own checks,
+The one miss is electrical: 7 pins over the slew limit at SS (5 at TT,
+3 at FF) and one output 0.06 fF over its load limit at FF. Of the project's own checks,
 flat timing across the levels, scan shift, cell mix and floorplan pass on
 it; clock skew misses at FF, where the slices' registers trail the top's
-launching registers by 12.2 ps on average against 8 ps. The open items are below and in `signoff/pending`.
+launching registers by 12.2 ps on average against 8 ps. The open items
+are below and in `signoff/pending`.
 
 ## Documents
 
@@ -135,8 +136,8 @@ commit. Revision B stays a patch in `eco/` that make applies to a copy.
 ## Open
 
 The design is not signed off. The top's full sign-off run (run `top-e`,
-`runs/mismi_sae_signoff.txt`) ends OPEN: its one miss is the row of
-`signoff/pending`.
+`runs/mismi_sae_signoff.txt`) ends OPEN: its one miss, electrical, is a
+row of `signoff/pending`, and so is the miss of the own clock skew check.
 
 - Electrical: 7 pins over the 320 ps slew limit at SS, 5 at TT and 3 at
   FF. Six are A2 pins of the list's entry-16 next pointers on one net,
