@@ -794,7 +794,10 @@ Records
    -12.6 ps at FF on the 28 scan links and -0.2 ps at TT, 35 slew pins at
    SS (worst 382.3 ps on the reduce chain's fourth stage, against 101 and
    506 ps in ``top-eco2``; no capacitance miss), and a clock-pin slew of
-   66.7 ps at TT on ``ring_reset/stages[0]`` (against 129.8 ps).
+   66.7 ps at TT on ``ring_reset/stages[0]`` (against 129.8 ps). drc ran
+   later in a run of its own on a copy of this build folder
+   (``-D top_build``, 4 cores) and passed in 4,810 s on 396 of 1,980
+   windows.
 
    Own checks on the final database: cell mix passes (SLVT 16.4%, spares
    2.52%, 14.2 um), the floorplan check passes on the placed database, and
