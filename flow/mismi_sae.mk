@@ -136,14 +136,17 @@ $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_extract.key
 	$(TOP_OPENROAD) flow/mismi_sae/extract.tcl > $(TOP_BUILD)/logs/5_2_extract.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/5_2_extract.log; exit 1; }
 
+# The electrical step rewires spare cells and routes the changed nets again.
 $(eval $(call top_key,5_2_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/mismi_sae/eco.tcl \
-  flow/mismi_sae/settings.tcl $(TOP_BACKEND_FINAL),$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef))
+  flow/mismi_sae/eco_electrical.tcl flow/mismi_sae/eco_hold.pins flow/mismi_sae/settings.tcl $(TOP_BACKEND_FINAL),$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef))
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_eco.key
 	@start=$$(date +%s); \
-	for step in setup hold; do \
+	for step in clock setup hold; do \
 	  ECO_STEP=$$step $(TOP_OPENROAD) flow/mismi_sae/eco.tcl > $(TOP_BUILD)/logs/5_2_eco_$$step.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/logs/5_2_eco_$$step.log; exit 1; }; \
 	done; \
+	$(TOP_OPENROAD) flow/mismi_sae/eco_electrical.tcl > $(TOP_BUILD)/logs/5_2_eco_electrical.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/5_2_eco_electrical.log; exit 1; }; \
 	echo "5_2_eco $$(( $$(date +%s) - start ))" >> $(TOP_BUILD)/logs/times.txt
 mismi_sae-eco: $(TOP_BUILD)/5_2_eco.odb
 
@@ -156,7 +159,7 @@ $(TOP_FINAL_TARGETS): private TOP_SLICE_LIB_FF := $(TOP_FINAL_VIEWS)/token_slice
 # Pin access and detailed routing are most of the run time, so these
 # stages have a thread count of their own
 TOP_ROUTE_THREADS := 8
-$(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/5_2_route.odb: private TOP_THREADS := $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_eco.odb: private TOP_THREADS := $(TOP_ROUTE_THREADS)
 
 # Final database, DEF, netlist and parasitics, with the reports at all three corners
 $(eval $(call top_key,6_final,$(TOP_BUILD)/5_3_fill.odb flow/mismi_sae/final.tcl flow/mismi_sae/settings.tcl \

@@ -1,12 +1,13 @@
 # Timing ECO on the routed top
-# Cells on failing paths change threshold-voltage flavour only, which keeps
-# every outline and pin, so no wire changes. Each step loads one corner:
-# with SS and FF in one session, swaps gave wrong FF hold figures (run
-# top-eco-probe). A repair that adds or moves cells needs a detailed route
-# of the top that takes hours (run top-eco-reroute).
+# Cells change threshold-voltage flavour only, which keeps every outline and
+# pin, so no wire changes. Each step loads one corner: with SS and FF in one
+# session, swaps gave wrong FF hold figures (run top-eco-probe). The clock
+# step moves the slices' clock at FF, the setup step mends SS, the hold
+# step FF. Nets that still break a slew or load limit are listed for the
+# electrical step (eco_electrical.tcl), which rewires spare cells.
 source flow/mismi_sae/backend.tcl
 set step $::env(ECO_STEP)
-set corner [dict get {setup SS hold FF} $step]
+set corner [dict get {clock FF setup SS hold FF} $step]
 set corners [list $corner]
 
 # The database opens without routing layers and without the resizer's
@@ -16,7 +17,7 @@ set corners [list $corner]
 # wires. Plain swaps keep every wire.
 define_corners $corner
 foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
-read_db $build/[dict get {setup 5_2_route hold 5_2_eco_setup} $step].odb
+read_db $build/[dict get {clock 5_2_route setup 5_2_eco_clock hold 5_2_eco_setup} $step].odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 source $platform/setRC.tcl
@@ -31,7 +32,7 @@ read_spef $build/5_2_route.spef
 read_sdc $flow_sdc
 read_spef $build/5_2_route.spef
 set summary $build/reports/eco_timing.txt
-if {$step eq "setup"} { file delete $summary }
+if {$step eq "clock"} { file delete $summary }
 set block [ord::get_db_block]
 
 proc report_step {title} {
@@ -40,6 +41,50 @@ proc report_step {title} {
   report_lines [list $title [format "%s %s  WNS %8.1f ps  TNS %10.1f ps" \
     [expr {$corner eq "SS" ? "setup" : "hold "}] $corner \
     [worst_slack_at $corner $path_delay] [total_slack_at $corner $path_delay]]] $summary
+}
+
+# Pins over a slew or load limit at this corner, or within electrical_margin
+# of it, for the electrical step: one line a pin, with the limit. Sign-off
+# read 23.1 fF on reduce/_17016_/Y at FF against 23.04, where this timer
+# reads 22.99 to 23.10 fF, the load's two pin capacitances (run top-e).
+set electrical_margin 0.02
+proc list_electrical {file} {
+  global electrical_margin
+  report_check_types -max_slew -max_capacitance -max_count 500 > $file.report
+  set channel [open $file.report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set kind ""
+  set listed {}
+  set over {slew 0 capacitance 0}
+  set read {slew 0 capacitance 0}
+  set past {slew 0 capacitance 0}
+  foreach line $lines {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} continue
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> pin limit slack]} {
+      if {$kind eq ""} { error "electrical report: a pin outside a section: $line" }
+      dict incr read $kind
+      if {$slack < 0} { dict incr over $kind }
+      if {$slack >= $electrical_margin * $limit} { dict set past $kind 1 }
+      if {$slack < $electrical_margin * $limit} { lappend listed "$pin $kind" }
+    } elseif {[regexp {VIOLATED|MET} $line]} {
+      error "electrical report: line not understood: $line"
+    }
+  }
+  # The report reached past the margin, and the timer's own counts agree
+  foreach kind {slew capacitance} {
+    if {[dict get $read $kind] == 0 || ([dict get $read $kind] >= 500 && ![dict get $past $kind])} {
+      error "electrical report: [dict get $read $kind] $kind pins read, none past the margin"
+    }
+  }
+  if {[dict get $over slew] != [sta::max_slew_violation_count] || [dict get $over capacitance] != [sta::max_capacitance_violation_count]} {
+    error "electrical report: read [dict get $over slew] slew and [dict get $over capacitance] load pins over,\
+      the timer counts [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count]"
+  }
+  set channel [open $file w]
+  foreach line $listed { puts $channel $line }
+  close $channel
+  return [llength $listed]
 }
 
 # Flavour swap
@@ -97,7 +142,7 @@ proc routed_nets {} {
 }
 set routed_before [routed_nets]
 
-if {$step eq "setup"} {
+if {$step eq "clock"} {
   # Slice abstract
   # The stages before may have been built against an earlier abstract of
   # the slice (make TOP_VIEWS=... for the clock-tree views). The database
@@ -133,8 +178,65 @@ if {$step eq "setup"} {
     incr swapped
   }
   report_lines [list "well taps to [$slice_tap getName]: $swapped"] $summary
-
   report_step {routed and extracted}
+
+  # Slice clock
+  # At FF the slices' capturing registers trailed the top's launching ones
+  # by 12.2 ps on average against the 8 ps that the clock skew check allows,
+  # while the top's capturing registers led the slices' launching ones by
+  # 21.1 ps against 28.125 (run top-e, routed). Moving the slices' clock
+  # 4.2 to 7.0 ps earlier at FF meets both, so the target is the middle.
+  # The slices share the trunk of their tree from the clock port to the
+  # middle of the core, and each subset of its buffers taken to SL is timed;
+  # the one whose mean advance at the slice pins comes nearest the target
+  # stays. Every slice moves by the same amount.
+  set slice_clock_advance 5.6
+  set trunk {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^slice_clk_(root|trunk_[0-9]+|middle)$} [$inst getName]]} { lappend trunk $inst }
+  }
+  if {[llength $trunk] < 2} { error "the slice clock trunk has [llength $trunk] buffers" }
+  set slice_pins {}
+  dict for {id inst} [slice_numbers] { lappend slice_pins [get_pins [$inst getName]/core_clk] }
+  proc slice_clock_mean {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    return [expr {$sum / [llength $pins]}]
+  }
+  set masters {}
+  foreach inst $trunk { lappend masters [[$inst getMaster] getName] }
+  # Buffer i of the trunk is SL if bit i of subset is set, else as routed
+  proc apply_subset {trunk masters subset} {
+    set chosen {}
+    for {set index 0} {$index < [llength $trunk]} {incr index} {
+      set inst [lindex $trunk $index]
+      set master [lindex $masters $index]
+      regexp {^(.*_ASAP7_75t_)} $master -> stem
+      set want [expr {($subset >> $index) & 1 ? "${stem}SL" : $master}]
+      if {[[$inst getMaster] getName] ne $want} { replace_cell [$inst getName] $want }
+      if {($subset >> $index) & 1} { lappend chosen [$inst getName] }
+    }
+    return $chosen
+  }
+  set clock_before [slice_clock_mean $slice_pins]
+  set best 0
+  set best_miss 1e9
+  for {set subset 1} {$subset < (1 << [llength $trunk])} {incr subset} {
+    apply_subset $trunk $masters $subset
+    set miss [expr {abs($clock_before - [slice_clock_mean $slice_pins] - $slice_clock_advance)}]
+    if {$miss < $best_miss} {
+      set best $subset
+      set best_miss $miss
+    }
+  }
+  set chosen [apply_subset $trunk $masters $best]
+  set advance [expr {$clock_before - [slice_clock_mean $slice_pins]}]
+  set arrivals [lmap pin $slice_pins { get_property $pin arrival_max_rise }]
+  report_lines [list [format "slice clock at FF: %s to SL, slice pins %.1f ps earlier (target %.1f), now %.1f to %.1f ps" \
+    [join $chosen ", "] $advance $slice_clock_advance [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]] $summary
+  report_step {after the slice clock}
+} elseif {$step eq "setup"} {
+  report_step {after the clock step}
 
   # Setup
   # Each round takes every cell of the failing paths one flavour faster
@@ -192,6 +294,8 @@ if {$step eq "setup"} {
   report_lines [list "slew: [expr {[llength $pins] / 2}] pins over, $swapped of [dict size $drivers] drivers to SL"] $summary
   report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_slew_after.txt
   report_step {after flavour swaps on slew}
+  set count [list_electrical $build/5_2_eco_electrical_SS.txt]
+  report_lines [list "electrical at SS: $count pins left for the electrical step"] $summary
 
   # Setup margin of each flop at SS, for the hold step: the worse of the
   # paths into its D and out of its QN, in ps
@@ -204,6 +308,16 @@ if {$step eq "setup"} {
       if {$slack ne "" && $slack < $margin} { set margin $slack }
     }
     puts $channel [list [$inst getName] $margin]
+  }
+  close $channel
+  # and the setup slack at SS of each flop's D and SI
+  set channel [open $build/5_2_eco_pin_slack.txt w]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} continue
+    foreach pin [get_pins -quiet [list [$inst getName]/D [$inst getName]/SI]] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne ""} { puts $channel [list [get_full_name $pin] $slack] }
+    }
   }
   close $channel
 } else {
@@ -263,6 +377,8 @@ if {$step eq "setup"} {
   }
   report_lines [list "hold: [llength $ends] endpoints still failing, $swapped capture flops to R, $short without the setup margin, $kept kept as they were since R did not help"] $summary
   report_step {after flavour swaps on capture flops}
+  set count [list_electrical $build/5_2_eco_electrical_FF.txt]
+  report_lines [list "electrical at FF: $count pins left for the electrical step"] $summary
 }
 
 # No cell moved, grew or appeared, and every wire stayed
@@ -273,4 +389,4 @@ dict for {name place} $before {
   if {[dict get $after $name] ne $place} { error "the ECO moved or resized $name" }
 }
 
-save_top_stage [dict get {setup 5_2_eco_setup hold 5_2_eco} $step]
+save_top_stage [dict get {clock 5_2_eco_clock setup 5_2_eco_setup hold 5_2_eco_hold} $step]

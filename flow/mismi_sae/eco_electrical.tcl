@@ -1,0 +1,226 @@
+# Electrical ECO on the routed top, in spare cells
+# Each net that the timing steps leave over a slew or load limit (at SS or
+# FF) gets a repeater of two spare inverters from one spare cluster, placed
+# where they stand: the nets of run top-e were wires of 86 to 147 um from a
+# single driver (list/_06847_ from a BUFx2 at SL, merge/_0656_ and
+# reduce/_00922_), which no flavour can drive within the limits. So does
+# each endpoint that the hold step lists, for the delay. No cell is placed,
+# moved or resized. The nets whose pins change lose their wires
+# and the detailed router routes them again, with the other wires in place.
+source flow/mismi_sae/backend.tcl
+open_top_stage 5_2_eco_hold
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set summary $build/reports/eco_timing.txt
+
+# Violating pins from the setup and hold steps
+proc read_pins {file} {
+  set channel [open $file]
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq ""} continue
+    if {[llength $line] != 2 || [lindex $line 1] ni {slew capacitance}} { error "$file: line not understood: $line" }
+    lappend pins [lindex $line 0]
+  }
+  close $channel
+  return $pins
+}
+set pins [lsort -unique [concat [read_pins $build/5_2_eco_electrical_SS.txt] [read_pins $build/5_2_eco_electrical_FF.txt]]]
+
+# Hold endpoints behind the slices
+# The slice's views give an output's delay from the clock pin through the
+# latest of its registers, so hold through them is judged only in flat
+# timing. flow/mismi_sae/eco_hold.pins names the endpoints that flat timing
+# shows to lack hold once the clock step has moved the slices' clock; each
+# gets a repeater of the cluster's two NOR2 gates, inverters with their
+# second input on the tie net and slower than the inverters, placed at the
+# endpoint. Its setup slack at SS (from the setup step) must leave room.
+set hold_setup_margin 40.0
+set pin_slack [read [set channel [open $build/5_2_eco_pin_slack.txt]]]
+close $channel
+set hold_pins {}
+set channel [open flow/mismi_sae/eco_hold.pins]
+foreach line [split [read $channel] \n] {
+  set line [string trim [regsub {#.*} $line {}]]
+  if {$line eq ""} continue
+  if {![dict exists $pin_slack $line]} { error "eco_hold.pins: no setup slack for $line" }
+  if {[dict get $pin_slack $line] < $hold_setup_margin} {
+    error "eco_hold.pins: $line has [dict get $pin_slack $line] ps of setup slack at SS, under $hold_setup_margin"
+  }
+  lappend hold_pins $line
+}
+close $channel
+
+proc db_iterm {name} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} { set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]] }
+  if {$inst eq "NULL"} { error "no instance for $name" }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "no net on $name" }
+  return $iterm
+}
+
+# Loads to move, by net: the violating loads, or every load where the
+# driver itself is over its limit. Each net is a repeater of one kind.
+set moves {}
+set kinds {}
+foreach name $pins {
+  set iterm [db_iterm $name]
+  set net [$iterm getNet]
+  dict set kinds $net electrical
+  if {[$iterm isOutputSignal]} {
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} { dict set moves $net $load 1 }
+    }
+  } else {
+    dict set moves $net $iterm 1
+  }
+}
+foreach name $hold_pins {
+  set iterm [db_iterm $name]
+  set net [$iterm getNet]
+  if {[dict exists $kinds $net]} { error "$name: its net needs a repeater for the limits as well" }
+  dict set kinds $net hold
+  dict set moves $net $iterm 1
+}
+
+# Free spare clusters by gate: both gates of the type with their inputs on
+# the cluster's tie net and their output open
+proc free_pairs {type} {
+  set block [ord::get_db_block]
+  set clusters {}
+  foreach inst [$block getInsts] {
+    if {![regexp "^(spare_\\d+_\\d+)_${type}_\\d+\$" [$inst getName] -> cluster]} continue
+    set free 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} continue
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL"} { set free 0 }
+      } elseif {$net eq "NULL" || [$net getName] ne "${cluster}_low"} {
+        set free 0
+      }
+    }
+    if {$free} { dict lappend clusters $cluster $inst }
+  }
+  return [dict filter $clusters script {cluster insts} { expr {[llength $insts] == 2} }]
+}
+
+proc centre {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no pin shape" }
+  return [list $x $y]
+}
+
+global_route -start_incremental
+set touched {}
+set free [dict create electrical [free_pairs inv] hold [free_pairs nor2]]
+set lines {}
+set index 0
+dict for {net loads} $moves {
+  set kind [dict get $kinds $net]
+  set clusters [dict get $free $kind]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} { error "[$net getName] has no driver" }
+  lassign [centre $driver] dx dy
+  set sx 0.0
+  set sy 0.0
+  dict for {load flag} $loads {
+    lassign [centre $load] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  # A repeater for the limits goes halfway from the driver to the loads it
+  # takes, one for hold at its endpoint
+  if {$kind eq "hold"} {
+    set tx [expr {$sx / [dict size $loads]}]
+    set ty [expr {$sy / [dict size $loads]}]
+  } else {
+    set tx [expr {($dx + $sx / [dict size $loads]) / 2.0}]
+    set ty [expr {($dy + $sy / [dict size $loads]) / 2.0}]
+  }
+  set best ""
+  set best_distance 1e18
+  dict for {cluster insts} $clusters {
+    lassign [centre [[lindex $insts 0] findITerm A]] x y
+    set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+    if {$distance < $best_distance} { set best $cluster; set best_distance $distance }
+  }
+  if {$best eq ""} { error "no free spare pair left for [$net getName]" }
+  lassign [dict get $clusters $best] first second
+  dict set free $kind [dict remove $clusters $best]
+  set tie [[$first findITerm A] getNet]
+
+  # driver -> first inverter -> middle net -> second inverter -> loads
+  set middle [odb::dbNet_create $block eco_e_${index}_middle]
+  set out [odb::dbNet_create $block eco_e_${index}_out]
+  foreach inst [list $first $second] { $inst setDoNotTouch 0 }
+  $tie setDoNotTouch 0
+  [$first findITerm A] disconnect
+  [$first findITerm A] connect $net
+  [$first findITerm Y] connect $middle
+  [$second findITerm A] disconnect
+  [$second findITerm A] connect $middle
+  [$second findITerm Y] connect $out
+  dict for {load flag} $loads {
+    $load disconnect
+    $load connect $out
+  }
+  $tie setDoNotTouch 1
+  lappend touched $net $middle $out $tie
+  lappend lines [format "%s: %s (%d loads) through %s and %s, %.1f um from its place" $kind [$net getName] \
+    [dict size $loads] [$first getName] [$second getName] [expr {$best_distance / double($dbu)}]]
+  incr index
+}
+lappend lines "electrical: $index nets given a repeater of spare gates"
+report_lines $lines $summary
+if {$index == 0} {
+  global_route -end_incremental
+  save_top_stage 5_2_eco
+  exit
+}
+
+# Nets that stopped the detailed router
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# net that the change leaves alone (run revb-wide-gr). Each such pin is
+# listed here and its net is routed again too.
+set reroute {}
+foreach name $reroute { lappend touched [[db_iterm $name] getNet] }
+
+set touched [lsort -unique $touched]
+set routed_before {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && [lsearch -exact -sorted $touched $net] < 0} { lappend routed_before $net }
+}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+# ECO_ROUTE=0 stops here, for a look at the choice of spares
+if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} { exit }
+
+set cells_before [llength [$block getInsts]]
+set route_args [list -verbose 1 -output_drc $build/reports/eco_electrical_drc.rpt]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $build/reports/eco_electrical_antennas.txt
+
+# Every net routed before and every net changed has a wire
+set unrouted {}
+foreach net [concat $routed_before $touched] {
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} { error "[llength $unrouted] nets without wires: [lrange $unrouted 0 9]" }
+report_lines [list "electrical: [llength $touched] nets routed again, [expr {[llength [$block getInsts]] - $cells_before}] antenna diodes"] $summary
+
+save_top_stage 5_2_eco
