@@ -227,6 +227,15 @@ database.
      - 0
      - passes (396 of 1,980 windows)
      - 189,513
+   * - ``rebuild-e``
+     - both, 8
+     - slice: GDS, views and a full sign-off run; top: global routing
+     - slice +2.9; top +2.5 (global routing)
+     - 0
+     - slice +4.1; top +8.7
+     - 0
+     - slice passes; top not run
+     - 17,882 and 189,513
 
 
 Records
@@ -885,6 +894,31 @@ Records
 
 .. image:: mismi_sae_top_e_gr.png
    :width: 600
+
+``rebuild-e`` (both levels from the committed files, on a new machine)
+   The build folder was lost with the machine that held it, so both levels
+   were built again from an empty build folder, with the flow of commit
+   ``907247f`` (that of ``top-e`` and the ECO's new steps, which come after
+   detailed routing). This machine's cores ran the stages about 1.7 times
+   slower than those of the earlier runs.
+
+   The slice (``make token_slice-gds token_slice-views``, 8 threads) gave
+   28,131 cells at synthesis and the markers of ``slice-8-final`` in
+   detailed routing (9,729, 1,364, 1,016, 21, 3, 3 and 0, in 4,070 s). Its
+   full sign-off run (``-j 6 --record``, 1,783 s, drc 1,610 s of it) ends
+   ``SIGNOFF PASS token_slice: 27 passed``, with setup +2.9 ps at SS, hold
+   +4.1 ps at FF and 52.606 mW, and left every figure of
+   ``runs/signoff.csv`` as it was. The own checks on it pass: cell mix
+   (SLVT 18.3%, spares 2.28%, 14.5 um), floorplan (56.2% placed) and scan
+   shift (2 chains, 4,752 bits).
+
+   The top (``make mismi_sae-gds``) gave 38,968 cells at synthesis, and
+   placement (1,058 s), the tree (472 s, +2.8 ps setup and +9.7 ps hold)
+   and global routing (5,010 s: 955,994 um, no overflow, 1,120 buffers and
+   909 hold buffers, +2.5 ps at SS and +8.7 ps at FF) gave the figures of
+   ``top-e``. Its detailed route, 6,066 s on the earlier machine, was
+   stopped unfinished, so the ECO's clock and electrical steps have not run
+   on a routed database, and the top has no new sign-off run.
 
 ``mutants-second`` and ``mutants-final``
    After the fix above, the draw caught 25 of 30 over all modules (85% is

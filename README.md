@@ -95,7 +95,7 @@ database under `build/`:
 |---|---|
 | `make token_slice-gds`, `make token_slice-views` | the slice from synthesis to GDS (8 threads), then its LEF and one Liberty view per corner, each written in a session of its own from the routed slice (`TS_VIEWS_SOURCE=place` writes them from the placed slice, as CI does) |
 | `make token_slice-views-cts` | early slice views from the slice's clock-tree stage, with the tree's estimated latency, so that the top can start while the slice routes |
-| `make mismi_sae-gds` | the top from synthesis to GDS against the slice's views (4 threads, 8 for global and detailed routing), with a threshold-voltage ECO on the routed database (`mismi_sae-eco`); `TOP_VIEWS` and `TOP_BUILD` pick other views and another build folder, and `TOP_FINAL_VIEWS` the views that the ECO and later stages read |
+| `make mismi_sae-gds` | the top from synthesis to GDS against the slice's views (4 threads, 8 for global and detailed routing), with an ECO on the routed database (`mismi_sae-eco`: threshold-voltage swaps for the slices' clock, setup and hold, then spare-cell repeaters for slew, load and the endpoints of `flow/mismi_sae/eco_hold.pins`, routed again); `TOP_VIEWS` and `TOP_BUILD` pick other views and another build folder, and `TOP_FINAL_VIEWS` the views that the ECO and later stages read |
 | `make token_slice-revision-b` | the revision B trial on the routed slice (`eco/README.rst`) |
 | `make signoff` | both levels to GDS, then `signoff run` on each level and every own check, with a table of results |
 | `python3 model/gen_cases.py` | the bench cases from the reference model |
@@ -143,20 +143,45 @@ row of `signoff/pending`, and so is the miss of the own clock skew check.
   FF. Six are A2 pins of the list's entry-16 next pointers on one net,
   driven by a BUFx2 that is already SL (354.5 ps at SS); the seventh is
   `merge/_0967_/B` at 320.15 ps. One output, `reduce/_17016_/Y`, carries
-  23.1 fF at FF against its 23.04 fF limit. The ECO swaps flavours only;
-  a larger driver or a buffer needs a detailed route of the changed nets,
-  and the top's detailed route took 6,066 s on 8 threads, so no such ECO
-  stage is written yet.
+  23.1 fF at FF against its 23.04 fF limit. The ECO of `top-e` swapped
+  flavours only. Its electrical step (`flow/mismi_sae/eco_electrical.tcl`,
+  commit `907247f`) gives each such net a repeater of two spare inverters
+  from the nearest spare cluster and routes the changed nets again; it has
+  not yet run on a routed database (run `rebuild-e`), so these misses
+  stand.
 - Clock skew (own check) misses at FF: the slices' capturing registers
   trail the top's launching registers by 12.2 ps on average, against the
   8 ps hold uncertainty (4.2 ps over); at SS the sides are within 1.9 and
   5.1 ps. Flat timing meets hold there (+3.4 ps at FF). The tree stage
   balances the slices at SS from placement estimates; routed, the slices'
   clock pins came 14 ps later at SS than in run `top-c` (mean 423.3
-  against 409.1 ps) and spread from 384.8 to 457.8 ps.
+  against 409.1 ps) and spread from 384.8 to 457.8 ps. The ECO's clock
+  step (commit `907247f`) takes the subset of the slice clock trunk's
+  buffers to SL that moves the slices' clock nearest 5.6 ps earlier at FF,
+  and the electrical step gives the one endpoint whose flat hold the move
+  would take below zero (`flow/mismi_sae/eco_hold.pins`) a spare repeater. Tried
+  on the routed database of `top-e`, the step took the root and one trunk
+  buffer to SL and moved the slice pins 5.3 ps earlier at FF; neither step
+  has yet given a routed, extracted database.
+- The slices' clock pins lie up to 65 ps apart at FF once routed: the
+  west leg of the trunk's last net came out on M2 to M4 (84.6 ps of wire
+  against 37 ps on M6 for the east leg, run `top-e`), while the tree
+  stage estimated them within 2 ps (408.9 to 410.6 ps at SS). The trunk's
+  nets have only the layer range of every clock net (M4 to M7), no layer
+  of their own.
+- The slice's views give each output's delay through its latest register
+  at every corner, so hold at the top through a slice output reads
+  optimistic in the views (a slice's `scan_out[1]` at FF: 221 ps in the
+  view, 166 ps flat, run `top-e`). The sign-off run times the top with
+  the views; only the own flat timing check judges hold through the
+  slices' outputs.
 - `make signoff` as one command has not run end to end on a routed top;
   its parts ran one by one on `top-e` (the full top sign-off run and each
-  own check of the table above).
+  own check of the table above). From an empty build folder (run
+  `rebuild-e`), the slice rebuilt to GDS and views with the figures of
+  `slice-8-final` and passed its full sign-off run, and the top rebuilt
+  through global routing with the figures of `top-e`; its detailed route
+  was stopped unfinished.
 - Hold margin behind clock gates: global routing repairs the registers
   behind a gate with 15 ps more hold margin than the rest, since the
   gates' tree of few long nets came out 17.6 ps slower once routed than
