@@ -916,9 +916,11 @@ Records
    placement (1,058 s), the tree (472 s, +2.8 ps setup and +9.7 ps hold)
    and global routing (5,010 s: 955,994 um, no overflow, 1,120 buffers and
    909 hold buffers, +2.5 ps at SS and +8.7 ps at FF) gave the figures of
-   ``top-e``. Its detailed route, 6,066 s on the earlier machine, was
-   stopped unfinished, so the ECO's clock and electrical steps have not run
-   on a routed database, and the top has no new sign-off run.
+   ``top-e``. Its detailed route (6,066 s on the earlier machine) ended its
+   first pass with 29,749 markers, as in ``top-e``, and was stopped an hour
+   into it, with no database saved, so the ECO's clock and electrical steps
+   have not run on a routed database, and the top has no new sign-off run.
+   The next run starts from the saved global-route database.
 
 ``mutants-second`` and ``mutants-final``
    After the fix above, the draw caught 25 of 30 over all modules (85% is
