@@ -899,8 +899,8 @@ Records
    The build folder was lost with the machine that held it, so both levels
    were built again from an empty build folder, with the flow of commit
    ``907247f`` (that of ``top-e`` and the ECO's new steps, which come after
-   detailed routing). This machine's cores ran the stages about 1.7 times
-   slower than those of the earlier runs.
+   detailed routing). This machine ran the top's stages 1.7 to 1.9 times
+   slower than the machine of ``top-e``.
 
    The slice (``make token_slice-gds token_slice-views``, 8 threads) gave
    28,131 cells at synthesis and the markers of ``slice-8-final`` in
