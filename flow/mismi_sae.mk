@@ -157,9 +157,12 @@ $(TOP_FINAL_TARGETS): private TOP_SLICE_LIB_TT := $(TOP_FINAL_VIEWS)/token_slice
 $(TOP_FINAL_TARGETS): private TOP_SLICE_LIB_FF := $(TOP_FINAL_VIEWS)/token_slice_ff.lib
 
 # Pin access and detailed routing are most of the run time, so these
-# stages have a thread count of their own
+# stages have thread counts of their own. Detailed routing and the ECO,
+# which routes again, run alone on the machine and take 14 of its 15 cores.
 TOP_ROUTE_THREADS := 8
-$(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_eco.odb: private TOP_THREADS := $(TOP_ROUTE_THREADS)
+TOP_DETAIL_THREADS := 14
+$(TOP_BUILD)/5_1_global_route.odb: private TOP_THREADS := $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_eco.odb: private TOP_THREADS := $(TOP_DETAIL_THREADS)
 
 # Final database, DEF, netlist and parasitics, with the reports at all three corners
 $(eval $(call top_key,6_final,$(TOP_BUILD)/5_3_fill.odb flow/mismi_sae/final.tcl flow/mismi_sae/settings.tcl \

@@ -95,7 +95,7 @@ database under `build/`:
 |---|---|
 | `make token_slice-gds`, `make token_slice-views` | the slice from synthesis to GDS (8 threads), then its LEF and one Liberty view per corner, each written in a session of its own from the routed slice (`TS_VIEWS_SOURCE=place` writes them from the placed slice, as CI does) |
 | `make token_slice-views-cts` | early slice views from the slice's clock-tree stage, with the tree's estimated latency, so that the top can start while the slice routes |
-| `make mismi_sae-gds` | the top from synthesis to GDS against the slice's views (4 threads, 8 for global and detailed routing), with an ECO on the routed database (`mismi_sae-eco`: threshold-voltage swaps for the slices' clock, setup and hold, then spare-cell repeaters for slew, load and the endpoints of `flow/mismi_sae/eco_hold.pins`, routed again); `TOP_VIEWS` and `TOP_BUILD` pick other views and another build folder, and `TOP_FINAL_VIEWS` the views that the ECO and later stages read |
+| `make mismi_sae-gds` | the top from synthesis to GDS against the slice's views (4 threads, 8 for global routing and 14 for detailed routing and the ECO, which run alone on the machine), with an ECO on the routed database (`mismi_sae-eco`: threshold-voltage swaps for the slices' clock, setup and hold, then spare-cell repeaters for slew, load and the endpoints of `flow/mismi_sae/eco_hold.pins`, routed again); `TOP_VIEWS` and `TOP_BUILD` pick other views and another build folder, and `TOP_FINAL_VIEWS` the views that the ECO and later stages read |
 | `make token_slice-revision-b` | the revision B trial on the routed slice (`eco/README.rst`) |
 | `make signoff` | both levels to GDS, then `signoff run` on each level and every own check, with a table of results |
 | `python3 model/gen_cases.py` | the bench cases from the reference model |
@@ -189,7 +189,18 @@ row of `signoff/pending`, and so is the miss of the own clock skew check.
   itself was not rebuilt with shorter nets.
 - The top synthesizes to 38,968 cells against an estimate of 18,000.
 - The slice's mutant draw passes only with its own bench (26 of 30); the
-  top's bench alone catches 25, and a release run counts that alone.
+  top's bench alone catches 25, and a release run counts that alone. With each
+  of the five survivors in slice 0, the top's `workload` and `resync` runs
+  pass, and the RTL shows why no case at the top's ports can catch one
+  more. The query half and the key half swap together when
+  `half_q` is inverted, so a token's sum is unchanged. Verilator drops the
+  index bit that the constant mutant adds beyond the 128-bit word. A stuck
+  `late_step[0]` only repeats a token-table read whose result is not yet
+  used. An inverted stage clock in the exponent unit needs two list
+  entries one cycle apart, and the spine sends one every 8 cycles. The
+  query broadcast always sends beat 0 before beat 1, so a beat 1 store that
+  also loads on beat 0 is overwritten. Only the slice's own bench, which
+  drives the slice's ports in orders the spine never uses, reaches the last.
 - The slice bench's run `halve_order` fails by design (review row P6).
 - The revision B trial is routed and extracted (run `revb-wide-routed`),
   but the changed slice has no GDS, LVS or sign-off run.
