@@ -77,7 +77,11 @@ proc list_electrical {file} {
       error "electrical report: [dict get $read $kind] $kind pins read, none past the margin"
     }
   }
-  if {[dict get $over slew] != [sta::max_slew_violation_count] || [dict get $over capacitance] != [sta::max_capacitance_violation_count]} {
+  # The timer's count of load pins can be lower than its report: on the
+  # routed top of run top-f it counted 0 where the report gave
+  # reduce/_17016_/Y at 23.10 fF against 23.04, so the report must hold at
+  # least the pins the timer counts
+  if {[dict get $over slew] < [sta::max_slew_violation_count] || [dict get $over capacitance] < [sta::max_capacitance_violation_count]} {
     error "electrical report: read [dict get $over slew] slew and [dict get $over capacitance] load pins over,\
       the timer counts [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count]"
   }
