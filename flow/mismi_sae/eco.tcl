@@ -315,10 +315,18 @@ if {$step eq "clock"} {
   }
   close $channel
   # and the setup slack at SS of each flop's D and SI
+  # The timer gets names without the database's escapes. Inside a list, the
+  # escaped brackets of a name such as query/slice_cmd_op\[3\]$_DFF_P_
+  # matched nothing, which left 9,026 of 9,273 flops out of this file in
+  # run top-f.
   set channel [open $build/5_2_eco_pin_slack.txt w]
   foreach inst [$block getInsts] {
     if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} continue
-    foreach pin [get_pins -quiet [list [$inst getName]/D [$inst getName]/SI]] {
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach name {D SI} {
+      if {[$inst findITerm $name] eq "NULL"} continue
+      set pin [get_pins -quiet $plain/$name]
+      if {[llength $pin] != 1} { error "no pin $plain/$name for the timer" }
       set slack [get_property $pin slack_max]
       if {$slack ne ""} { puts $channel [list [get_full_name $pin] $slack] }
     }
