@@ -146,9 +146,11 @@ row of `signoff/pending`, and so is the miss of the own clock skew check.
   23.1 fF at FF against its 23.04 fF limit. The ECO of `top-e` swapped
   flavours only. Its electrical step (`flow/mismi_sae/eco_electrical.tcl`,
   commit `907247f`) gives each such net a repeater of two spare inverters
-  from the nearest spare cluster and routes the changed nets again; it has
-  not yet run on a routed database (run `rebuild-e`), so these misses
-  stand.
+  from the nearest spare cluster and routes the changed nets again. On the
+  routed top of run `top-f` it gave 26 nets over or near a limit and one
+  hold endpoint a repeater of spare gates; that database was still in its
+  detailed route, with no extraction or sign-off run, when this was
+  written, so these misses stand.
 - Clock skew (own check) misses at FF: the slices' capturing registers
   trail the top's launching registers by 12.2 ps on average, against the
   8 ps hold uncertainty (4.2 ps over); at SS the sides are within 1.9 and
@@ -161,8 +163,9 @@ row of `signoff/pending`, and so is the miss of the own clock skew check.
   and the electrical step gives the one endpoint whose flat hold the move
   would take below zero (`flow/mismi_sae/eco_hold.pins`) a spare repeater. Tried
   on the routed database of `top-e`, the step took the root and one trunk
-  buffer to SL and moved the slice pins 5.3 ps earlier at FF; neither step
-  has yet given a routed, extracted database.
+  buffer to SL and moved the slice pins 5.3 ps earlier at FF, and so it
+  did in run `top-f`, with setup +5.9 ps at SS and hold +4.0 ps at FF
+  after the timing steps; the skew check has not yet run on it.
 - The slices' clock pins lie up to 65 ps apart at FF once routed: the
   west leg of the trunk's last net came out on M2 to M4 (84.6 ps of wire
   against 37 ps on M6 for the east leg, run `top-e`), while the tree
@@ -180,8 +183,8 @@ row of `signoff/pending`, and so is the miss of the own clock skew check.
   own check of the table above). From an empty build folder (run
   `rebuild-e`), the slice rebuilt to GDS and views with the figures of
   `slice-8-final` and passed its full sign-off run, and the top rebuilt
-  through global routing with the figures of `top-e`; its detailed route
-  was stopped unfinished.
+  through global routing with the figures of `top-e`. Its detailed route
+  (run `top-f`) ended with the markers of `top-e`, and the ECO followed.
 - Hold margin behind clock gates: global routing repairs the registers
   behind a gate with 15 ps more hold margin than the rest, since the
   gates' tree of few long nets came out 17.6 ps slower once routed than
