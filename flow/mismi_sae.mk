@@ -141,7 +141,7 @@ $(eval $(call top_key,5_2_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.
   flow/mismi_sae/eco_electrical.tcl flow/mismi_sae/eco_hold.pins flow/mismi_sae/settings.tcl $(TOP_BACKEND_FINAL),$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef))
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_eco.key
 	@start=$$(date +%s); \
-	for step in clock setup hold; do \
+	for step in clock_ss clock setup hold; do \
 	  ECO_STEP=$$step $(TOP_OPENROAD) flow/mismi_sae/eco.tcl > $(TOP_BUILD)/logs/5_2_eco_$$step.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/logs/5_2_eco_$$step.log; exit 1; }; \
 	done; \

@@ -75,6 +75,8 @@ step flat_timing.test bash scripts/test_flat_timing.sh quick build/ci/flat_timin
 # Scan shift through both chains of the placed slice, and its broken inputs
 step scan_shift.slice bash scripts/scan_shift.sh check slice
 step scan_shift.slice.test bash scripts/scan_shift.sh test slice
+# The tracer through gates held open by a tie cell, and its failure on a tie-high copy
+step scan_trace.test bash scripts/test_scan_trace.sh build/ci/scan_trace_test
 
 # Top level: synthesis against the slice views, then its early sign-off on the netlist
 step mismi_sae.synth make mismi_sae-synth

@@ -11,6 +11,12 @@ TOKEN = re.compile(r"\\\S+|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|[A-Za-z_][A-Za-z0-9_$]*
 
 PASS_CELLS = re.compile(r"^(BUF|HB)")
 INVERT_CELLS = re.compile(r"^INV")
+# Two-input gates with one input held at its non-controlling value pass or
+# invert the other, as a spare NOR2 with an input on its cluster's tie net
+# does in the top's hold repeaters. The value is known from a tie cell or a
+# constant, never assumed.
+GATE_CELLS = re.compile(r"^(N?OR|N?AND)2x")
+TIE_CELLS = {"TIELO": ("L", "1'b0"), "TIEHI": ("H", "1'b1")}
 SCAN_CELLS = re.compile(r"^SDF")
 
 
@@ -180,7 +186,21 @@ class Design:
 def trace(design, chains):
     loads = defaultdict(list)
     scan_cells = {}
+    constants = {"1'b0": "1'b0", "1'b1": "1'b1"}
     for cell, name, pins in design.cells:
+        for prefix, (pin, value) in TIE_CELLS.items():
+            if cell.startswith(prefix) and pin in pins:
+                constants[design.find(pins[pin])] = value
+    for cell, name, pins in design.cells:
+        gate = GATE_CELLS.match(cell)
+        if gate and {"A", "B", "Y"} <= set(pins):
+            quiet = "1'b1" if gate.group(1).endswith("AND") else "1'b0"
+            held = [pin for pin in ("A", "B") if constants.get(design.find(pins[pin])) == quiet]
+            if len(held) == 1:
+                free = "B" if held == ["A"] else "A"
+                inverts = 1 if gate.group(1).startswith("N") else 0
+                loads[design.find(pins[free])].append(("buffer", (design.find(pins["Y"]), inverts)))
+            continue
         if SCAN_CELLS.match(cell):
             scan_cells[name] = pins
             if "SI" in pins:
@@ -195,7 +215,8 @@ def trace(design, chains):
             for bit in port_bits(design.top, port):
                 outputs.setdefault(design.find(bit), []).append(bit)
 
-    # Scan inputs and ports that a net reaches through buffers and inverters
+    # Scan inputs and ports that a net reaches through buffers, inverters and
+    # gates held open
     def reach(start):
         flops, ports = [], []
         frontier, seen = [(start, 0)], set()

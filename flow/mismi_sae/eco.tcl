@@ -2,12 +2,13 @@
 # Cells change threshold-voltage flavour only, which keeps every outline and
 # pin, so no wire changes. Each step loads one corner: with SS and FF in one
 # session, swaps gave wrong FF hold figures (run top-eco-probe). The clock
-# step moves the slices' clock at FF, the setup step mends SS, the hold
-# step FF. Nets that still break a slew or load limit are listed for the
-# electrical step (eco_electrical.tcl), which rewires spare cells.
+# steps move the slices' clock, timing each choice at SS (clock_ss) and
+# then at FF (clock), the setup step mends SS, the hold step FF. Nets that
+# still break a slew or load limit are listed for the electrical step
+# (eco_electrical.tcl), which rewires spare cells.
 source flow/mismi_sae/backend.tcl
 set step $::env(ECO_STEP)
-set corner [dict get {clock FF setup SS hold FF} $step]
+set corner [dict get {clock_ss SS clock FF setup SS hold FF} $step]
 set corners [list $corner]
 
 # The database opens without routing layers and without the resizer's
@@ -17,7 +18,7 @@ set corners [list $corner]
 # wires. Plain swaps keep every wire.
 define_corners $corner
 foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
-read_db $build/[dict get {clock 5_2_route setup 5_2_eco_clock hold 5_2_eco_setup} $step].odb
+read_db $build/[dict get {clock_ss 5_2_route clock 5_2_route setup 5_2_eco_clock hold 5_2_eco_setup} $step].odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 source $platform/setRC.tcl
@@ -32,7 +33,7 @@ read_spef $build/5_2_route.spef
 read_sdc $flow_sdc
 read_spef $build/5_2_route.spef
 set summary $build/reports/eco_timing.txt
-if {$step eq "clock"} { file delete $summary }
+if {$step eq "clock_ss"} { file delete $summary }
 set block [ord::get_db_block]
 
 proc report_step {title} {
@@ -44,7 +45,8 @@ proc report_step {title} {
 }
 
 # Pins over a slew or load limit at this corner, or within electrical_margin
-# of it, for the electrical step: one line a pin, with the limit. Sign-off
+# of it, for the electrical step: one line a pin, with the limit and
+# whether the pin is over it or only within the margin. Sign-off
 # read 23.1 fF on reduce/_17016_/Y at FF against 23.04, where this timer
 # reads 22.99 to 23.10 fF, the load's two pin capacitances (run top-e).
 set electrical_margin 0.02
@@ -66,7 +68,7 @@ proc list_electrical {file} {
       dict incr read $kind
       if {$slack < 0} { dict incr over $kind }
       if {$slack >= $electrical_margin * $limit} { dict set past $kind 1 }
-      if {$slack < $electrical_margin * $limit} { lappend listed "$pin $kind" }
+      if {$slack < $electrical_margin * $limit} { lappend listed "$pin $kind [expr {$slack < 0 ? "over" : "within"}]" }
     } elseif {[regexp {VIOLATED|MET} $line]} {
       error "electrical report: line not understood: $line"
     }
@@ -94,12 +96,12 @@ proc list_electrical {file} {
 # Flavour swap
 # ASAP7 names a cell's flavour by its suffix: SL is the fastest, then L,
 # then R. Returns 1 if the cell changed.
-proc swap_flavour {inst flavour} {
+proc swap_flavour {inst flavour {quiet ""}} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem current] || $current eq $flavour} { return 0 }
   if {[llength [get_lib_cells -quiet */$stem$flavour]] == 0} { return 0 }
   replace_cell [$inst getName] $stem$flavour
-  puts [format "swap %-60s %s to %s" [$inst getName] $master $flavour]
+  if {$quiet eq ""} { puts [format "swap %-60s %s to %s" [$inst getName] $master $flavour] }
   return 1
 }
 
@@ -146,7 +148,98 @@ proc routed_nets {} {
 }
 set routed_before [routed_nets]
 
-if {$step eq "clock"} {
+# Slice clock
+# The clock skew check compares the mean clock arrival at the registers on
+# each side of the slice ports (both slice directions, at SS and at FF).
+# Routed, the slices' capturing registers trailed the top's launching ones
+# by 11.0 ps at FF against the 8 ps hold uncertainty, and at SS the top's
+# capturing registers trailed the slices' launching ones by about 4 ps
+# (runs top-e and top-f). Moving the slices' clock earlier by a (in ps)
+# takes a off the first and adds it to the second, so FF needs a of at
+# least 3.0 and SS allows at most 12.1. The slices share the trunk of their
+# tree from the clock port to the middle of the core, and every slice moves
+# by the same amount. In run top-f, two trunk buffers at SL moved the
+# slices 5.3 ps at FF and about 15.6 ps at SS, and SS then failed by
+# 3.5 ps: a cell's delay falls more at SS than at FF for the same swap, so
+# each trunk buffer may take any of the three flavours, and the choice is
+# timed in both corners.
+set slice_clock_ff_least 3.0
+set slice_clock_ss_most 12.1
+
+proc slice_trunk {} {
+  set trunk {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^slice_clk_(root|trunk_[0-9]+|middle)$} [$inst getName]]} { lappend trunk $inst }
+  }
+  if {[llength $trunk] < 2} { error "the slice clock trunk has [llength $trunk] buffers" }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunk]
+}
+
+proc slice_clock_pins {} {
+  set pins {}
+  dict for {id inst} [slice_numbers] { lappend pins [get_pins [$inst getName]/core_clk] }
+  return $pins
+}
+
+proc slice_clock_mean {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# A choice is a dictionary from trunk buffer to flavour
+proc trunk_choice {trunk} {
+  set choice {}
+  foreach inst $trunk {
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+      error "[$inst getName] has no flavour: [[$inst getMaster] getName]"
+    }
+    dict set choice [$inst getName] $flavour
+  }
+  return $choice
+}
+
+proc trunk_choices {trunk} {
+  set choices [list {}]
+  foreach inst $trunk {
+    regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem
+    set next {}
+    foreach choice $choices {
+      foreach flavour {R L SL} {
+        if {[llength [get_lib_cells -quiet */$stem$flavour]] == 0} continue
+        lappend next [concat $choice [list [$inst getName] $flavour]]
+      }
+    }
+    set choices $next
+  }
+  return $choices
+}
+
+proc apply_choice {choice} {
+  set block [ord::get_db_block]
+  dict for {name flavour} $choice { swap_flavour [$block findInst $name] $flavour quiet }
+}
+
+if {$step eq "clock_ss"} {
+  # Advance of the slice pins' mean clock at SS for every choice of the
+  # trunk's flavours, for the clock step. Nothing is saved.
+  report_step {routed and extracted}
+  set trunk [slice_trunk]
+  set slice_pins [slice_clock_pins]
+  set routed [trunk_choice $trunk]
+  set clock_before [slice_clock_mean $slice_pins]
+  set channel [open $build/5_2_eco_clock_SS.txt w]
+  set choices [trunk_choices $trunk]
+  foreach choice $choices {
+    apply_choice $choice
+    puts $channel [list $choice [expr {$clock_before - [slice_clock_mean $slice_pins]}]]
+  }
+  close $channel
+  apply_choice $routed
+  if {abs([slice_clock_mean $slice_pins] - $clock_before) > 0.01} { error "the trunk did not return to its routed flavours" }
+  report_lines [list "slice clock at SS: [llength $choices] choices of the trunk's flavours timed"] $summary
+  exit
+} elseif {$step eq "clock"} {
   # Slice abstract
   # The stages before may have been built against an earlier abstract of
   # the slice (make TOP_VIEWS=... for the clock-tree views). The database
@@ -185,59 +278,43 @@ if {$step eq "clock"} {
   report_step {routed and extracted}
 
   # Slice clock
-  # At FF the slices' capturing registers trailed the top's launching ones
-  # by 12.2 ps on average against the 8 ps that the clock skew check allows,
-  # while the top's capturing registers led the slices' launching ones by
-  # 21.1 ps against 28.125 (run top-e, routed). Moving the slices' clock
-  # 4.2 to 7.0 ps earlier at FF meets both, so the target is the middle.
-  # The slices share the trunk of their tree from the clock port to the
-  # middle of the core, and each subset of its buffers taken to SL is timed;
-  # the one whose mean advance at the slice pins comes nearest the target
-  # stays. Every slice moves by the same amount.
-  set slice_clock_advance 5.6
-  set trunk {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^slice_clk_(root|trunk_[0-9]+|middle)$} [$inst getName]]} { lappend trunk $inst }
-  }
-  if {[llength $trunk] < 2} { error "the slice clock trunk has [llength $trunk] buffers" }
-  set slice_pins {}
-  dict for {id inst} [slice_numbers] { lappend slice_pins [get_pins [$inst getName]/core_clk] }
-  proc slice_clock_mean {pins} {
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-    return [expr {$sum / [llength $pins]}]
-  }
-  set masters {}
-  foreach inst $trunk { lappend masters [[$inst getMaster] getName] }
-  # Buffer i of the trunk is SL if bit i of subset is set, else as routed
-  proc apply_subset {trunk masters subset} {
-    set chosen {}
-    for {set index 0} {$index < [llength $trunk]} {incr index} {
-      set inst [lindex $trunk $index]
-      set master [lindex $masters $index]
-      regexp {^(.*_ASAP7_75t_)} $master -> stem
-      set want [expr {($subset >> $index) & 1 ? "${stem}SL" : $master}]
-      if {[[$inst getMaster] getName] ne $want} { replace_cell [$inst getName] $want }
-      if {($subset >> $index) & 1} { lappend chosen [$inst getName] }
-    }
-    return $chosen
-  }
+  # Every choice of the trunk's flavours was timed at SS by the clock_ss
+  # step; this one times them at FF and keeps the one that leaves the most
+  # room in both corners.
+  set ss_advance [read [set channel [open $build/5_2_eco_clock_SS.txt]]]
+  close $channel
+  set trunk [slice_trunk]
+  set slice_pins [slice_clock_pins]
+  set routed [trunk_choice $trunk]
   set clock_before [slice_clock_mean $slice_pins]
-  set best 0
-  set best_miss 1e9
-  for {set subset 1} {$subset < (1 << [llength $trunk])} {incr subset} {
-    apply_subset $trunk $masters $subset
-    set miss [expr {abs($clock_before - [slice_clock_mean $slice_pins] - $slice_clock_advance)}]
-    if {$miss < $best_miss} {
-      set best $subset
-      set best_miss $miss
+  set best ""
+  set best_room -1e9
+  foreach choice [trunk_choices $trunk] {
+    if {![dict exists $ss_advance $choice]} { error "the clock_ss step did not time the trunk choice $choice" }
+    apply_choice $choice
+    set ff [expr {$clock_before - [slice_clock_mean $slice_pins]}]
+    set ss [dict get $ss_advance $choice]
+    set room [expr {min($ff - $slice_clock_ff_least, $slice_clock_ss_most - $ss)}]
+    if {$room > $best_room} {
+      set best $choice
+      set best_room $room
+      set best_advance [list $ss $ff]
     }
   }
-  set chosen [apply_subset $trunk $masters $best]
-  set advance [expr {$clock_before - [slice_clock_mean $slice_pins]}]
+  apply_choice $best
+  set changed {}
+  dict for {name flavour} $best {
+    if {[dict get $routed $name] ne $flavour} { lappend changed "$name to $flavour" }
+  }
   set arrivals [lmap pin $slice_pins { get_property $pin arrival_max_rise }]
-  report_lines [list [format "slice clock at FF: %s to SL, slice pins %.1f ps earlier (target %.1f), now %.1f to %.1f ps" \
-    [join $chosen ", "] $advance $slice_clock_advance [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]] $summary
+  report_lines [list \
+    [format "slice clock: %s; slice pins %.1f ps earlier at SS (at most %.1f) and %.1f ps at FF (at least %.1f), %.1f ps of room" \
+      [expr {[llength $changed] ? [join $changed ", "] : "trunk as routed"}] {*}$best_advance \
+      $slice_clock_ss_most $slice_clock_ff_least $best_room] \
+    [format "slice pins at FF now %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]] $summary
+  if {$best_room < 0} {
+    report_lines [list "slice clock: no choice of the trunk's flavours meets both corners"] $summary
+  }
   report_step {after the slice clock}
 } elseif {$step eq "setup"} {
   report_step {after the clock step}

@@ -7,25 +7,59 @@
 # each endpoint that the hold step lists, for the delay. No cell is placed,
 # moved or resized. The nets whose pins change lose their wires
 # and the detailed router routes them again, with the other wires in place.
+#
+# A repeater costs setup: in run top-f, pairs of R-flavour spare inverters
+# took the worst setup slack at SS from +5.9 to -38.7 ps, on the paths
+# through read_entry[30], a net only within the margin of its limit, and
+# list/_08044_. So the repeater's inverters take the fastest flavour, which
+# keeps their outline; a net only within the margin is left as it is where
+# its driver has less than repeater_setup_margin of setup slack at SS; and
+# where a net must be mended and its driver has less than that, the load
+# with the least setup slack stays on the driver and the others move.
+# Setup slack is read at SS from the routed parasitics before any change.
 source flow/mismi_sae/backend.tcl
+set corners SS
 open_top_stage 5_2_eco_hold
+read_spef $build/5_2_route.spef
+read_sdc $flow_sdc
+read_spef $build/5_2_route.spef
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set summary $build/reports/eco_timing.txt
+set repeater_setup_margin 50.0
+set repeater_master [[ord::get_db] findMaster INVx2_ASAP7_75t_SL]
+if {$repeater_master eq "NULL"} { error "no master INVx2_ASAP7_75t_SL" }
 
-# Violating pins from the setup and hold steps
+# Violating pins from the setup and hold steps, with whether each is over
+# its limit in either corner or only within the margin
 proc read_pins {file} {
+  global pin_over
   set channel [open $file]
-  set pins {}
   foreach line [split [read $channel] \n] {
     if {[string trim $line] eq ""} continue
-    if {[llength $line] != 2 || [lindex $line 1] ni {slew capacitance}} { error "$file: line not understood: $line" }
-    lappend pins [lindex $line 0]
+    if {[llength $line] != 3 || [lindex $line 1] ni {slew capacitance} || [lindex $line 2] ni {over within}} {
+      error "$file: line not understood: $line"
+    }
+    lassign $line pin kind state
+    if {![dict exists $pin_over $pin]} { dict set pin_over $pin 0 }
+    if {$state eq "over"} { dict set pin_over $pin 1 }
   }
   close $channel
-  return $pins
 }
-set pins [lsort -unique [concat [read_pins $build/5_2_eco_electrical_SS.txt] [read_pins $build/5_2_eco_electrical_FF.txt]]]
+set pin_over {}
+read_pins $build/5_2_eco_electrical_SS.txt
+read_pins $build/5_2_eco_electrical_FF.txt
+set pins [lsort [dict keys $pin_over]]
+
+# Setup slack at SS of a database pin, in ps; the timer takes the name
+# without the database's escapes
+proc setup_slack {iterm} {
+  set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} { error "no pin $name for the timer" }
+  set slack [get_property $pin slack_max]
+  return [expr {$slack eq "" ? 1e9 : $slack}]
+}
 
 # Hold endpoints behind the slices
 # The slice's views give an output's delay from the clock pin through the
@@ -66,10 +100,13 @@ proc db_iterm {name} {
 # driver itself is over its limit. Each net is a repeater of one kind.
 set moves {}
 set kinds {}
+set net_over {}
 foreach name $pins {
   set iterm [db_iterm $name]
   set net [$iterm getNet]
   dict set kinds $net electrical
+  if {![dict exists $net_over $net]} { dict set net_over $net 0 }
+  if {[dict get $pin_over $name]} { dict set net_over $net 1 }
   if {[$iterm isOutputSignal]} {
     foreach load [$net getITerms] {
       if {[$load isInputSignal]} { dict set moves $net $load 1 }
@@ -78,10 +115,44 @@ foreach name $pins {
     dict set moves $net $iterm 1
   }
 }
+
+# Setup at SS of the nets for the limits
+set lines {}
+set skipped 0
+set kept 0
+dict for {net loads} $moves {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} { error "[$net getName] has no driver" }
+  set slack [setup_slack $driver]
+  if {$slack >= $repeater_setup_margin} continue
+  if {![dict get $net_over $net]} {
+    set moves [dict remove $moves $net]
+    set kinds [dict remove $kinds $net]
+    lappend lines [format "electrical: %s left as it is, only within the margin and %.1f ps of setup slack at SS" \
+      [$net getName] $slack]
+    incr skipped
+    continue
+  }
+  if {[dict size $loads] < 2} continue
+  set worst ""
+  set worst_slack 1e9
+  dict for {load flag} $loads {
+    set load_slack [setup_slack $load]
+    if {$load_slack < $worst_slack} { set worst $load; set worst_slack $load_slack }
+  }
+  dict unset moves $net $worst
+  lappend lines [format "electrical: %s/%s stays on the driver of %s (%.1f ps of setup slack at SS)" \
+    [[$worst getInst] getName] [[$worst getMTerm] getName] [$net getName] $worst_slack]
+  incr kept
+}
+lappend lines "electrical: $skipped nets within the margin left as they are, $kept critical loads kept on their drivers"
 foreach name $hold_pins {
   set iterm [db_iterm $name]
   set net [$iterm getNet]
-  if {[dict exists $kinds $net]} { error "$name: its net needs a repeater for the limits as well" }
+  if {[dict exists $kinds $net] || [dict exists $net_over $net]} { error "$name: its net needs a repeater for the limits as well" }
   dict set kinds $net hold
   dict set moves $net $iterm 1
 }
@@ -117,7 +188,6 @@ proc centre {iterm} {
 global_route -start_incremental
 set touched {}
 set free [dict create electrical [free_pairs inv] hold [free_pairs nor2]]
-set lines {}
 set index 0
 dict for {net loads} $moves {
   set kind [dict get $kinds $net]
@@ -172,6 +242,11 @@ dict for {net loads} $moves {
     $load connect $out
   }
   $tie setDoNotTouch 1
+  if {$kind eq "electrical"} {
+    foreach inst [list $first $second] {
+      if {![$inst swapMaster $repeater_master]} { error "[$inst getName] takes no master [$repeater_master getName]" }
+    }
+  }
   lappend touched $net $middle $out $tie
   lappend lines [format "%s: %s (%d loads) through %s and %s, %.1f um from its place" $kind [$net getName] \
     [dict size $loads] [$first getName] [$second getName] [expr {$best_distance / double($dbu)}]]

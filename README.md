@@ -18,19 +18,18 @@ spine cells colored by unit: the reduce chain yellow, the list teal,
 softmax orange, the fill route grey at the east end, port and slice output
 buffers blue, spare clusters red). The design is **not signed off**.
 The slice's full sign-off run ends in `SIGNOFF PASS` with the figures of
-run `slice-8-final`. The top (run `top-e`) is routed with no router
-marker, streamed to GDS and judged by one full `signoff run`
-(`runs/mismi_sae_signoff.txt`), which ends `SIGNOFF OPEN` with 28 checks
-passed: setup and hold are met at every corner in both modes (+5.9 ps at
-SS, +4.0 ps at FF), and drc, lvs, equiv, rtl, routing, ir (0.89%), power,
-clocks, placement, grid, macros, crossings, gatesim, levels, the function
-checks and the timing set-up checks pass.
-The one miss is electrical: 7 pins over the slew limit at SS (5 at TT,
-3 at FF) and one output 0.06 fF over its load limit at FF. Of the project's own checks,
-flat timing across the levels, scan shift, cell mix and floorplan pass on
-it; clock skew misses at FF, where the slices' registers trail the top's
-launching registers by 12.2 ps on average against 8 ps. The open items
-are below and in `signoff/pending`.
+run `slice-8-final`. The top's last complete sign-off run is that of run
+`top-e` (`runs/mismi_sae_signoff.txt`): routed with no router marker,
+streamed to GDS, `SIGNOFF OPEN` with 28 checks passed, setup and hold met
+at every corner in both modes (+5.9 ps at SS, +4.0 ps at FF), and one
+miss, electrical (7 pins over the slew limit at SS, one output 0.06 fF
+over its load limit at FF). Run `top-f` gave those nets spare repeaters
+in the ECO: its sign-off run then passed every electrical item but missed
+setup by 38.7 ps at SS, on paths through two of the new repeaters, and
+the machine with its build folder was lost before drc had ended. The ECO
+has been changed for both misses and for the two own checks that failed
+on `top-f` (clock skew at SS and the top's scan shift), and has not yet
+run on a routed top. The open items are below and in `signoff/pending`.
 
 ## Documents
 
@@ -51,7 +50,7 @@ figure that involves an SRAM is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top +5.9 ps at sign-off and in flat timing across the levels | `slice-8-final`, `top-e` |
+| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top +5.9 ps at sign-off and in flat timing across the levels, then -38.7 ps after the ECO's spare repeaters | `slice-8-final`, `top-e`, `top-f` |
 | hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top met at every corner at sign-off (+4.0 ps at FF), +7.6 ps (SS) and +3.4 ps (FF) in flat timing | `slice-8-final`, `top-e` |
 | high pass | 512 cycles at 16 lanes, `cycles x lanes` at most 8,192 | 1,024 cycles at 8 lanes, 8,192 | bench `workload` |
 | lanes | 8 to 16 | 8, the nearer to 26,000 cells a slice | `lanes` |
@@ -135,37 +134,43 @@ commit. Revision B stays a patch in `eco/` that make applies to a copy.
 
 ## Open
 
-The design is not signed off. The top's full sign-off run (run `top-e`,
-`runs/mismi_sae_signoff.txt`) ends OPEN: its one miss, electrical, is a
-row of `signoff/pending`, and so is the miss of the own clock skew check.
+The design is not signed off. The top's last complete sign-off run (run
+`top-e`, `runs/mismi_sae_signoff.txt`) ends OPEN on electrical; the later
+run `top-f` fails on slack, and its report was lost with its machine
+(`runs/README.rst`). Each miss is a row of `signoff/pending`, the own
+checks' misses too.
 
-- Electrical: 7 pins over the 320 ps slew limit at SS, 5 at TT and 3 at
-  FF. Six are A2 pins of the list's entry-16 next pointers on one net,
-  driven by a BUFx2 that is already SL (354.5 ps at SS); the seventh is
-  `merge/_0967_/B` at 320.15 ps. One output, `reduce/_17016_/Y`, carries
-  23.1 fF at FF against its 23.04 fF limit. The ECO of `top-e` swapped
-  flavours only. Its electrical step (`flow/mismi_sae/eco_electrical.tcl`,
-  commit `907247f`) gives each such net a repeater of two spare inverters
-  from the nearest spare cluster and routes the changed nets again. On the
-  routed top of run `top-f` it gave 26 nets over or near a limit and one
-  hold endpoint a repeater of spare gates; that database was still in its
-  detailed route, with no extraction or sign-off run, when this was
-  written, so these misses stand.
-- Clock skew (own check) misses at FF: the slices' capturing registers
-  trail the top's launching registers by 12.2 ps on average, against the
-  8 ps hold uncertainty (4.2 ps over); at SS the sides are within 1.9 and
-  5.1 ps. Flat timing meets hold there (+3.4 ps at FF). The tree stage
-  balances the slices at SS from placement estimates; routed, the slices'
-  clock pins came 14 ps later at SS than in run `top-c` (mean 423.3
-  against 409.1 ps) and spread from 384.8 to 457.8 ps. The ECO's clock
-  step (commit `907247f`) takes the subset of the slice clock trunk's
-  buffers to SL that moves the slices' clock nearest 5.6 ps earlier at FF,
-  and the electrical step gives the one endpoint whose flat hold the move
-  would take below zero (`flow/mismi_sae/eco_hold.pins`) a spare repeater. Tried
-  on the routed database of `top-e`, the step took the root and one trunk
-  buffer to SL and moved the slice pins 5.3 ps earlier at FF, and so it
-  did in run `top-f`, with setup +5.9 ps at SS and hold +4.0 ps at FF
-  after the timing steps; the skew check has not yet run on it.
+- Setup (run `top-f`): -38.7 ps at SS in the functional mode, 4 of 20,968
+  endpoints, from `softmax/read_select[31]` to `softmax/entry[12]`,
+  through the spare repeaters that the ECO's electrical step gave
+  `read_entry[30]` (only within 2% of its slew limit) and `list/_08044_`.
+  They were R-flavour inverters. The electrical step now takes them to
+  SL, leaves a net that is only within the margin as it is where its
+  driver has under 50 ps of setup slack at SS, and keeps the most critical
+  load on the driver of a net that must be mended. Not yet run; its
+  whole-top reroute took about 95 minutes on 14 threads.
+- Electrical: run `top-e` had 7 pins over the 320 ps slew limit at SS
+  (worst `list/_13382_/A2`, 354.5 ps), 5 at TT and 3 at FF, and
+  `reduce/_17016_/Y` at 23.1 fF against 23.04 fF at FF. Run `top-f`'s
+  repeaters cleared every one; whether the changed electrical step still
+  does is open until it runs.
+- Clock skew (own check): in run `top-f` the top's capturing registers
+  trail the slices' launching registers by 11.5 ps at SS against the
+  8 ps hold uncertainty; FF passes (5.7 ps). Run `top-e` had missed at
+  FF (12.2 ps). The ECO's clock step took two trunk buffers to SL, which
+  moved the slices about 15.6 ps earlier at SS for 5.3 ps at FF. It now
+  times every choice of the trunk buffers' flavours at SS (step
+  `clock_ss`) and at FF, and keeps the one that leaves the most room
+  against both limits (at least 3.0 ps earlier at FF, at most 12.1 ps at
+  SS). Not yet run. The electrical step gives the one endpoint whose flat
+  hold the move takes below zero (`flow/mismi_sae/eco_hold.pins`) a
+  repeater of spare NOR2 gates.
+- Scan shift at the top (own check): in run `top-f` chain 15 ended at that
+  NOR2 repeater and 563 flops were on no chain, since the chain tracer
+  followed only buffers and inverters. It now follows a two-input gate
+  whose other input a tie cell holds at its non-controlling value
+  (`scripts/test_scan_trace.sh` shows it failing on a tie-high copy); not
+  yet run on a routed top.
 - The slices' clock pins lie up to 65 ps apart at FF once routed: the
   west leg of the trunk's last net came out on M2 to M4 (84.6 ps of wire
   against 37 ps on M6 for the east leg, run `top-e`), while the tree
@@ -184,7 +189,9 @@ row of `signoff/pending`, and so is the miss of the own clock skew check.
   `rebuild-e`), the slice rebuilt to GDS and views with the figures of
   `slice-8-final` and passed its full sign-off run, and the top rebuilt
   through global routing with the figures of `top-e`. Its detailed route
-  (run `top-f`) ended with the markers of `top-e`, and the ECO followed.
+  (run `top-f`) ended with the markers of `top-e`, and the ECO, GDS and
+  sign-off run followed. The next machine started with an empty build
+  folder again.
 - Hold margin behind clock gates: global routing repairs the registers
   behind a gate with 15 ps more hold margin than the rest, since the
   gates' tree of few long nets came out 17.6 ps slower once routed than
