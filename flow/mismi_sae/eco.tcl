@@ -150,21 +150,24 @@ set routed_before [routed_nets]
 
 # Slice clock
 # The clock skew check compares the mean clock arrival at the registers on
-# each side of the slice ports (both slice directions, at SS and at FF).
-# Routed, the slices' capturing registers trailed the top's launching ones
-# by 11.0 ps at FF against the 8 ps hold uncertainty, and at SS the top's
-# capturing registers trailed the slices' launching ones by about 4 ps
-# (runs top-e and top-f). Moving the slices' clock earlier by a (in ps)
-# takes a off the first and adds it to the second, so FF needs a of at
-# least 3.0 and SS allows at most 12.1. The slices share the trunk of their
-# tree from the clock port to the middle of the core, and every slice moves
-# by the same amount. In run top-f, two trunk buffers at SL moved the
-# slices 5.3 ps at FF and about 15.6 ps at SS, and SS then failed by
-# 3.5 ps: a cell's delay falls more at SS than at FF for the same swap, so
-# each trunk buffer may take any of the three flavours, and the choice is
-# timed in both corners.
-set slice_clock_ff_least 3.0
-set slice_clock_ss_most 12.1
+# each side of the slice ports, both ways across them, at SS and at FF.
+# Moving the slices' clock earlier takes the same amount off the lead of
+# the slices' capturing registers over the top's launching ones and adds it
+# to the lead of the top's capturing registers over the slices' launching
+# ones. The slices share the trunk of their tree from the clock port to the
+# middle of the core, so every slice moves by the same amount. In run
+# top-f the clock step took slice_clk_root and slice_clk_trunk_2 to SL,
+# which moved the slices about 5.3 ps earlier at FF and 15.6 ps at SS; FF
+# then passed with 5.7 ps against the 8 ps hold uncertainty, and SS failed
+# with 11.5 ps: a cell's delay falls more at SS than at FF for the same
+# swap. So each trunk buffer may take any of the three flavours, each choice
+# is timed at SS (step clock_ss) and at FF (step clock), and the one kept
+# leaves the most room against both limits, counted from run top-f's
+# choice: at FF it may move up to 2.3 ps less than that choice, and at SS it
+# must move at least 3.5 ps less.
+set slice_clock_reference {slice_clk_root SL slice_clk_trunk_2 SL}
+set slice_clock_ff_room 2.3
+set slice_clock_ss_excess 3.5
 
 proc slice_trunk {} {
   set trunk {}
@@ -287,12 +290,23 @@ if {$step eq "clock_ss"} {
   set slice_pins [slice_clock_pins]
   set routed [trunk_choice $trunk]
   set clock_before [slice_clock_mean $slice_pins]
-  set best ""
-  set best_room -1e9
+  set reference $routed
+  dict for {name flavour} $slice_clock_reference {
+    if {![dict exists $routed $name]} { error "the slice clock trunk has no $name" }
+    dict set reference $name $flavour
+  }
+  set ff_advance {}
   foreach choice [trunk_choices $trunk] {
     if {![dict exists $ss_advance $choice]} { error "the clock_ss step did not time the trunk choice $choice" }
     apply_choice $choice
-    set ff [expr {$clock_before - [slice_clock_mean $slice_pins]}]
+    dict set ff_advance $choice [expr {$clock_before - [slice_clock_mean $slice_pins]}]
+  }
+  if {![dict exists $ff_advance $reference]} { error "the reference choice $reference was not timed" }
+  set slice_clock_ff_least [expr {[dict get $ff_advance $reference] - $slice_clock_ff_room}]
+  set slice_clock_ss_most [expr {[dict get $ss_advance $reference] - $slice_clock_ss_excess}]
+  set best ""
+  set best_room -1e9
+  dict for {choice ff} $ff_advance {
     set ss [dict get $ss_advance $choice]
     set room [expr {min($ff - $slice_clock_ff_least, $slice_clock_ss_most - $ss)}]
     if {$room > $best_room} {

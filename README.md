@@ -161,8 +161,8 @@ checks' misses too.
   moved the slices about 15.6 ps earlier at SS for 5.3 ps at FF. It now
   times every choice of the trunk buffers' flavours at SS (step
   `clock_ss`) and at FF, and keeps the one that leaves the most room
-  against both limits (at least 3.0 ps earlier at FF, at most 12.1 ps at
-  SS). Not yet run. The electrical step gives the one endpoint whose flat
+  against both limits, counted from `top-f`'s choice (at FF up to 2.3 ps
+  less advance than it, at SS at least 3.5 ps less). Not yet run. The electrical step gives the one endpoint whose flat
   hold the move takes below zero (`flow/mismi_sae/eco_hold.pins`) a
   repeater of spare NOR2 gates.
 - Scan shift at the top (own check): in run `top-f` chain 15 ended at that
