@@ -15,7 +15,8 @@
 # keeps their outline; a net only within the margin is left as it is where
 # its driver has less than repeater_setup_margin of setup slack at SS; and
 # where a net must be mended and its driver has less than that, the load
-# with the least setup slack stays on the driver and the others move.
+# with the least setup slack that is not itself listed stays on the driver
+# and the others move.
 # Setup slack is read at SS from the routed parasitics before any change.
 source flow/mismi_sae/backend.tcl
 set corners SS
@@ -101,10 +102,12 @@ proc db_iterm {name} {
 set moves {}
 set kinds {}
 set net_over {}
+set listed {}
 foreach name $pins {
   set iterm [db_iterm $name]
   set net [$iterm getNet]
   dict set kinds $net electrical
+  dict set listed $iterm 1
   if {![dict exists $net_over $net]} { dict set net_over $net 0 }
   if {[dict get $pin_over $name]} { dict set net_over $net 1 }
   if {[$iterm isOutputSignal]} {
@@ -136,13 +139,16 @@ dict for {net loads} $moves {
     incr skipped
     continue
   }
+  # A load that is itself over or near its limit moves in any case
   if {[dict size $loads] < 2} continue
   set worst ""
   set worst_slack 1e9
   dict for {load flag} $loads {
+    if {[dict exists $listed $load]} continue
     set load_slack [setup_slack $load]
     if {$load_slack < $worst_slack} { set worst $load; set worst_slack $load_slack }
   }
+  if {$worst eq ""} continue
   dict unset moves $net $worst
   lappend lines [format "electrical: %s/%s stays on the driver of %s (%.1f ps of setup slack at SS)" \
     [[$worst getInst] getName] [[$worst getMTerm] getName] [$net getName] $worst_slack]
