@@ -136,9 +136,12 @@ $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_extract.key
 	$(TOP_OPENROAD) flow/mismi_sae/extract.tcl > $(TOP_BUILD)/logs/5_2_extract.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/5_2_extract.log; exit 1; }
 
-# The electrical step rewires spare cells and routes the changed nets again.
+# The electrical step rewires spare cells and routes the changed nets again;
+# the setup and hold steps then run once more on the rerouted top, from its
+# own extraction.
 $(eval $(call top_key,5_2_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/mismi_sae/eco.tcl \
-  flow/mismi_sae/eco_electrical.tcl flow/mismi_sae/eco_hold.pins flow/mismi_sae/settings.tcl $(TOP_BACKEND_FINAL),$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef))
+  flow/mismi_sae/eco_electrical.tcl flow/mismi_sae/eco_hold.pins flow/mismi_sae/extract.tcl flow/mismi_sae/settings.tcl \
+  $(TOP_BACKEND_FINAL),$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef))
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_eco.key
 	@start=$$(date +%s); \
 	for step in clock_ss clock setup hold; do \
@@ -147,6 +150,12 @@ $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_eco.key
 	done; \
 	$(TOP_OPENROAD) flow/mismi_sae/eco_electrical.tcl > $(TOP_BUILD)/logs/5_2_eco_electrical.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/5_2_eco_electrical.log; exit 1; }; \
+	EXTRACT_STAGE=5_2_eco_routed $(TOP_OPENROAD) flow/mismi_sae/extract.tcl > $(TOP_BUILD)/logs/5_2_eco_extract.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/5_2_eco_extract.log; exit 1; }; \
+	for step in resetup rehold; do \
+	  ECO_STEP=$$step $(TOP_OPENROAD) flow/mismi_sae/eco.tcl > $(TOP_BUILD)/logs/5_2_eco_$$step.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/5_2_eco_$$step.log; exit 1; }; \
+	done; \
 	echo "5_2_eco $$(( $$(date +%s) - start ))" >> $(TOP_BUILD)/logs/times.txt
 mismi_sae-eco: $(TOP_BUILD)/5_2_eco.odb
 

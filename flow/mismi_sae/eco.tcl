@@ -5,10 +5,15 @@
 # steps move the slices' clock, timing each choice at SS (clock_ss) and
 # then at FF (clock), the setup step mends SS, the hold step FF. Nets that
 # still break a slew or load limit are listed for the electrical step
-# (eco_electrical.tcl), which rewires spare cells.
+# (eco_electrical.tcl), which rewires spare cells and routes them again.
+# Its route changes the wires of the whole top, and its repeaters cost
+# setup (run top-f: +5.9 ps before, -38.7 ps at sign-off), so the setup and
+# hold steps run once more on the rerouted top with its own extraction, as
+# resetup and rehold.
 source flow/mismi_sae/backend.tcl
 set step $::env(ECO_STEP)
-set corner [dict get {clock_ss SS clock FF setup SS hold FF} $step]
+set corner [dict get {clock_ss SS clock FF setup SS hold FF resetup SS rehold FF} $step]
+set spef $build/[expr {$step in {resetup rehold} ? "5_2_eco_routed" : "5_2_route"}].spef
 set corners [list $corner]
 
 # The database opens without routing layers and without the resizer's
@@ -18,12 +23,13 @@ set corners [list $corner]
 # wires. Plain swaps keep every wire.
 define_corners $corner
 foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
-read_db $build/[dict get {clock_ss 5_2_route clock 5_2_route setup 5_2_eco_clock hold 5_2_eco_setup} $step].odb
+read_db $build/[dict get {clock_ss 5_2_route clock 5_2_route setup 5_2_eco_clock hold 5_2_eco_setup \
+  resetup 5_2_eco_routed rehold 5_2_eco_resetup} $step].odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
-read_spef $build/5_2_route.spef
+read_spef $spef
 # The port budgets count from the register nearest the mean clock arrival,
 # which the constraints choose from the timing at the time they are read.
 # Read before the parasitics, they chose a register 70 ps from the mean at
@@ -31,7 +37,7 @@ read_spef $build/5_2_route.spef
 # by that much. They are read again with the parasitics in, and these are
 # read after them once more, as a load set by the constraints needs.
 read_sdc $flow_sdc
-read_spef $build/5_2_route.spef
+read_spef $spef
 set summary $build/reports/eco_timing.txt
 if {$step eq "clock_ss"} { file delete $summary }
 set block [ord::get_db_block]
@@ -330,8 +336,8 @@ if {$step eq "clock_ss"} {
     report_lines [list "slice clock: no choice of the trunk's flavours meets both corners"] $summary
   }
   report_step {after the slice clock}
-} elseif {$step eq "setup"} {
-  report_step {after the clock step}
+} elseif {$step in {setup resetup}} {
+  report_step [dict get {setup {after the clock step} resetup {rerouted after the electrical step and extracted}} $step]
 
   # Setup
   # Each round takes every cell of the failing paths one flavour faster
@@ -428,7 +434,7 @@ if {$step eq "clock_ss"} {
   # Each failing path's cells after its launch take the slowest flavour. A
   # path straight from a flop's QN to the next flop's SI has none, so its
   # launch flop takes it.
-  report_step {after the setup step}
+  report_step [dict get {hold {after the setup step} rehold {after the setup step on the rerouted top}} $step]
   set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
   set cells {}
   foreach path_end $paths {
@@ -492,4 +498,4 @@ dict for {name place} $before {
   if {[dict get $after $name] ne $place} { error "the ECO moved or resized $name" }
 }
 
-save_top_stage [dict get {clock 5_2_eco_clock setup 5_2_eco_setup hold 5_2_eco_hold} $step]
+save_top_stage [dict get {clock 5_2_eco_clock setup 5_2_eco_setup hold 5_2_eco_hold resetup 5_2_eco_resetup rehold 5_2_eco} $step]

@@ -262,7 +262,7 @@ lappend lines "electrical: $index nets given a repeater of spare gates"
 report_lines $lines $summary
 if {$index == 0} {
   global_route -end_incremental
-  save_top_stage 5_2_eco
+  save_top_stage 5_2_eco_routed
   exit
 }
 
@@ -304,4 +304,4 @@ foreach net [concat $routed_before $touched] {
 if {[llength $unrouted]} { error "[llength $unrouted] nets without wires: [lrange $unrouted 0 9]" }
 report_lines [list "electrical: [llength $touched] nets routed again, [expr {[llength [$block getInsts]] - $cells_before}] antenna diodes"] $summary
 
-save_top_stage 5_2_eco
+save_top_stage 5_2_eco_routed
