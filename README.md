@@ -94,7 +94,7 @@ database under `build/`:
 |---|---|
 | `make token_slice-gds`, `make token_slice-views` | the slice from synthesis to GDS (8 threads), then its LEF and one Liberty view per corner, each written in a session of its own from the routed slice (`TS_VIEWS_SOURCE=place` writes them from the placed slice, as CI does) |
 | `make token_slice-views-cts` | early slice views from the slice's clock-tree stage, with the tree's estimated latency, so that the top can start while the slice routes |
-| `make mismi_sae-gds` | the top from synthesis to GDS against the slice's views (4 threads, 8 for global routing and 14 for detailed routing and the ECO, which run alone on the machine), with an ECO on the routed database (`mismi_sae-eco`: threshold-voltage swaps for the slices' clock, setup and hold, then spare-cell repeaters for slew, load and the endpoints of `flow/mismi_sae/eco_hold.pins`, routed again); `TOP_VIEWS` and `TOP_BUILD` pick other views and another build folder, and `TOP_FINAL_VIEWS` the views that the ECO and later stages read |
+| `make mismi_sae-gds` | the top from synthesis to GDS against the slice's views (4 threads, 8 for global routing and 14 for detailed routing and the ECO, which run alone on the machine), with an ECO on the routed database (`mismi_sae-eco`: threshold-voltage swaps for the slices' clock, setup and hold, then spare-cell repeaters for slew, load and the endpoints of `flow/mismi_sae/eco_hold.pins`, routed again, and setup and hold swaps once more on the rerouted top's own extraction); `TOP_VIEWS` and `TOP_BUILD` pick other views and another build folder, and `TOP_FINAL_VIEWS` the views that the ECO and later stages read |
 | `make token_slice-revision-b` | the revision B trial on the routed slice (`eco/README.rst`) |
 | `make signoff` | both levels to GDS, then `signoff run` on each level and every own check, with a table of results |
 | `python3 model/gen_cases.py` | the bench cases from the reference model |
