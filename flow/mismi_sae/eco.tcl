@@ -329,8 +329,8 @@ if {$step eq "clock_ss"} {
   set arrivals [lmap pin $slice_pins { get_property $pin arrival_max_rise }]
   report_lines [list \
     [format "slice clock: %s; slice pins %.1f ps earlier at SS (at most %.1f) and %.1f ps at FF (at least %.1f), %.1f ps of room" \
-      [expr {[llength $changed] ? [join $changed ", "] : "trunk as routed"}] {*}$best_advance \
-      $slice_clock_ss_most $slice_clock_ff_least $best_room] \
+      [expr {[llength $changed] ? [join $changed ", "] : "trunk as routed"}] [lindex $best_advance 0] \
+      $slice_clock_ss_most [lindex $best_advance 1] $slice_clock_ff_least $best_room] \
     [format "slice pins at FF now %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]] $summary
   if {$best_room < 0} {
     report_lines [list "slice clock: no choice of the trunk's flavours meets both corners"] $summary
