@@ -16,20 +16,18 @@ eight hardened token slices (`token_slice`, two banks of four SRAMs each,
 The picture is the globally routed top level of run `top-e` (slices grey,
 spine cells colored by unit: the reduce chain yellow, the list teal,
 softmax orange, the fill route grey at the east end, port and slice output
-buffers blue, spare clusters red). The design is **not signed off**.
-The slice's full sign-off run ends in `SIGNOFF PASS` with the figures of
-run `slice-8-final`. The top's last complete sign-off run is that of run
-`top-e` (`runs/mismi_sae_signoff.txt`): routed with no router marker,
-streamed to GDS, `SIGNOFF OPEN` with 28 checks passed, setup and hold met
-at every corner in both modes (+5.9 ps at SS, +4.0 ps at FF), and one
-miss, electrical (7 pins over the slew limit at SS, one output 0.06 fF
-over its load limit at FF). Run `top-f` gave those nets spare repeaters
-in the ECO: its sign-off run then passed every electrical item but missed
-setup by 38.7 ps at SS, on paths through two of the new repeaters, and
-the machine with its build folder was lost before drc had ended. The ECO
-has been changed for both misses and for the two own checks that failed
-on `top-f` (clock skew at SS and the top's scan shift), and has not yet
-run on a routed top. The open items are below and in `signoff/pending`.
+buffers blue, spare clusters red).
+
+Both levels are signed off by the project's sign-off command
+(run `top-g`, from an empty build folder): the slice's full sign-off run
+ends `SIGNOFF PASS token_slice: 27 passed`, and the top's
+`SIGNOFF PASS mismi_sae: 29 passed` (`runs/mismi_sae_signoff.txt`),
+with setup +6.8 ps at SS and hold +3.7 ps at FF after the ECO, and drc,
+lvs, routing, electrical, ir, power, levels, the function checks and the
+timing set-up checks passing. The project's own checks pass on the same
+databases: flat timing across the levels (+6.5 ps setup at SS, +1.9 ps
+hold at FF), clock skew at SS and FF, the top's scan shift through all 17
+chains, cell mix and the IR split. What stays open is listed below.
 
 ## Documents
 
@@ -50,8 +48,8 @@ figure that involves an SRAM is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top +5.9 ps at sign-off and in flat timing across the levels, then -38.7 ps after the ECO's spare repeaters | `slice-8-final`, `top-e`, `top-f` |
-| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top met at every corner at sign-off (+4.0 ps at FF), +7.6 ps (SS) and +3.4 ps (FF) in flat timing | `slice-8-final`, `top-e` |
+| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top +6.8 ps at sign-off, +6.5 ps in flat timing across the levels | `slice-8-final`, `top-g` |
+| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top met at every corner at sign-off (+3.7 ps at FF), +11.8 ps (SS) and +1.9 ps (FF) in flat timing | `slice-8-final`, `top-g` |
 | high pass | 512 cycles at 16 lanes, `cycles x lanes` at most 8,192 | 1,024 cycles at 8 lanes, 8,192 | bench `workload` |
 | lanes | 8 to 16 | 8, the nearer to 26,000 cells a slice | `lanes` |
 | cells a slice | about 26,000 (limit 52,000 x 1.5) | 28,131 at synthesis | `slice-8-final` |
@@ -59,13 +57,13 @@ figure that involves an SRAM is an estimate.
 | slice utilization | 56%, spares included | 56.2% placed, 60.3% after the tree and repairs | `slice-8-final` |
 | channels between slices | at most 8 um | 7.98 um | `top-early` |
 | outline | near 2:1 | 598.968 x 329.67 um, 1.817:1 | `top-early` |
-| spares | 2% of cell area, one within 15 um of any row point | slice 2.28% routed, worst point 14.5 um; top 2.44% routed, 14.2 um | `slice-8-final`, `top-e` |
-| SLVT | at most 25% of cells | slice 18.3% routed; top 15.2% routed | `slice-8-final`, `top-e` |
+| spares | 2% of cell area, one within 15 um of any row point | slice 2.28% routed, worst point 14.5 um; top 2.44% routed, 14.2 um | `slice-8-final`, `top-g` |
+| SLVT | at most 25% of cells | slice 18.3% routed; top 15.3% routed | `slice-8-final`, `top-g` |
 | revision B stages | 300 ps slack (E4), 100 ps before it (E3) | 475.0 ps and 281.0 ps after the trial ECO, routed and extracted | `revb-wide-routed` |
 | revision B changes | under 30 gates each | rounding 16 spare cells, spared slots 8 | `revb-wide-gr` |
 | routing layers | slices M6, top M7 | slice routed to M6; top to M7 | `slice-8-final`, `top-e` |
-| static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top 0.89% (VDD) and 0.88% (VSS) at sign-off, with M7 straps every 2.7 um and 2.0 um M8 and M9 | `slice-8-final`, `top-e` |
-| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top: no router marker, drc (396 of 1,980 windows) and lvs pass | `slice-8-final`, `top-e` |
+| static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top 0.886% at sign-off, with M7 straps every 2.7 um and 2.0 um M8 and M9 | `slice-8-final`, `top-g` |
+| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top: no router marker, drc (396 of 1,980 windows) and lvs pass | `slice-8-final`, `top-g` |
 | bench and mutants | 12 runs under 40 s, mutants 85% and 70% | 12 runs in 16.5 s; top draw 26 of 30 and 18 of 20; slice draw 26 of 30 and 17 of 20 with the slice's own bench, 25 of 30 without | `mutants-cases3`, `slice-8-final` |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 98.8% and 98.0% | `slice-8-final`, CI |
 
@@ -130,47 +128,23 @@ commit. Revision B stays a patch in `eco/` that make applies to a copy.
 | level | die (um) | core (um) | core area (um2) | instances | cell area (um2) | run |
 |---|---|---|---|---|---|---|
 | `token_slice` | 141.588 x 130.41 | 139.428 x 128.25 | 17,882 | 37,385 and 8 SRAMs | 4,917 | `slice-8-final` |
-| `mismi_sae` | 598.968 x 329.67 | 590.328 x 321.03 | 189,513 | 61,783 routed, taps included, and 8 slices | 8,627 | `top-e` |
+| `mismi_sae` | 598.968 x 329.67 | 590.328 x 321.03 | 189,513 | 61,783 routed, taps included, and 8 slices | 8,627 | `top-e`, `top-g` |
 
 ## Open
 
-The design is not signed off. The top's last complete sign-off run (run
-`top-e`, `runs/mismi_sae_signoff.txt`) ends OPEN on electrical; the later
-run `top-f` fails on slack, and its report was lost with its machine
-(`runs/README.rst`). Each miss is a row of `signoff/pending`, the own
-checks' misses too.
+Both levels pass their full sign-off runs and every own check (run
+`top-g`); `signoff/pending` holds no row. These items stay open:
 
-- Setup (run `top-f`): -38.7 ps at SS in the functional mode, 4 of 20,968
-  endpoints, from `softmax/read_select[31]` to `softmax/entry[12]`,
-  through the spare repeaters that the ECO's electrical step gave
-  `read_entry[30]` (only within 2% of its slew limit) and `list/_08044_`.
-  They were R-flavour inverters. The electrical step now takes them to
-  SL, leaves a net that is only within the margin as it is where its
-  driver has under 50 ps of setup slack at SS, and keeps the most critical
-  load on the driver of a net that must be mended. Not yet run; its
-  whole-top reroute took about 95 minutes on 14 threads.
-- Electrical: run `top-e` had 7 pins over the 320 ps slew limit at SS
-  (worst `list/_13382_/A2`, 354.5 ps), 5 at TT and 3 at FF, and
-  `reduce/_17016_/Y` at 23.1 fF against 23.04 fF at FF. Run `top-f`'s
-  repeaters cleared every one; whether the changed electrical step still
-  does is open until it runs.
-- Clock skew (own check): in run `top-f` the top's capturing registers
-  trail the slices' launching registers by 11.5 ps at SS against the
-  8 ps hold uncertainty; FF passes (5.7 ps). Run `top-e` had missed at
-  FF (12.2 ps). The ECO's clock step took two trunk buffers to SL, which
-  moved the slices about 15.6 ps earlier at SS for 5.3 ps at FF. It now
-  times every choice of the trunk buffers' flavours at SS (step
-  `clock_ss`) and at FF, and keeps the one that leaves the most room
-  against both limits, counted from `top-f`'s choice (at FF up to 2.3 ps
-  less advance than it, at SS at least 3.5 ps less). Not yet run. The electrical step gives the one endpoint whose flat
-  hold the move takes below zero (`flow/mismi_sae/eco_hold.pins`) a
-  repeater of spare NOR2 gates.
-- Scan shift at the top (own check): in run `top-f` chain 15 ended at that
-  NOR2 repeater and 563 flops were on no chain, since the chain tracer
-  followed only buffers and inverters. It now follows a two-input gate
-  whose other input a tie cell holds at its non-controlling value
-  (`scripts/test_scan_trace.sh` shows it failing on a tie-high copy); not
-  yet run on a routed top.
+- `make signoff` as one command has not run end to end; its parts ran
+  one by one in run `top-g` from an empty build folder (both levels to
+  GDS, each sign-off run, and each own check of the table above).
+- The top's clock-skew room is small: the clock step's choice leaves
+  1.3 ps of room against the nearer of its two limits, which count from
+  run `top-f`'s measured skew, and the check read +6.9 ps at SS and +6.5 ps at FF
+  against the 8 ps limit.
+- The ECO's electrical route revisits the whole top in each pass (104
+  nets changed, 1,540 markers after the first pass; most of the ECO's
+  3,701 s on 14 threads).
 - The slices' clock pins lie up to 65 ps apart at FF once routed: the
   west leg of the trunk's last net came out on M2 to M4 (84.6 ps of wire
   against 37 ps on M6 for the east leg, run `top-e`), while the tree
@@ -183,15 +157,6 @@ checks' misses too.
   view, 166 ps flat, run `top-e`). The sign-off run times the top with
   the views; only the own flat timing check judges hold through the
   slices' outputs.
-- `make signoff` as one command has not run end to end on a routed top;
-  its parts ran one by one on `top-e` (the full top sign-off run and each
-  own check of the table above). From an empty build folder (run
-  `rebuild-e`), the slice rebuilt to GDS and views with the figures of
-  `slice-8-final` and passed its full sign-off run, and the top rebuilt
-  through global routing with the figures of `top-e`. Its detailed route
-  (run `top-f`) ended with the markers of `top-e`, and the ECO, GDS and
-  sign-off run followed. The next machine started with an empty build
-  folder again.
 - Hold margin behind clock gates: global routing repairs the registers
   behind a gate with 15 ps more hold margin than the rest, since the
   gates' tree of few long nets came out 17.6 ps slower once routed than
