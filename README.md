@@ -132,12 +132,13 @@ commit. Revision B stays a patch in `eco/` that make applies to a copy.
 
 ## Open
 
-Both levels pass their full sign-off runs and every own check (run
-`top-g`); `signoff/pending` holds no row. These items stay open:
+Both levels pass their full sign-off runs and every own check (runs
+`top-g` and `signoff-g`); `signoff/pending` holds no row. These items stay open:
 
-- `make signoff` as one command has not run end to end; its parts ran
-  one by one in run `top-g` from an empty build folder (both levels to
-  GDS, each sign-off run, and each own check of the table above).
+- `make signoff` passed as one command (run `signoff-g`, 12 of 12
+  checks), but with both levels already built by run `top-g`, whose
+  build steps ran from an empty build folder. No single `make signoff`
+  has yet gone from an empty build folder to the table.
 - The top's clock-skew room is small: the clock step's choice leaves
   1.3 ps of room against the nearer of its two limits, which count from
   run `top-f`'s measured skew, and the check read +6.9 ps at SS and +6.5 ps at FF
