@@ -28,43 +28,25 @@
     "sync": true
   },
   "bench": {
-    "top": "mismi_sae_tb",
+    "top": "token_slice_tb",
     "files": [
-      "rtl/spine_pkg.sv",
-      "rtl/cand_merge.sv",
-      "rtl/cfg_ring.sv",
-      "rtl/evict_ctrl.sv",
-      "rtl/fill_route.sv",
-      "rtl/mismi_sae.sv",
-      "rtl/out_reduce.sv",
-      "rtl/output_fifo.sv",
-      "rtl/pass_seq.sv",
-      "rtl/query_bcast.sv",
-      "rtl/reset_sync.sv",
-      "rtl/softmax_global.sv",
-      "rtl/sync_2ff.sv",
-      "rtl/topk_list.sv",
-      "tb/mismi_sae_tb.sv"
+      "tb/token_slice_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 10,
-    "instance": "dut.slice[0].tile",
     "plusargs": [
+      "+test=random +seed=1 +slice=0",
+      "+test=random +seed=2 +slice=5",
+      "+test=extremes +seed=3 +slice=3",
+      "+test=clustered +seed=4 +slice=6",
+      "+test=clustered +seed=5 +slice=1",
+      "+test=random +seed=6 +slice=7",
       "+test=workload",
-      "+test=evict_map",
-      "+test=budget_one",
-      "+test=last_token",
-      "+test=ring_reset",
-      "+test=core_reset",
-      "+test=short_list",
-      "+test=resync",
-      "+test=importance",
-      "+test=ordering +stall=40",
-      "+test=workload +stall=70",
-      "+test=importance +stall=20 +burst=2500"
+      "+test=importance +seed=7 +slice=2",
+      "+test=importance +seed=8 +slice=4",
+      "+test=importance +seed=9 +slice=0",
+      "+test=importance +seed=10 +slice=7"
     ]
   },
   "spec": "doc/plan.rst",

@@ -39,9 +39,9 @@ lanes=$(sed -n 's/^`define MISMI_LANES \([0-9]*\).*/\1/p' rtl/mismi_pkg.sv)
 # Reference model
 step model python3 -m unittest discover -s tests/model
 
-# Function: lock, design, bench and mutants at the top, lock and design of the slice
+# Function: lock, design, bench and mutants at each level, and the slice's coverage by its own bench
 signoff_step mismi_sae.function signoff/mismi_sae.toml --only lock,design,bench,mutants -j 8
-signoff_step token_slice.function signoff/token_slice.toml --only lock,design
+signoff_step token_slice.function signoff/token_slice.toml --only lock,design,bench,coverage,mutants -j 8
 
 # Line and branch coverage of the RTL by the top's bench
 signoff_step mismi_sae.coverage signoff/mismi_sae.toml --only coverage -j 8

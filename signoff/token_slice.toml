@@ -58,13 +58,6 @@ what = "unread_input"
 names = ["cmd_arg[68]", "cmd_arg[69]", "cmd_arg[70]", "cmd_arg[71]", "qb_index[2]", "qb_index[3]", "qb_index[4]"]
 reason = "no command uses cmd_arg[71:68], and list entries come on a fixed schedule, so the slice reads only the query beat number qb_index[1:0]"
 
-# Two runs carry "workload" in their names; power comes from the plain one
 [power]
 workload = "test=workload"
 
-# The slice alone at its own ports, in orders and at edges that the spine never uses
-[[extra_bench]]
-top = "token_slice_tb"
-files = ["tb/token_slice_tb.sv"]
-plusargs = ["+test=random +seed=1 +slice=0", "+test=random +seed=2 +slice=5", "+test=extremes +seed=3 +slice=3",
-            "+test=clustered +seed=4 +slice=6", "+test=clustered +seed=5 +slice=1", "+test=random +seed=6 +slice=7"]

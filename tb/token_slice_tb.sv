@@ -6,7 +6,7 @@ module token_slice_tb;
   import mismi_pkg::*;
 
   // Bench limits
-  localparam int CYCLE_LIMIT = 20000;
+  localparam int CYCLE_LIMIT = 40000;
   localparam int ERROR_LIMIT = 20;
   localparam int RESET_CYCLES = 6;
   localparam int PASS_SPAN = CAND_LAT + PASS_CYCLES + SEND_SLOT_MAX;
@@ -70,6 +70,14 @@ module token_slice_tb;
   real period_ns;
   int send_slot;
   int column;
+  bit steady;
+
+  // Scenario started after the power-on reset
+  localparam int SCENARIO_MIXED = 1;
+  localparam int SCENARIO_IMPORTANCE = 2;
+  localparam int SCENARIO_WORKLOAD = 3;
+  int scenario = 0;
+  bit scenario_done = 0;
 
   // Reference state of the slice
   logic [7:0] keys [SLICE_TOKENS][DIMS];
@@ -77,6 +85,7 @@ module token_slice_tb;
   logic [7:0] key_centre [DIMS];
   int importance [SLICE_TOKENS];
   bit key_written [SLICE_TOKENS][4];
+  bit value_written [SLICE_TOKENS][3];
   bit live [SLICE_TOKENS];
   logic [7:0] query [DIMS];
   bit beat_written [4];
@@ -100,6 +109,11 @@ module token_slice_tb;
   int acc [DIMS];
   int weight_sum;
   int bin_counts [16];
+
+  // Importance probes
+  int setter_distance [int];
+  int probe_pool [$];
+  int probe_tokens [$];
 
   // Expected partial-output beats, in order
   longint po_cycles [$];
@@ -333,11 +347,13 @@ module token_slice_tb;
       key_written[token][part] = 1;
     end else begin
       for (int i = 0; i < 16; i++) values[token][16 * (part - 4) + i] = data[8 * i +: 8];
+      if (part < 7) value_written[token][part - 4] = 1;
     end
     if (part == 0) live[token] = 0;
     if (part == 7) begin
       live[token] = 1;
       importance[token] = 0;
+      stored_high[token] = 0;
     end
     last_fill_cycle = cycle + 1;
   endtask
@@ -397,12 +413,15 @@ module token_slice_tb;
     idle(PO_LAT + COLUMNS + 2);
   endtask
 
-  // Live-map beats of every slice in a random order, one a cycle
+  // Live-map beats of every slice, one a cycle, in slice order as the spine
+  // asks for them or shuffled with a repeat
   task automatic send_maps();
     int order [$];
     for (int s = 0; s < SLICES; s++) order.push_back(s);
-    order.push_back($urandom_range(SLICES - 1));
-    order.shuffle();
+    if (!steady) begin
+      order.push_back($urandom_range(SLICES - 1));
+      order.shuffle();
+    end
     foreach (order[k]) begin
       put_send(SEND_MAP + 5'(order[k]), 0);
       next_cycle();
@@ -450,7 +469,7 @@ module token_slice_tb;
     next_cycle();
 
     while (cycle < start + PASS_SPAN) begin
-      if ($urandom_range(63) == 0) begin
+      if (!steady && $urandom_range(63) == 0) begin
         int burst = $urandom_range(3, 1);
         repeat (burst) begin
           put_send(SEND_MAP + 5'($urandom_range(SLICES - 1)), 0);
@@ -490,7 +509,6 @@ module token_slice_tb;
     int entry_slot [$];
     int entry_score [$];
     int own_max;
-    int count;
 
     for (int t = 0; t < SLICE_TOKENS; t++) if (live[t]) ranked.push_back(t);
     for (int a = 1; a < ranked.size(); a++)
@@ -517,7 +535,12 @@ module token_slice_tb;
       entry_slot.push_back(SLICE_TOKENS * other + $urandom_range(SLICE_TOKENS - 1));
       entry_score.push_back(own_max - $urandom_range(4000) + (($urandom_range(3) == 0) ? 400 : 0));
     end
+    store_list(entry_slot, entry_score);
+  endtask
 
+  // Entries sorted by score and slot, then invalid entries with random fields
+  task automatic store_list(input int entry_slot [$], input int entry_score [$]);
+    int count;
     for (int a = 1; a < entry_slot.size(); a++)
       for (int b = a; b > 0 && (entry_score[b] > entry_score[b - 1] ||
                                 (entry_score[b] == entry_score[b - 1] && entry_slot[b] < entry_slot[b - 1])); b--) begin
@@ -599,7 +622,10 @@ module token_slice_tb;
         qb_data[31:22] = list_slot[i];
         qb_data[21:0] = list_score[i];
       end
-      if ($urandom_range(31) == 0) begin
+      if (steady) begin
+        if (op == OP_IMPORTANCE && offset % ENTRY_CYCLES == 2 && offset / ENTRY_CYCLES < 8)
+          put_send(SEND_VALUES + 5'(offset / ENTRY_CYCLES), 0);
+      end else if ($urandom_range(31) == 0) begin
         if (op == OP_IMPORTANCE && values_ready && $urandom_range(1) == 0) put_send(5'($urandom_range(8)), 0);
         else put_send(SEND_MAP + 5'($urandom_range(SLICES - 1)), 0);
       end
@@ -623,7 +649,7 @@ module token_slice_tb;
              bin_counts[12], bin_counts[13], bin_counts[14], bin_counts[15]);
     next_cycle();
     while (cycle + 1 < start + HIST_LAT) begin
-      if ($urandom_range(31) == 0) put_beat($urandom_range(3));
+      if (!steady && $urandom_range(31) == 0) put_beat($urandom_range(3));
       next_cycle();
     end
   endtask
@@ -651,7 +677,7 @@ module token_slice_tb;
     $display("eviction at cycle %0d, bin %0d, quota %0d, %0d tokens evicted", start, bin, quota, evicted);
     next_cycle();
     while (cycle + 1 < start + EVICT_LAT) begin
-      if ($urandom_range(31) == 0) put_beat($urandom_range(3));
+      if (!steady && $urandom_range(31) == 0) put_beat($urandom_range(3));
       next_cycle();
     end
   endtask
@@ -702,6 +728,7 @@ module token_slice_tb;
     for (int t = 0; t < SLICE_TOKENS; t++) begin
       live[t] = 0;
       importance[t] = 0;
+      stored_high[t] = 0;
     end
     for (int b = 0; b < 4; b++) beat_written[b] = 0;
     values_ready = 0;
@@ -710,72 +737,317 @@ module token_slice_tb;
     repeat (SWEEP_CYCLES - 1 + $urandom_range(2)) next_cycle();
   endtask
 
-  // Driver
-  initial begin
+  // Revision B leaves slots 0 to 3 of slice 0 out of the histogram and
+  // eviction, so the importance and workload scenarios never make them live
+  function automatic bit spared(input int token);
+    return slice_number == 0 && token < 4;
+  endfunction
+
+  // Every token in slot order, parts in order, as the host fills a tile
+  task automatic fill_all();
+    int parts [$];
+    for (int p = 0; p < 7; p++) parts.push_back(p);
+    for (int t = 0; t < SLICE_TOKENS; t++) begin
+      if (spared(t)) begin
+        fill_token(t, parts, 0);
+      end else begin
+        parts.push_back(7);
+        fill_token(t, parts, 0);
+        void'(parts.pop_back());
+      end
+    end
+    idle(FILL_LAT + 1);
+  endtask
+
+  // Part 7 alone revives a token with importance 0
+  task automatic revive_all();
+    for (int t = 0; t < SLICE_TOKENS; t++)
+      if (!spared(t)) begin
+        put_fill(t, 7);
+        next_cycle();
+      end
+    idle(FILL_LAT + 1);
+  endtask
+
+  // A list headed by a token of another slice at the maximum, then own
+  // tokens at the given distances below it
+  task automatic make_list(input int tokens [$], input int distances [$], input int max_score);
+    int entry_slot [$];
+    int entry_score [$];
+    int other;
+    other = (slice_number + $urandom_range(SLICES - 1, 1)) % SLICES;
+    entry_slot.push_back(SLICE_TOKENS * other + $urandom_range(SLICE_TOKENS - 1));
+    entry_score.push_back(max_score);
+    foreach (tokens[k]) begin
+      entry_slot.push_back(SLICE_TOKENS * slice_number + tokens[k]);
+      entry_score.push_back(max_score - distances[k]);
+    end
+    store_list(entry_slot, entry_score);
+  endtask
+
+  // With exp_shift 8, inv 4096 and e 8 a token's add equals its weight.
+  // Distances for every weight that some distance gives.
+  task automatic map_setter();
+    for (int d = 0; d <= 3200; d++) begin
+      int w = weight(d, 8);
+      if (!setter_distance.exists(w)) setter_distance[w] = d;
+    end
+  endtask
+
+  // Bin counts over 64. Many tokens are raised into one bin, through the
+  // setter lists, then counted and evicted at that bin.
+  task automatic crowd(input int bin, input int size);
+    int pool [$];
+    int weights [$];
+    int e;
+    e = (bin < 8) ? 8 : 7;
+    for (int w = 0; w <= 512; w++)
+      if (setter_distance.exists(w) && ((w << (8 - e)) > 1023 ? 15 : (w << (8 - e)) >> 6) == bin)
+        weights.push_back(w);
+    revive_all();
+    for (int t = 0; t < SLICE_TOKENS; t++) if (!spared(t)) pool.push_back(t);
+    pool.shuffle();
+    $display("crowd of %0d tokens in bin %0d", size, bin);
+
+    while (size > 0 && pool.size() > 0) begin
+      int tokens [$];
+      int distances [$];
+      while (tokens.size() < LIST_ENTRIES - 1 && size > 0 && pool.size() > 0) begin
+        tokens.push_back(pool.pop_front());
+        distances.push_back(setter_distance[weights[$urandom_range(weights.size() - 1)]]);
+        size--;
+      end
+      make_list(tokens, distances, $urandom_range(400000) - 200000);
+      run_list(OP_IMPORTANCE, 8, 4096, e);
+    end
+    run_hist(0);
+    send_results(0, 1);
+    run_evict(bin, $urandom_range(bin_counts[bin] + 1));
+    send_maps();
+  endtask
+
+  // Shares at a carry. For one inv and e, the weights whose product w * inv
+  // lies nearest above or below a multiple of 2^(e+4) are listed, and a
+  // setter list first puts each token where its add ends on the last value
+  // of a bin (product just below the carry) or on the first value of the
+  // next (just above it). A product off by even a small amount then moves
+  // the token to another bin.
+  task automatic probe_group();
+    int exp_shift;
+    int e;
+    int inv;
+    int shift;
+    longint unit;
+    bit seen [int];
+    int candidate_distance [$];
+    int candidate_share [$];
+    longint candidate_rest [$];
+    bit picked [$];
+    int tokens [$];
+    int distances [$];
+    int set_tokens [$];
+    int set_distances [$];
+
+    exp_shift = $urandom_range(8, 6);
+    e = $urandom_range(11, 7);
+    inv = $urandom_range(4095, 2048);
+    shift = e + 4;
+    unit = longint'(1) << shift;
+
+    // distinct weights whose add leaves room for the setter's
+    for (int d = 0; d <= 3200; d++) begin
+      int w;
+      longint product;
+      w = weight(d, exp_shift);
+      product = longint'(w) * inv;
+      if (w != 0 && !seen.exists(w) && (product >> shift) <= 511) begin
+        seen[w] = 1;
+        candidate_distance.push_back(d);
+        candidate_share.push_back(int'(product >> shift));
+        candidate_rest.push_back(product % unit);
+        picked.push_back(0);
+      end
+    end
+
+    // nearest below and above the carry in turn
+    for (int k = 0; k < LIST_ENTRIES - 2 && probe_pool.size() > 0; k++) begin
+      bit below;
+      int best;
+      longint best_gap;
+      int residue;
+      int starts [$];
+      int start;
+      int token;
+      below = k % 2 == 0;
+      best = -1;
+      best_gap = 0;
+      foreach (candidate_distance[i])
+        if (!picked[i]) begin
+          longint gap;
+          gap = below ? unit - candidate_rest[i] : candidate_rest[i];
+          if (best < 0 || gap < best_gap) begin
+            best = i;
+            best_gap = gap;
+          end
+        end
+      if (best < 0) break;
+      picked[best] = 1;
+
+      residue = below ? 63 - candidate_share[best] % 64 : (64 - candidate_share[best] % 64) % 64;
+      for (int s = residue; s <= 512 && s + candidate_share[best] <= 1023; s += 64)
+        if (s == 0 || setter_distance.exists(s)) starts.push_back(s);
+      if (starts.size() == 0) continue;
+      start = starts[$urandom_range(starts.size() - 1)];
+
+      token = probe_pool.pop_front();
+      probe_tokens.push_back(token);
+      tokens.push_back(token);
+      distances.push_back(candidate_distance[best]);
+      if (start > 0) begin
+        set_tokens.push_back(token);
+        set_distances.push_back(setter_distance[start]);
+      end
+    end
+
+    // setter list, then the probed list, from one call site
+    for (int step = 0; step < 2; step++) begin
+      if (step == 0 && set_tokens.size() == 0) continue;
+      if (step == 0) make_list(set_tokens, set_distances, $urandom_range(400000) - 200000);
+      else make_list(tokens, distances, $urandom_range(400000) - 200000);
+      run_list(OP_IMPORTANCE, step == 0 ? 8 : exp_shift, step == 0 ? 4096 : inv, step == 0 ? 8 : e);
+    end
+  endtask
+
+  // Probe groups on revived tokens, then the histogram, and an eviction at
+  // the edge of a probed token's bin that shows each token's side of it. A
+  // halving round instead writes the halved importances back with a high
+  // pass and sweeps again.
+  task automatic probe_round(input int groups, input bit halve);
+    int token;
+    int bin;
+    revive_all();
+    probe_pool.delete();
+    probe_tokens.delete();
+    for (int t = 0; t < SLICE_TOKENS; t++) if (!spared(t)) probe_pool.push_back(t);
+    probe_pool.shuffle();
+    repeat (groups) probe_group();
+
+    for (int sweep = 0; sweep < (halve ? 2 : 1); sweep++) begin
+      if (sweep == 1) begin
+        load_query(0);
+        run_pass(OP_SCORE, 0, 0);
+      end
+      run_hist(halve && sweep == 0);
+      send_results(0, 1);
+    end
+
+    if (!halve) begin
+      token = probe_tokens[$urandom_range(probe_tokens.size() - 1)];
+      bin = (importance[token] >> 6) + ((importance[token] % 64 == 63) ? 1 : 0);
+      if (bin > 15) bin = 15;
+      run_evict(bin, $urandom_range(bin_counts[bin] + 1));
+      send_maps();
+    end
+  endtask
+
+  task automatic run_importance();
+    fill_all();
+    map_setter();
+    for (int j = 0; j < 5; j++)
+      crowd((seed + 3 * j) % 16, $urandom_range(SLICE_TOKENS - 4, 64));
+    for (int round = 0; round < 5; round++) probe_round(round < 4 ? 3 : 4, round == 4);
+  endtask
+
+  // The spine's query sequence in steady state: beats in order, high and
+  // refetch passes, values, sum, importance with the value beats, histogram,
+  // count, eviction to a budget, live map, and refills of the evicted slots
+  task automatic run_workload();
+    int exp_shift;
+    int budget;
+    bit halve;
+    int all_parts [$];
+    for (int p = 0; p < 8; p++) all_parts.push_back(p);
+    steady = 1;
+    exp_shift = 8;
+    budget = 6;
+    halve = 0;
+    fill_all();
+
+    for (int query_number = 0; query_number < 5; query_number++) begin
+      int inv;
+      int e;
+      int bin;
+      int below;
+      logic [4:0] beat_numbers [$];
+      int bin_numbers [$];
+
+      for (int b = 0; b < 4; b++) begin
+        put_beat(b);
+        next_cycle();
+      end
+
+      // high pass, then the refetch pass at T - M from this slice's tokens alone
+      for (int step = 0; step < 2; step++) begin
+        int highs [$];
+        int margin;
+        int threshold;
+        bit refetch_all;
+        threshold = 0;
+        refetch_all = 0;
+        if (step == 1) begin
+          margin = 0;
+          for (int d = 0; d < DIMS; d++) margin += (query[d][7] ? -1 : 1) * int'($signed(query[d]));
+          margin = (15 * margin + 15) >> 4;
+          for (int t = 0; t < SLICE_TOKENS; t++) if (live[t]) highs.push_back(stored_high[t]);
+          highs.rsort();
+          refetch_all = highs.size() < LIST_ENTRIES;
+          threshold = refetch_all ? HIGH_MIN : highs[LIST_ENTRIES - 1] - margin;
+          if (threshold < HIGH_MIN) threshold = HIGH_MIN;
+        end
+        run_pass(step == 0 ? OP_SCORE : OP_REFETCH, threshold, refetch_all);
+      end
+
+      // values and the sum, then importance with the value beats
+      build_list($urandom_range(6, 2), $urandom_range(3), LIST_ENTRIES);
+      inv = 0;
+      e = 0;
+      for (int step = 0; step < 2; step++) begin
+        if (step == 1) reciprocal(list_weight_sum(exp_shift), inv, e);
+        run_list(step == 0 ? OP_VALUE : OP_IMPORTANCE, exp_shift, inv, e);
+        if (step == 0) begin
+          put_send(SEND_SUM, 0);
+          next_cycle();
+        end
+      end
+
+      // histogram, halved when the last one reached bin 8
+      run_hist(halve);
+      halve = 0;
+      for (int b = 8; b < 16; b++) if (bin_counts[b] != 0) halve = 1;
+
+      // threshold bin and quota as if this slice held the whole tile
+      bin = 0;
+      below = 0;
+      while (bin < 15 && below + bin_counts[bin] < budget) begin
+        below += bin_counts[bin];
+        bin++;
+      end
+      beat_numbers = '{SEND_HIST, SEND_COUNT};
+      bin_numbers = '{0, bin};
+      send_beats(beat_numbers, bin_numbers);
+      run_evict(bin, budget - below);
+      send_maps();
+
+      for (int t = 0; t < SLICE_TOKENS; t++)
+        if (!live[t] && !spared(t)) fill_token(t, all_parts, 0);
+      idle(FILL_LAT + 1);
+    end
+  endtask
+
+  // Fills, passes, lists, sweeps and a core reset, with random gaps and orders
+  task automatic run_mixed();
     int parts [$];
     int tokens [$];
-
-    core_rst_n = 1;
-    slice_id = '0;
-    scan_en = 0;
-    test_mode = 0;
-    scan_in = '0;
-    qb_valid = 0;
-    qb_kind = 0;
-    qb_index = '0;
-    qb_data = '0;
-    cmd_valid = 0;
-    cmd_op = '0;
-    cmd_arg = '0;
-    fb_valid = 0;
-    fb_addr = '0;
-    fb_data = '0;
-
-    errors = 0;
-    finished = 0;
-    cycle = 0;
-    reset_low_edges = 0;
-    reset_acted = 0;
-    pass_active = 0;
-    pass_seen = 0;
-    beats_seen = 0;
-    last_fill_cycle = 0;
-    last_beat_cycle = 0;
-    for (int t = 0; t < SLICE_TOKENS; t++) begin
-      live[t] = 0;
-      stored_high[t] = 0;
-      for (int p = 0; p < 4; p++) key_written[t][p] = 0;
-    end
-    for (int b = 0; b < 4; b++) beat_written[b] = 0;
-    values_ready = 0;
-
-    // Plusargs
-    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
-    seed = 1;
-    slice_number = 0;
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("slice=%d", slice_number));
-    extremes = test_name == "extremes";
-    clustered = test_name == "clustered";
-    if (slice_number < 0 || slice_number >= SLICES) begin
-      report_error($sformatf("+slice=%0d out of range", slice_number));
-      finish_run();
-    end
-    void'($urandom(seed));
-    for (int d = 0; d < DIMS; d++) key_centre[d] = 8'($urandom_range(160) - 80);
-    slice_id = 3'(slice_number);
-    column = slice_number % COLUMNS;
-    send_slot = (LANES == 16) ? column : slice_number;
-    $display("test %s, seed %0d, slice %0d (send slot %0d, column %0d), %0d lanes, core_clk %0.4f ns",
-             test_name, seed, slice_number, send_slot, column, LANES, period_ns);
-
-    // Power-on reset
-    #0.1;
-    core_rst_n = 0;
-    repeat (RESET_CYCLES) @(posedge core_clk);
-    @(negedge core_clk);
-    core_rst_n = 1;
-    repeat (SWEEP_CYCLES - 1 + $urandom_range(2)) next_cycle();
 
     // First fill, with the first and last token always live. Parts come in
     // order for most tokens and shuffled for some, so part 0 may follow part 7.
@@ -806,7 +1078,9 @@ module token_slice_tb;
     run_pass(OP_SCORE, 0, 0);
 
     // Changes between queries: tokens taken out of use, revived with their
-    // old keys, rekeyed while live, or filled again; then part of the query
+    // old keys and values, rekeyed while live, or filled again; then part of
+    // the query. A token whose values were never written is not revived,
+    // since its value memory holds whatever the last power-up left.
     tokens.shuffle();
     for (int k = 0; k < 24; k++) begin
       int token;
@@ -814,7 +1088,8 @@ module token_slice_tb;
       parts.delete();
       case ($urandom_range(3))
         0: parts.push_back(0);
-        1: if (key_written[token][0] && key_written[token][1] && key_written[token][2] && key_written[token][3])
+        1: if (key_written[token][0] && key_written[token][1] && key_written[token][2] && key_written[token][3] &&
+               value_written[token][0] && value_written[token][1] && value_written[token][2])
              parts.push_back(7);
         2: parts.push_back($urandom_range(3, 1));
         default: for (int p = 0; p < 8; p++) parts.push_back(p);
@@ -924,6 +1199,102 @@ module token_slice_tb;
     run_pass(OP_SCORE, 0, 0);
     run_hist(0);
     send_results(0, 1);
+  endtask
+
+  // Scenarios. Each runs in a process of its own, started by the driver
+  // after the power-on reset, so that Verilator, which inlines every task
+  // call, builds each as a separate function of a size the compiler handles.
+  initial begin
+    wait (scenario == SCENARIO_MIXED);
+    run_mixed();
+    scenario_done = 1;
+  end
+
+  initial begin
+    wait (scenario == SCENARIO_IMPORTANCE);
+    run_importance();
+    scenario_done = 1;
+  end
+
+  initial begin
+    wait (scenario == SCENARIO_WORKLOAD);
+    run_workload();
+    scenario_done = 1;
+  end
+
+  // Driver
+  initial begin
+    core_rst_n = 1;
+    slice_id = '0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    qb_valid = 0;
+    qb_kind = 0;
+    qb_index = '0;
+    qb_data = '0;
+    cmd_valid = 0;
+    cmd_op = '0;
+    cmd_arg = '0;
+    fb_valid = 0;
+    fb_addr = '0;
+    fb_data = '0;
+
+    errors = 0;
+    finished = 0;
+    steady = 0;
+    cycle = 0;
+    reset_low_edges = 0;
+    reset_acted = 0;
+    pass_active = 0;
+    pass_seen = 0;
+    beats_seen = 0;
+    last_fill_cycle = 0;
+    last_beat_cycle = 0;
+    for (int t = 0; t < SLICE_TOKENS; t++) begin
+      live[t] = 0;
+      stored_high[t] = 0;
+      for (int p = 0; p < 4; p++) key_written[t][p] = 0;
+      for (int p = 0; p < 3; p++) value_written[t][p] = 0;
+    end
+    for (int b = 0; b < 4; b++) beat_written[b] = 0;
+    values_ready = 0;
+
+    // Plusargs
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    seed = 1;
+    slice_number = 0;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("slice=%d", slice_number));
+    extremes = test_name == "extremes";
+    clustered = test_name == "clustered";
+    if (!(test_name inside {"random", "extremes", "clustered", "halve_order", "workload", "importance"})) begin
+      report_error($sformatf("unknown +test=%s", test_name));
+      finish_run();
+    end
+    if (slice_number < 0 || slice_number >= SLICES) begin
+      report_error($sformatf("+slice=%0d out of range", slice_number));
+      finish_run();
+    end
+    void'($urandom(seed));
+    for (int d = 0; d < DIMS; d++) key_centre[d] = 8'($urandom_range(160) - 80);
+    slice_id = 3'(slice_number);
+    column = slice_number % COLUMNS;
+    send_slot = (LANES == 16) ? column : slice_number;
+    $display("test %s, seed %0d, slice %0d (send slot %0d, column %0d), %0d lanes, core_clk %0.4f ns",
+             test_name, seed, slice_number, send_slot, column, LANES, period_ns);
+
+    // Power-on reset
+    #0.1;
+    core_rst_n = 0;
+    repeat (RESET_CYCLES) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    repeat (SWEEP_CYCLES - 1 + $urandom_range(2)) next_cycle();
+
+    scenario = (test_name == "workload") ? SCENARIO_WORKLOAD
+             : (test_name == "importance") ? SCENARIO_IMPORTANCE : SCENARIO_MIXED;
+    wait (scenario_done);
     idle(PO_LAT + COLUMNS + 2);
 
     if (po_cycles.size() != 0) report_error($sformatf("%0d partial-output beats never checked", po_cycles.size()));

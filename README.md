@@ -64,8 +64,8 @@ figure that involves an SRAM is an estimate.
 | routing layers | slices M6, top M7 | slice routed to M6; top to M7 | `slice-8-final`, `top-e` |
 | static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top 0.886% at sign-off, with M7 straps every 2.7 um and 2.0 um M8 and M9 | `slice-8-final`, `top-g` |
 | DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top: no router marker, drc (396 of 1,980 windows) and lvs pass | `slice-8-final`, `top-g` |
-| bench and mutants | 12 runs under 40 s, mutants 85% and 70% | 12 runs in 16.5 s; top draw 26 of 30 and 18 of 20; slice draw 26 of 30 and 17 of 20 with the slice's own bench, 25 of 30 without | `mutants-cases3`, `slice-8-final` |
-| coverage | 90% of lines and branches | slice 99.7% and 99.4%; top 98.8% and 98.0% | `slice-8-final`, CI |
+| bench and mutants | 12 runs under 40 s, mutants 85% and 70% | top 12 runs in 16.5 s, draw 26 of 30 and 18 of 20; slice 11 runs in 1.1 s, draw 26 of 30 and 17 of 20 | `mutants-cases3`, `slice-bench` |
+| coverage | 90% of lines and branches | slice 99.7% and 99.4% by its own bench; top 98.8% and 98.0% | `slice-bench`, CI |
 
 ## Building and testing
 
@@ -78,7 +78,7 @@ checks use and then calls the test command:
     make ci
 
 It runs the model's tests, `signoff run --only lock,design,bench,mutants` and
-`--only coverage` at the top and `lock,design` at the slice, the four-state
+`--only coverage` at the top, `lock,design,bench,coverage,mutants` at the slice, the four-state
 reset check, the slice's synthesis and flow through placement and its views,
 `signoff run --early` on the placed slice and on the synthesized top, the
 floorplan and cell mix checks on the placed slice, the scan shift of the
@@ -164,19 +164,21 @@ Both levels pass their full sign-off runs and every own check (runs
   estimated (run `top-c`). The margin cost 909 hold buffers; the tree
   itself was not rebuilt with shorter nets.
 - The top synthesizes to 38,968 cells against an estimate of 18,000.
-- The slice's mutant draw passes only with its own bench (26 of 30); the
-  top's bench alone catches 25, and a release run counts that alone. With each
-  of the five survivors in slice 0, the top's `workload` and `resync` runs
-  pass, and the RTL shows why no case at the top's ports can catch one
-  more. The query half and the key half swap together when
-  `half_q` is inverted, so a token's sum is unchanged. Verilator drops the
-  index bit that the constant mutant adds beyond the 128-bit word. A stuck
-  `late_step[0]` only repeats a token-table read whose result is not yet
-  used. An inverted stage clock in the exponent unit needs two list
-  entries one cycle apart, and the spine sends one every 8 cycles. The
-  query broadcast always sends beat 0 before beat 1, so a beat 1 store that
-  also loads on beat 0 is overwritten. Only the slice's own bench, which
-  drives the slice's ports in orders the spine never uses, reaches the last.
+- The slice's mutant draw stands exactly at its floor: the slice's own
+  bench, its design bench since run `slice-bench`, catches 26 of 30 and
+  17 of 20, and a release run counts no other bench. The top's bench
+  reaches the slice only through the spine and caught 25 alone. The four
+  survivors cannot show at the slice's ports. A stuck `late_step[0]`
+  repeats a token-table read whose result is no longer used. An inverted
+  stage clock in the exponent unit needs two list entries one cycle
+  apart, and list entries come 8 cycles apart with no command during a
+  list. The query half and the key half swap together when `half_q` is
+  inverted, so a token's sum is unchanged. Verilator drops the index bit
+  that the constant mutant adds beyond the 128-bit word. The control
+  survivors are a `qualify_q` load whose early read is unchanged over a
+  token's eight words, the exponent pipeline's lost reset, which empties
+  before any command may come, and an `importance_slot` load whose
+  `fetch_slot` changes only at the next entry (it would show at 16 lanes).
 - The slice bench's run `halve_order` fails by design (review row P6).
 - The revision B trial is routed and extracted (run `revb-wide-routed`),
   but the changed slice has no GDS, LVS or sign-off run.
