@@ -9,7 +9,7 @@ mismi_sae,exceptions,19
 mismi_sae,hold_slack_ns,0.003683
 mismi_sae,max_delays_ns,15.9375
 mismi_sae,period_ns,0.9375
-mismi_sae,power_mw,438.13
+mismi_sae,power_mw,462.972
 mismi_sae,score_pass_lane_cycles,8192
 mismi_sae,setup_slack_ns,0.006777
 mismi_sae,synth_cells,38968

@@ -18,10 +18,11 @@ spine cells colored by unit: the reduce chain yellow, the list teal,
 softmax orange, the fill route grey at the east end, port and slice output
 buffers blue, spare clusters red).
 
-Both levels are signed off by the project's sign-off command
-(run `top-g`, from an empty build folder): the slice's full sign-off run
-ends `SIGNOFF PASS token_slice: 27 passed`, and the top's
-`SIGNOFF PASS mismi_sae: 29 passed` (`runs/mismi_sae_signoff.txt`),
+Both levels are signed off by the project's sign-off command on the
+databases of run `top-g`, built from an empty build folder. The slice's
+release run ends `SIGNOFF PASS token_slice: 28 passed`
+(`runs/token_slice_release.txt`, run `slice-bench`), and the top's
+sign-off run `SIGNOFF PASS mismi_sae: 29 passed` (`runs/mismi_sae_signoff.txt`),
 with setup +6.8 ps at SS and hold +3.7 ps at FF after the ECO, and drc,
 lvs, routing, electrical, ir, power, levels, the function checks and the
 timing set-up checks passing. The project's own checks pass on the same
