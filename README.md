@@ -140,6 +140,10 @@ Both levels pass their full sign-off runs and every own check (runs
   checks), but with both levels already built by run `top-g`, whose
   build steps ran from an empty build folder. No single `make signoff`
   has yet gone from an empty build folder to the table.
+- The top's release run has not run again since its record was
+  rewritten. Its last release run (run `slice-bench`) failed only the
+  record of power (462.97 mW against 438.13 mW), and the sign-off run
+  with `--record` after it passed every check.
 - The top's clock-skew room is small: the clock step's choice leaves
   1.3 ps of room against the nearer of its two limits, which count from
   run `top-f`'s measured skew, and the check read +6.9 ps at SS and +6.5 ps at FF
