@@ -70,3 +70,8 @@ max = 16
 figure = "score_pass_lane_cycles"
 value = "bench_score_pass_cycles * bench_lanes"
 max = 8192
+
+# Outline at freeze: eight slices at 56%, 8 um channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 197500

@@ -24,3 +24,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at freeze: 56% utilization, spares included
+[[goal]]
+figure = "die_area_um2"
+max = 18470
