@@ -57,6 +57,83 @@ where the live map and eviction read all 128 at once, and the refetch decision
 is made from the stored high score during the refetch pass. That leaves 10
 bits for importance (``doc/interface.rst``, Importance and eviction).
 
+Cells at the top
+~~~~~~~~~~~~~~~~
+
+The spine is planned at 38,968 cells with its whole function, beside a
+first estimate of 18,000. Both lie within the limit of 36,000 x 1.5. The
+plan counts each unit from what it stores and the logic that each stored
+bit needs. Register bits follow from the RTL, and cells are those of the
+top's synthesis in run ``top-g`` (the synthesis statistics of the 8-lane
+build, each module counted with its clock gates). The synthesized netlist,
+counted by module, gives the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - register bits
+     - logic a bit
+     - cells
+     - cells a register bit
+   * - list
+     - ``topk_list``
+     - 1,254 (32 entries of 33 bits, and about 200 in the presort stage)
+     - rank compares against both candidates, a four-way insertion mux, a leg of the 32-way read mux
+     - 12,835
+     - 10.2
+   * - reduce chain
+     - ``out_reduce``
+     - 2,179 (1,536 of carry-save sum and carry in four columns, 192 of the summed beat, 192 held for scaling, 112 gathered results, about 150 in the scaler and the tag line)
+     - two full adders in each of three columns, a carry-propagate add
+     - 10,807
+     - 5.0
+   * - output buffer
+     - ``output_fifo``
+     - 2,219 (16 rows of 129 bits, the 128-bit output register, 27 of pointers and flags)
+     - a 16-way read mux
+     - 4,174
+     - 1.9
+   * - rest
+     - ``query_bcast`` 4,849, ``evict_ctrl`` 1,509, ``fill_route`` 1,495, ``softmax_global`` 1,267, ``cand_merge`` 936, ``pass_seq`` 648, ``cfg_ring`` 433, reset synchronizers and ties 15
+     - 3,423, most of them pipeline registers along the spine
+     - a flop and its inverter, with some arithmetic
+     - 11,152
+     - 3.3
+   * - spine
+     -
+     - 9,075
+     -
+     - 38,968 (first estimate 18,000)
+     - 4.3
+
+The list ranks each of its 32 entries against both candidates of a cycle,
+64 compares of a 25-bit key (the score and the slice), and each entry then
+takes one of four values. An entry bit thus carries one and a half compare
+bits, a four-input insertion mux and a leg of the read mux, and the
+candidates and the insertion selects need buffers to reach 32 entries and
+33 bits (1,782 buffers in the unit). That is about 12 cells an entry bit.
+
+The reduce chain adds the beats of the eight slices as they pass west. In
+carry-save form that is three columns of 192 bits with two full adders a bit,
+1,152 full adders in all (the unit has 2,859 XOR and XNOR cells and 779
+majority cells). Each column registers its sum and its carry. Eight
+24-bit adds settle the sum, and one scaler serves the eight lanes in turn,
+four steps a lane.
+
+The output buffer holds a whole output message of 16 beats, each with its
+last flag, so that a query's results can wait under back-pressure while the
+next query runs. Its only logic is the read mux, about one cell for each
+stored bit.
+
+The rest carries the broadcast, the fill writes and the candidates along
+the spine, one register a column. A plain register bit costs two cells,
+because the flop that synthesis maps to (``DFFHQNx1``) has only an inverted
+output (``fill_route`` has 719 flops and 716 inverters). The margin sum, the
+histogram merge and quotas, the reciprocal and the sequencer make up the
+remainder.
+
 Query sequence
 --------------
 
@@ -433,16 +510,22 @@ standard cells at the workload's activity.
      - 0.288 um pairs every 4.32 um
    * - M7
      - none
-     - 0.544 um every 5.4 um, joined to the slices' M6 pins
+     - 0.544 um pairs every 2.7 um, joined to the slices' M6 pins
    * - M8, M9
      - none
-     - 1.6 um every 10.8 um, M9 the chip's supply pins
+     - 2.0 um pairs every 10.8 um, M9 the chip's supply pins
 
 A token table draws about as much current as a key macro from a twelfth of
 its area, so it has a grid of its own with an M5 pair every 1.08 um. With
 only the core grid's three pairs over it, a table dropped 1.58% in run
 ``slice-8-routed``, and with its own grid the whole slice drops 0.63% in run
 ``slice-8-final``.
+
+The top first had M7 pairs every 5.4 um and 1.6 um M8 and M9, and dropped
+1.37% inside the middle slices (run ``top-eco2``). M7 is already at its
+widest and carries little signal wire, so it got twice the straps, and M8
+and M9 went to their widest 2.0 um. The top then drops 0.886% (run
+``top-g``).
 
 Test and scan
 -------------
