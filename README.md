@@ -83,8 +83,11 @@ It runs the model's tests, `signoff run --only lock,design,bench,mutants` and
 reset check, the slice's synthesis and flow through placement and its views,
 `signoff run --early` on the placed slice and on the synthesized top, the
 floorplan and cell mix checks on the placed slice, the scan shift of the
-placed slice, and the broken-input tests of the own checks. It takes about
-27 minutes and ends with a line `ci: N passed, N failed`.
+placed slice, and the broken-input tests of the own checks. The top's
+function runs take 7 cores while the slice's flow takes the other 8, and
+the steps that read the placed slice then share those. It ends with a line
+`ci: N passed, N failed`, in which a step that did not end counts as
+failed, and took 1,201 s in a clean clone with other jobs on the machine.
 
 The whole flow runs stage by stage, each stage with its own target and
 database under `build/`:
@@ -173,21 +176,22 @@ Both levels pass their full sign-off runs and every own check (runs
   gates' tree of few long nets came out 17.6 ps slower once routed than
   estimated (run `top-c`). The margin cost 909 hold buffers; the tree
   itself was not rebuilt with shorter nets.
-- The slice's mutant draw stands exactly at its floor: the slice's own
-  bench, its design bench since run `slice-bench`, catches 26 of 30 and
-  17 of 20, and a release run counts no other bench. The top's bench
-  reaches the slice only through the spine and caught 25 alone. The four
-  survivors cannot show at the slice's ports. A stuck `late_step[0]`
-  repeats a token-table read whose result is no longer used. An inverted
-  stage clock in the exponent unit needs two list entries one cycle
-  apart, and list entries come 8 cycles apart with no command during a
-  list. The query half and the key half swap together when `half_q` is
-  inverted, so a token's sum is unchanged. Verilator drops the index bit
-  that the constant mutant adds beyond the 128-bit word. The control
-  survivors are a `qualify_q` load whose early read is unchanged over a
-  token's eight words, the exponent pipeline's lost reset, which empties
-  before any command may come, and an `importance_slot` load whose
-  `fetch_slot` changes only at the next entry (it would show at 16 lanes).
+- The slice's mutant draw stands exactly at its floor: its own bench
+  catches 26 of 30 and 17 of 20, and the top's bench 26 of 30 and 18 of
+  20. None of the 13 survivors can show at the ports of its level. Four
+  change nothing that a pass or list reads (a repeated token-table read, a
+  `qualify_q` that reloads the same decision, the query and key halves
+  swapped together, and a pass-span measurement armed in the idle cycle
+  before the pass). Two need entries closer than 8 cycles apart (the
+  exponent's stage 2 clock and the `importance_slot` load), and two need
+  two candidates in one cycle (the list's second-candidate paths), which
+  happen only at 16 lanes. The exponent's stage valids drain before any
+  command may follow a reset, a fill write that escapes the column reset
+  is dropped by the slice's own reset, and slice 6's bin 13 never counts a
+  token, since no histogram at the top sees an importance above 767.
+  `scan_en` matters at the value gate only outside every defined mode, and
+  Verilator returns the in-range bits for the query select that the
+  constant mutant pushes past the 128-bit word.
 - The slice bench's run `halve_order` fails by design (review row P6).
 - The revision B trial is routed and extracted (run `revb-wide-routed`),
   but the changed slice has no GDS, LVS or sign-off run.
