@@ -39,8 +39,10 @@ check-flat-timing-test:
 	bash scripts/test_flat_timing.sh full
 
 # Cell mix of each level, and the check's own broken copies of the placed slice
-.PHONY: check-cells check-cells-slice check-cells-top check-cells-test
-HELP_TARGETS += check-cells check-cells-slice check-cells-top check-cells-test
+# Only free spares count towards the spare share and reach, so the check
+# also shows what an ECO leaves.
+.PHONY: check-cells check-cells-slice check-cells-top check-cells-revision-b check-cells-test
+HELP_TARGETS += check-cells check-cells-slice check-cells-top check-cells-revision-b check-cells-test
 CHECK_CELLS_SLICE_DB ?= build/token_slice/final.odb
 CHECK_CELLS_TOP_DB ?= build/mismi_sae/6_final.odb
 
@@ -51,6 +53,14 @@ check-cells-slice:
 
 check-cells-top:
 	CHECK_DB=$(CHECK_CELLS_TOP_DB) openroad -exit -no_init -no_splash -threads 1 scripts/check_cells.tcl
+
+# Revision B slice
+# Not part of check-cells. It reads what token_slice-revision-b wrote at the
+# same REVB_BUILD, or CHECK_CELLS_REVB_DB, and fails while there is none.
+CHECK_CELLS_REVB_DB ?= $(REVB_BUILD)/revision_b.odb
+
+check-cells-revision-b:
+	CHECK_DB=$(CHECK_CELLS_REVB_DB) openroad -exit -no_init -no_splash -threads 1 scripts/check_cells.tcl
 
 check-cells-test:
 	bash scripts/test_check_cells.sh build/token_slice/10_place.odb
@@ -118,3 +128,23 @@ $(SIGNOFF_RESULTS)/%.result:
 	  if [ $$result = PASS ] && tail -1 $(@D)/$*.log | grep -q '^SIGNOFF OPEN'; then result=OPEN; fi; \
 	  printf '%-23s %-6s %5d s  %s\n' $* $$result $$(( $$(date +%s) - start )) "$$(tail -1 $(@D)/$*.log)" > $@; \
 	  cat $@
+
+# Base-layer XOR of a metal-only revision: every layer below M1 of revision B
+# must match revision A. Both GDS and the top cell must be given, for example
+# XOR_GDS_A=build/token_slice/final.gds XOR_GDS_B=<revision B GDS> XOR_TOP=token_slice
+.PHONY: check-xor check-xor-test
+HELP_TARGETS += check-xor check-xor-test
+XOR_GDS_A ?=
+XOR_GDS_B ?=
+XOR_TOP ?=
+XOR_THREADS ?= 2
+XOR_TEST_DIR ?= build/own_checks/xor_base_test
+
+check-xor:
+	@test -n '$(and $(XOR_GDS_A),$(XOR_GDS_B),$(XOR_TOP))' || \
+	  { echo "check-xor: give XOR_GDS_A, XOR_GDS_B and XOR_TOP (now '$(XOR_GDS_A)', '$(XOR_GDS_B)', '$(XOR_TOP)')"; exit 1; }
+	$(PYTHON_EXE) scripts/xor_base.py '$(XOR_GDS_A)' '$(XOR_GDS_B)' '$(XOR_TOP)' --threads $(XOR_THREADS)
+
+# Passes only when the slice and a metal-only copy pass and every broken copy fails
+check-xor-test:
+	PYTHON_EXE=$(PYTHON_EXE) bash scripts/test_xor_base.sh $(XOR_TEST_DIR) build/token_slice/final.gds $(XOR_THREADS)
