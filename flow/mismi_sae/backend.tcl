@@ -130,3 +130,35 @@ proc write_skew_report {file} {
   report_clock_skew -include_internal_latency
   sta::redirect_file_end
 }
+
+# Slice clock trunk
+# Its nets run up to 300 um along the spine. With the layer range of every
+# tree net, the west leg came out on M2 to M4 and the east on M6, and the
+# slices' clock pins lay 65 ps apart at FF once routed (run top-e). The
+# trunk is routed again alone, with M6 and M7 for its buffers' nets, and the
+# detailed router follows the guides it leaves. The router keeps only these
+# nets from then on, so this is a session's last global route.
+proc route_slice_trunk {summary} {
+  global min_routing_layer max_routing_layer
+  set block [ord::get_db_block]
+  set trunk_nets {}
+  foreach net [$block getNets] {
+    if {[string match slice_clk_*_net [$net getName]]} { lappend trunk_nets [$net getName] }
+  }
+  if {![llength $trunk_nets]} { error "no slice clock trunk nets" }
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-$max_routing_layer
+  set_nets_to_route $trunk_nets
+  global_route
+  set lines {}
+  foreach name $trunk_nets {
+    set lengths {}
+    foreach guide [[$block findNet $name] getGuides] {
+      set box [$guide getBox]
+      set length [expr {max([$box dx], [$box dy]) / double([$block getDbUnitsPerMicron])}]
+      if {$length >= 1.0} { dict incr lengths [[$guide getLayer] getName] [expr {round($length)}] }
+    }
+    lappend lines "trunk $name guides (um): $lengths"
+  }
+  report_lines $lines $summary
+}
+

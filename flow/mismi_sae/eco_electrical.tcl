@@ -283,6 +283,7 @@ foreach net $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
+route_slice_trunk $summary
 
 # ECO_ROUTE=0 stops here, for a look at the choice of spares
 if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} { exit }

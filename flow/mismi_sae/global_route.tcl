@@ -101,4 +101,7 @@ report_clock_balance $summary
 write_skew_report $build/reports/global_route_skew.txt
 report_checks -path_delay max -scenes SS -group_path_count 5 > $build/reports/global_route_setup.txt
 report_checks -path_delay min -scenes FF -group_path_count 5 > $build/reports/global_route_hold.txt
+# Slice clock trunk on M6 and M7, as the stage's last global route
+route_slice_trunk $summary
+
 save_top_stage 5_1_global_route
