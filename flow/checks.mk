@@ -76,58 +76,15 @@ check-ir-test:
 	bash scripts/test_check_ir.sh
 
 # Full sign-off
-# Both levels are built to GDS at the thread counts that their flows pin,
-# and a failed build stops the run. Every check then runs to its end, in order, because the
-# top's levels check and check_ir read the slice's run. Each check leaves a
-# result line, and the table of them ends the run.
+# scripts/release.sh builds both levels from the committed files, runs each
+# level's sign-off run with --release and every own check, side by side
+# within the machine's cores and memory, and ends with a table of the jobs
+# and the flows' stage times.
 .PHONY: signoff
 HELP_TARGETS += signoff
-SIGNOFF_THREADS := 8
-SIGNOFF_RESULTS := build/own_checks/signoff
-SIGNOFF_BUILD = $(MAKE)
-
-SIGNOFF_CHECKS := signoff.token_slice signoff.mismi_sae flat_timing clock_skew cells.token_slice cells.mismi_sae \
-  ir floorplan.token_slice floorplan.mismi_sae scan_shift.token_slice scan_shift.mismi_sae reset_x
-SIGNOFF_RUN_signoff.token_slice := signoff run signoff/token_slice.toml -j $(SIGNOFF_THREADS) --out build/signoff/token_slice
-SIGNOFF_RUN_signoff.mismi_sae := signoff run signoff/mismi_sae.toml -j $(SIGNOFF_THREADS) --out build/signoff/mismi_sae
-SIGNOFF_RUN_flat_timing := bash scripts/flat_timing.sh timing
-SIGNOFF_RUN_clock_skew := bash scripts/flat_timing.sh skew
-SIGNOFF_RUN_cells.token_slice := env CHECK_DB=build/token_slice/final.odb openroad -exit -no_init -no_splash -threads 1 scripts/check_cells.tcl
-SIGNOFF_RUN_cells.mismi_sae := env CHECK_DB=build/mismi_sae/6_final.odb openroad -exit -no_init -no_splash -threads 1 scripts/check_cells.tcl
-SIGNOFF_RUN_ir := python3 scripts/check_ir.py build/signoff/token_slice/report.json build/signoff/mismi_sae/report.json
-# The plan's utilization is that of the placed design, before the clock
-# tree and the repairs, so the floorplan check reads the placed databases
-SIGNOFF_RUN_floorplan.token_slice := env CHECK_DB=build/token_slice/10_place.odb CHECK_SETTINGS=flow/token_slice/setup.tcl \
-  openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
-SIGNOFF_RUN_floorplan.mismi_sae := env CHECK_DB=build/mismi_sae/3_place.odb CHECK_SETTINGS=flow/mismi_sae/settings.tcl \
-  openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
-SIGNOFF_RUN_scan_shift.token_slice := env SCAN_SHIFT_SLICE_DB=build/token_slice/final.odb bash scripts/scan_shift.sh check slice
-SIGNOFF_RUN_scan_shift.mismi_sae := env SCAN_SHIFT_SLICE_DB=build/token_slice/final.odb \
-  SCAN_SHIFT_TOP_DB=build/mismi_sae/6_final.odb bash scripts/scan_shift.sh check top
-SIGNOFF_RUN_reset_x := bash scripts/reset_x.sh check
 
 signoff:
-	$(SIGNOFF_BUILD) token_slice-gds token_slice-views
-	$(SIGNOFF_BUILD) mismi_sae-gds
-	rm -rf $(SIGNOFF_RESULTS)
-	$(MAKE) -j1 $(SIGNOFF_CHECKS:%=$(SIGNOFF_RESULTS)/%.result)
-	@echo "check                   result   time  last line of its log in $(SIGNOFF_RESULTS)"
-	@cat $(SIGNOFF_CHECKS:%=$(SIGNOFF_RESULTS)/%.result)
-	@passed=$$(cat $(SIGNOFF_CHECKS:%=$(SIGNOFF_RESULTS)/%.result) | awk '$$2 == "PASS"' | wc -l); \
-	  echo "signoff: $$passed of $(words $(SIGNOFF_CHECKS)) checks passed"; \
-	  [ "$$passed" -eq $(words $(SIGNOFF_CHECKS)) ]
-
-# A check's result line: its name, PASS or FAIL by exit code, its time and
-# its log's last line. A sign-off run that ends OPEN exits 0 but is no pass.
-$(SIGNOFF_RESULTS)/%.result:
-	@mkdir -p $(@D)
-	@test -n '$(SIGNOFF_RUN_$*)' || { echo "no command for check $*"; exit 1; }
-	@echo "running $*"
-	@start=$$(date +%s); \
-	  if $(SIGNOFF_RUN_$*) > $(@D)/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
-	  if [ $$result = PASS ] && tail -1 $(@D)/$*.log | grep -q '^SIGNOFF OPEN'; then result=OPEN; fi; \
-	  printf '%-23s %-6s %5d s  %s\n' $* $$result $$(( $$(date +%s) - start )) "$$(tail -1 $(@D)/$*.log)" > $@; \
-	  cat $@
+	bash scripts/release.sh
 
 # Base-layer XOR of a metal-only revision: every layer below M1 of revision B
 # must match revision A. Both GDS and the top cell must be given, for example
