@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Checks the revision B netlist of the token slice against the arithmetic.
+"""Checks a revision B netlist of the token slice against the arithmetic.
 
 We cut both netlists at every register and port, give each register a random
 value, and evaluate every register input and output port with the kit's
 cell functions, many vectors at once in the bits of Python integers. The
-changed registers must follow revision B, and every other register and port
-must see the same function as before.
+registers of the changes checked must follow revision B, and every other
+register and port must see the same function as before. Both netlists must
+hold the same instances of the same cells.
 """
 
 import argparse
@@ -198,19 +199,34 @@ def bit(word, index):
     return (word >> index) & 1
 
 
-def compare(before, after, rounds, width, seed):
+def cell_changes(before, after):
+    """Instances added, removed or of another cell, and spares connected differently."""
+    changed = set(before.instances) ^ set(after.instances)
+    changed |= {name for name in set(before.instances) & set(after.instances)
+                if before.instances[name][0] != after.instances[name][0]}
+    rewired = {name for name in set(before.instances) & set(after.instances)
+               if before.instances[name][1] != after.instances[name][1]}
+    return changed, {name for name in rewired if plain(name).startswith("spare_")}, \
+        {name for name in rewired if not plain(name).startswith("spare_")}
+
+
+def compare(before, after, changes, rounds, width, seed):
     """Mismatch counts by check, and the changed registers that differ from before."""
     random.seed(seed)
     ones = (1 << width) - 1
 
     # The rounding flop is the spare whose D the ECO drives
-    round_flop = [name for name in after.registers
-                  if name.startswith("spare_") and after.pin_net(name, "D") == "eco_b_round_bit"]
-    if len(round_flop) != 1:
-        return {"no single rounding flop": 1}, set(), set(), 0
-    round_flop = round_flop[0]
-    changed = {f"exponent/mantissa[{i}]" for i in range(10)} | {
-        "importance/swept_live_even", "importance/swept_live_odd", round_flop}
+    changed = set()
+    round_flop = None
+    if "rounding" in changes:
+        round_flop = [name for name in after.registers
+                      if name.startswith("spare_") and after.pin_net(name, "D") == "eco_b_round_bit"]
+        if len(round_flop) != 1:
+            return {"no single rounding flop": 1}, set(), set(), 0
+        round_flop = round_flop[0]
+        changed |= {f"exponent/mantissa[{i}]" for i in range(10)} | {round_flop}
+    if "spared" in changes:
+        changed |= {"importance/swept_live_even", "importance/swept_live_odd"}
     if set(before.registers) != set(after.registers):
         return {"registers differ": 1}, set(), changed, 0
     registers = sorted(before.registers)
@@ -226,7 +242,8 @@ def compare(before, after, rounds, width, seed):
             state[f"cmd_arg_q[{22 + k}]"] = sum(bit(v, k) << v for v in range(width))
         for k in range(8):
             state[f"exponent/fraction[{k}]"] = sum(bit(v, k) << v for v in range(width))
-        state[round_flop] = sum(bit(v, 8) << v for v in range(width))
+        if round_flop:
+            state[round_flop] = sum(bit(v, 8) << v for v in range(width))
         # Slice 0 in the even vectors, so that the spared slots come up
         for k in range(3):
             state[f"slice[{k}]"] &= int("10" * (width // 2), 2)
@@ -246,39 +263,44 @@ def compare(before, after, rounds, width, seed):
                 failures[label] = failures.get(label, 0) + bin(wrong).count("1")
 
         # Rounding bit r = {scaled, 9'b0}[exp_shift]
-        round_bit = 0
-        for v in range(width):
-            shift = v % 32
-            if shift >= 9 and bit(state[f"exponent/scaled[{shift - 9}]"], v):
-                round_bit |= 1 << v
-        check("rounding flop D", value_after(after.pin_net(round_flop, "D")), round_bit)
+        if round_flop:
+            round_bit = 0
+            for v in range(width):
+                shift = v % 32
+                if shift >= 9 and bit(state[f"exponent/scaled[{shift - 9}]"], v):
+                    round_bit |= 1 << v
+            check("rounding flop D", value_after(after.pin_net(round_flop, "D")), round_bit)
 
         # Mantissa: {01, ~f} + !r, with r in the rounding flop
-        for i in range(10):
-            want = 0
-            for v in range(width):
-                fraction = sum(bit(state[f"exponent/fraction[{k}]"], v) << k for k in range(8))
-                rounding = bit(state[round_flop], v)
-                mantissa = ((1 << 8) + (~fraction & 255) + (1 - rounding)) & 1023
-                want |= bit(mantissa, i) << v
-            check(f"mantissa[{i}] D", value_after(after.pin_net(f"exponent/mantissa[{i}]", "D")), want)
+        if round_flop:
+            for i in range(10):
+                want = 0
+                for v in range(width):
+                    fraction = sum(bit(state[f"exponent/fraction[{k}]"], v) << k for k in range(8))
+                    rounding = bit(state[round_flop], v)
+                    mantissa = ((1 << 8) + (~fraction & 255) + (1 - rounding)) & 1023
+                    want |= bit(mantissa, i) << v
+                check(f"mantissa[{i}] D", value_after(after.pin_net(f"exponent/mantissa[{i}]", "D")), want)
 
         # Live bits: live[{sweep_entry, b}] unless slice 0 and sweep_entry < 2
-        entry = [value_after(after.pin_net(f"importance/swept_entry[{k}]", "D")) for k in range(6)]
-        spared = ones
-        for k in range(3):
-            spared &= ~state[f"slice[{k}]"]
-        for k in range(1, 6):
-            spared &= ~entry[k]
-        spared &= ones
-        spared_hits += bin(spared).count("1")
-        for side, parity in (("even", 0), ("odd", 1)):
-            selected = 0
-            for v in range(width):
-                index = sum(bit(entry[k], v) << k for k in range(6)) * 2 + parity
-                selected |= bit(state[f"importance/live[{index}]"], v) << v
-            check(f"live_{side} before", value_before(before.pin_net(f"importance/swept_live_{side}", "D")), selected)
-            check(f"live_{side} D", value_after(after.pin_net(f"importance/swept_live_{side}", "D")), selected & ~spared)
+        if "spared" in changes:
+            entry = [value_after(after.pin_net(f"importance/swept_entry[{k}]", "D")) for k in range(6)]
+            spared = ones
+            for k in range(3):
+                spared &= ~state[f"slice[{k}]"]
+            for k in range(1, 6):
+                spared &= ~entry[k]
+            spared &= ones
+            spared_hits += bin(spared).count("1")
+            for side, parity in (("even", 0), ("odd", 1)):
+                selected = 0
+                for v in range(width):
+                    index = sum(bit(entry[k], v) << k for k in range(6)) * 2 + parity
+                    selected |= bit(state[f"importance/live[{index}]"], v) << v
+                check(f"live_{side} before", value_before(before.pin_net(f"importance/swept_live_{side}", "D")),
+                      selected)
+                check(f"live_{side} D", value_after(after.pin_net(f"importance/swept_live_{side}", "D")),
+                      selected & ~spared)
 
         # Every other register and output port as before
         for name in registers:
@@ -299,9 +321,9 @@ def passes(failures, differing, changed):
 
 # Broken copies for --test, each a pin of one gate moved to another net
 BREAKS = {
-    "shifter taps swapped": ("eco_b_level4_16", {"A2": "B2", "B2": "A2"}),
-    "slice term lost": ("eco_b_live_odd", {"B2": "A2"}),
-    "round polarity": ("eco_b_mantissa3", {"A1": "B1"}),
+    "shifter taps swapped": ("rounding", "eco_b_level4_16", {"A2": "B2", "B2": "A2"}),
+    "round polarity": ("rounding", "eco_b_mantissa3", {"A1": "B1"}),
+    "slice term lost": ("spared", "eco_b_live_odd", {"B2": "A2"}),
 }
 
 
@@ -323,6 +345,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--before", required=True, help="netlist of the routed slice")
     parser.add_argument("--after", required=True, help="netlist after the ECO")
+    parser.add_argument("--changes", nargs="+", choices=("rounding", "spared"), default=["rounding", "spared"],
+                        help="changes between the two netlists")
     parser.add_argument("--libs", required=True, help="the kit's NLDM folder")
     parser.add_argument("--rounds", type=int, default=8)
     parser.add_argument("--width", type=int, default=4096, help="vectors a round")
@@ -334,16 +358,21 @@ def main():
     before = Netlist(args.before, functions)
     after = Netlist(args.after, functions)
 
-    failures, differing, changed, hits = compare(before, after, args.rounds, args.width, args.seed)
+    cells, spares, others = cell_changes(before, after)
+    print(f"changes {' '.join(args.changes)}: {len(cells)} instances added, removed or of another cell, "
+          f"{len(spares)} spare cells and {len(others)} other instances connected differently")
+    failures, differing, changed, hits = compare(before, after, args.changes, args.rounds, args.width, args.seed)
     print(f"{args.rounds * args.width} vectors, {len(before.registers)} registers, {hits} with a spared slot")
     print(f"changed registers whose D differs from before: {len(differing)} of {len(changed)}")
     for label, count in sorted(failures.items()):
         print(f"mismatch {label}: {count} vector bits")
-    ok = passes(failures, differing, changed)
+    ok = passes(failures, differing, changed) and not cells
 
     if args.test:
-        for label, (output, moves) in BREAKS.items():
-            result = compare(before, broken(after, output, moves), 1, args.width, args.seed)
+        for label, (change, output, moves) in BREAKS.items():
+            if change not in args.changes:
+                continue
+            result = compare(before, broken(after, output, moves), args.changes, 1, args.width, args.seed)
             caught = not passes(*result[:3])
             print(f"broken copy, {label}: {'caught' if caught else 'NOT caught'} ({', '.join(sorted(result[0])) or 'no mismatch'})")
             ok = ok and caught

@@ -1,4 +1,4 @@
-# Revision B on the routed token slice, in spare cells and wires only
+# One revision B change on the routed token slice, in spare cells and wires only
 source $::env(TS_FLOW)/setup.tcl
 source $::env(TS_FLOW)/backend.tcl
 source $::env(FLOW_COMMON)/report.tcl
@@ -7,13 +7,14 @@ set ::clock_tree_built 1
 open_stage
 set block [ord::get_db_block]
 set out [file rootname $::env(STAGE_OUT)]
-set summary $::env(REPORTS)/revision_b.txt
+set change $::env(CHANGE)
+set summary $::env(REPORTS)/$change.txt
 file delete $summary
 
 # Changed paths
-# The endpoints are the registers whose D the patch changes, the E3
-# registers beside the new rounding flop, and the rounding flop once it is
-# wired. Each group reports its worst setup slack at ss and hold at ss and ff.
+# The gate list names the endpoint groups, and the new flops join them once
+# they are wired. Each group reports its worst setup slack at ss and hold at
+# ss and ff.
 proc sta_cell {inst} {
   set name [string map {\\ {}} [$inst getName]]
   foreach cell [get_cells -quiet [string map {[ ? ] ?} $name]] {
@@ -49,13 +50,14 @@ set registers [register_index $block]
 proc registers_named {pattern} {
   global registers
   set insts {}
-  dict for {name inst} $registers { if {[regexp "^$pattern\$" $name]} { lappend insts $inst } }
+  dict for {name inst} $registers { if {[regexp "^($pattern)\$" $name]} { lappend insts $inst } }
+  if {![llength $insts]} { error "no register matches $pattern" }
   return $insts
 }
-set groups [dict create \
-  "E4 mantissa" [registers_named {exponent/mantissa\[\d+\]}] \
-  "E3 registers" [registers_named {exponent/(fraction|integer_part)\[\d+\]|exponent/vanishes}] \
-  "swept live bits" [registers_named {importance/swept_live_(even|odd)}]]
+set list [read_gate_list $::env(GATES)]
+set gates [dict get $list gates]
+set groups {}
+dict for {group pattern} [dict get $list endpoints] { dict set groups $group [registers_named $pattern] }
 
 # Before, on the routed database's own parasitics
 # The port budgets follow the extracted tree, so the constraints are read
@@ -65,13 +67,17 @@ read_sdc $::env(FUNC_SDC)
 report_changed_paths "before, [file tail $::env(STAGE_IN)], extracted" $groups $summary
 
 # Spares
-read_taps $::env(TAPS)
-set list [read_gate_list $::env(GATES)]
-set gates [dict get $list gates]
+if {[info exists ::env(TAPS)]} { read_taps $::env(TAPS) }
 set free_before [free_spares $block]
-lassign [pick_spares $gates [dict get $list moves] $registers $free_before] picks free_after
+set allowed [spares_outside $free_before [dict get $list avoid]]
+set picks [lindex [pick_spares $gates [dict get $list moves] $registers $allowed] 0]
+set used [lmap pick [dict values $picks] {lindex $pick 0}]
+set free_after {}
+dict for {type insts} $free_before {
+  dict set free_after $type [lmap inst $insts {expr {$inst in $used ? [continue] : $inst}}]
+}
 
-set picked [open $::env(REPORTS)/revision_b_spares.txt w]
+set picked [open $::env(REPORTS)/${change}_spares.txt w]
 foreach gate $gates {
   lassign $gate type name pins
   lassign [dict get $picks $name] inst distance
@@ -84,15 +90,17 @@ close $picked
 # Rewiring and incremental routing
 # Every net whose pins changed loses its wire, the tie nets of the used
 # spares included, and is routed again. Nothing is placed or resized.
-# Detailed routing visits every net of the slice, which takes about two
-# hours on two threads, so DETAILED_ROUTE=0 stops at the global route for a
-# first look, with before and after both on global-route parasitics.
+# The detailed route takes about 40 minutes on four threads, and it also
+# reroutes untouched neighbours while it clears its markers. DETAILED_ROUTE=0
+# stops at the global route for a first look, with before and after both on
+# global-route parasitics.
 set detailed [expr {![info exists ::env(DETAILED_ROUTE)] || $::env(DETAILED_ROUTE)}]
 global_route -start_incremental
 if {!$detailed} {
   estimate_parasitics -global_routing
   report_changed_paths "before, [file tail $::env(STAGE_IN)], global route" $groups $summary
 }
+set cells_before [cell_places $block]
 set touched [apply_gate_list $block $list $picks $registers]
 
 # Nets that stopped the detailed router
@@ -121,9 +129,18 @@ foreach net $touched {
 global_route -end_incremental
 
 if {$detailed} {
-  detailed_route -verbose 1 -output_drc $::env(REPORTS)/revision_b_drc.rpt
-  check_antennas -report_file $::env(REPORTS)/revision_b_antennas.txt
+  detailed_route -verbose 1 -output_drc $::env(REPORTS)/${change}_drc.rpt
+  check_antennas -report_file $::env(REPORTS)/${change}_antennas.txt
 }
+
+# Metal only
+# Every instance must keep its master, place and orientation.
+set cells_after [cell_places $block]
+set cells_changed [expr {[llength [dict keys $cells_before]] != [llength [dict keys $cells_after]]}]
+dict for {name place} $cells_before {
+  if {![dict exists $cells_after $name] || [dict get $cells_after $name] ne $place} { incr cells_changed }
+}
+if {$cells_changed} { error "$cells_changed instances added, removed, moved or resized" }
 
 # Outputs, ahead of extraction, as in the final stage
 write_db $out.odb.new
@@ -143,24 +160,31 @@ if {$detailed} {
 }
 read_sdc $::env(FUNC_SDC)
 
+set flops {}
 foreach gate $gates {
-  if {[lindex $gate 0] eq "sdfh"} { set round [lindex [dict get $picks [lindex $gate 1]] 0] }
+  if {[lindex $gate 0] eq "sdfh"} { lappend flops [lindex [dict get $picks [lindex $gate 1]] 0] }
 }
-dict set groups "rounding flop" [list $round]
+if {[llength $flops]} { dict set groups "new flops" $flops }
 report_changed_paths "after, [file tail $out.odb], $parasitics" $groups $summary
 
 set drc_count "not routed in detail"
 if {$detailed} {
-  set drc_file [open $::env(REPORTS)/revision_b_drc.rpt]
+  set drc_file [open $::env(REPORTS)/${change}_drc.rpt]
   set drc_count [regexp -all -line {^\s*violation type} [read $drc_file]]
   close $drc_file
 }
-report_lines [list "nets rerouted    [llength $touched]" "route violations $drc_count"] $summary
+report_lines [list "gates            [llength $gates]" "nets rerouted    [llength $touched]" \
+  "route violations $drc_count" "cells changed    $cells_changed"] $summary
 report_lines [spare_summary $gates $picks $free_before $free_after] $summary
 
-report_checks -path_delay max -to [get_pins -of_objects [sta_cell $round] -filter "lib_pin_name == D"] \
-  -scenes ss -fields {fanout cap slew} > $::env(REPORTS)/revision_b_round.txt
-report_checks -path_delay max -to [get_pins -of_objects [sta_cell [register_inst $registers exponent/mantissa\[1\]]] \
-  -filter "lib_pin_name == D"] -scenes ss -fields {fanout cap slew} > $::env(REPORTS)/revision_b_mantissa.txt
+# Worst setup path into each group
+set paths $::env(REPORTS)/${change}_paths.txt
+file delete $paths
+dict for {group insts} $groups {
+  set pins {}
+  foreach inst $insts { lappend pins [get_pins -of_objects [sta_cell $inst] -filter "lib_pin_name == D"] }
+  report_lines [list "" $group] $paths
+  report_checks -path_delay max -to $pins -scenes ss -fields {fanout cap slew} >> $paths
+}
 
 file rename -force $out.odb.new $out.odb

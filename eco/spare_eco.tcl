@@ -35,15 +35,27 @@ proc tap_net {name} {
 }
 
 # Gate list
-# Returns a dict with the gates in file order (type, name, pins) and the
-# register pins to move.
+# Returns a dict with the gates in file order (type, name, pins), the
+# register pins to move, the endpoint groups to report and the spare
+# clusters that the gates must not take.
 proc read_gate_list {path} {
   set file [open $path]
   set gates {}
   set moves {}
+  set endpoints {}
+  set avoid {}
   foreach line [split [read $file] \n] {
     set line [string trim [regsub {#.*} $line {}]]
     if {$line eq ""} continue
+    if {[lindex $line 0] eq "endpoints"} {
+      lassign $line keyword group pattern
+      dict set endpoints $group $pattern
+      continue
+    }
+    if {[lindex $line 0] eq "avoid"} {
+      lappend avoid {*}[lrange $line 1 end]
+      continue
+    }
     set words [regexp -all -inline {\S+} $line]
     set pins {}
     foreach pair [lrange $words 2 end] {
@@ -57,7 +69,7 @@ proc read_gate_list {path} {
     }
   }
   close $file
-  return [dict create gates $gates moves $moves]
+  return [dict create gates $gates moves $moves endpoints $endpoints avoid $avoid]
 }
 
 # Registers by their RTL name, without escapes and the mapper's suffix
@@ -112,6 +124,20 @@ proc free_spares {block} {
     if {!$used} { dict lappend free $type $inst }
   }
   return $free
+}
+
+# Free spares outside the given clusters
+proc spares_outside {free clusters} {
+  set kept {}
+  dict for {type insts} $free {
+    set left {}
+    foreach inst $insts {
+      set cluster [regsub {_[a-z0-9]+x[0-9p]+_[0-9]+$} [$inst getName] {}]
+      if {$cluster ni $clusters} { lappend left $inst }
+    }
+    dict set kept $type $left
+  }
+  return $kept
 }
 
 # Target points
@@ -293,4 +319,13 @@ proc spare_summary {gates picks free_before free_after} {
       [llength [dict get $free_before $type]] [llength $left]]
   }
   return $lines
+}
+
+# Master, place and orientation of every instance, by name
+proc cell_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
 }

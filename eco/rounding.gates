@@ -1,11 +1,12 @@
-# Revision B in spare cells of the token slice
+# Rounding of the exponent's fraction, in spare cells of the token slice
 #
 # One line a gate: spare type, gate name, then PIN=SIGNAL for each input
 # that leaves the tie net (an AO22 with B1 and B2 left tied is an AND). A
 # signal is another gate's name, qn:REGISTER (the net on that register's
 # QN), d:REGISTER (the net on its D pin before any change) or tap:NAME.
 # Every register keeps its true value on D, so QN is its complement.
-# "reconnect REGISTER PIN=SIGNAL" moves a register's pin to a gate output.
+# "reconnect REGISTER PIN=SIGNAL" moves a register's pin to a gate output,
+# and "endpoints GROUP PATTERN" names registers whose timing is reported.
 
 # Rounding bit r = {scaled, 9'b0}[exp_shift]
 # The E3 shifter applies exp_shift[0] first, so after its third level it
@@ -19,9 +20,8 @@ ao22  level4_16   A1=tap:shift3 A2=tap:stage2_24 B1=tap:shift3_n B2=tap:stage2_1
 ao22  round_bit   A1=tap:shift4 A2=level4_16 B1=tap:shift4_n B2=level4_0
 
 # Rounding register
-# The spare flop runs on core_clk rather than stage_clk[3]. It is read only
-# by E4, which loads exactly one cycle after E3, so it then holds the same
-# bit as a gated copy would, and the clock tree stays as routed.
+# The spare flop stays on its core_clk leaf, as the RTL's round register is
+# on clk, so the clock tree keeps its routing.
 sdfh  round_n     D=round_bit
 inv   round       A=round_n
 
@@ -50,17 +50,11 @@ reconnect exponent/mantissa[7] D=mantissa7
 reconnect exponent/mantissa[8] D=mantissa8
 reconnect exponent/mantissa[9] D=mantissa9
 
-# Spared slots, slice 0 and sweep_entry < 2
-# A token is kept live for counting unless slice and sweep_entry[5:1] are
-# all zero. The slice register's QN gives its complement.
-nor2  entry_12    A=d:importance/swept_entry[1] B=d:importance/swept_entry[2]
-nor2  entry_34    A=d:importance/swept_entry[3] B=d:importance/swept_entry[4]
-nand2 entry_any   A=entry_12 B=entry_34
-nand2 slice_01    A=qn:slice[0] B=qn:slice[1]
-nor2  slice_entry A=slice_01 B=d:importance/swept_entry[5]
-nand2 slice_any   A=qn:slice[2] B=slice_entry
-ao22  live_even   A1=d:importance/swept_live_even A2=entry_any B1=d:importance/swept_live_even B2=slice_any
-ao22  live_odd    A1=d:importance/swept_live_odd A2=entry_any B1=d:importance/swept_live_odd B2=slice_any
+# The cluster beside importance_unit is left alone. The shifter taps ran
+# from there beside seq/_0669_, on the slice's worst path (seq/word_step to
+# the fill clock gate of bank 0), and took 5 ps from it.
+avoid spare_importance_50
 
-reconnect importance/swept_live_even D=live_even
-reconnect importance/swept_live_odd D=live_odd
+# The taps load the E3 shifter, so the E3 registers are watched as well
+endpoints "E4 mantissa" {exponent/mantissa\[\d+\]}
+endpoints "E3 registers" {exponent/(fraction|integer_part)\[\d+\]|exponent/vanishes}

@@ -1,4 +1,0 @@
-# Pins whose nets revision B routes again besides the ones it rewires.
-# The detailed router stopped on each with DRT-1231 (no access point) in
-# run revb-wide-gr, on a net that the change does not touch.
-lanes/g_query\[0\].elements\[92\]$_DFF_P_/SI
