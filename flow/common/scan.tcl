@@ -119,41 +119,6 @@ proc serpentine {flops x_min x_max column_um} {
   return $ordered
 }
 
-# Clock gate whose output reaches a flop's clock pin through buffers and
-# inverters, or "" for the ungated clock
-proc clock_gate_of {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { return "" }
-    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
-    if {![is_buffer_or_inverter $driver]} { return "" }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-# Serpentine order of each clock gate's flops in turn, the gates taken in
-# the order in which the plain serpentine first meets them. Two flops behind
-# different gates share only the top of the tree, and the derates of both
-# branches below count against the hold of the link between them. With the
-# plain serpentine, 2,380 of the 2,858 such links in the routed slice took
-# a hold buffer, against 75 of the 1,891 links behind one gate.
-proc order_by_gate {flops x_min x_max column_um} {
-  set groups {}
-  foreach flop [serpentine $flops $x_min $x_max $column_um] {
-    dict lappend groups [clock_gate_of $flop] $flop
-  }
-  set ordered {}
-  dict for {gate members} $groups {
-    lappend ordered {*}[serpentine $members $x_min $x_max $column_um]
-  }
-  return $ordered
-}
-
 # Splits the scan flops at the median x into one chain per port pair and
 # links scan_in -> SI ... QN -> SI ... QN -> scan_out. Writes the order.
 proc stitch_scan_chains {enable_port in_ports out_ports column_um report} {
@@ -170,7 +135,7 @@ proc stitch_scan_chains {enable_port in_ports out_ports column_um report} {
     set members [lmap item [lrange $by_x $first $last] {lindex $item 2}]
     set x_min [lindex $by_x $first 0]
     set x_max [expr {[lindex $by_x $last 0] + 1}]
-    set order [order_by_gate $members $x_min $x_max $column_um]
+    set order [serpentine $members $x_min $x_max $column_um]
 
     set previous [net_of_bterm [lindex $in_ports $chain]]
     foreach flop $order {

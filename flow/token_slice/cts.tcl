@@ -16,8 +16,9 @@ set block [ord::get_db_block]
 set clock_net [[$block findBTerm core_clk] getNet]
 
 # SRAM clock pins
-# They come off core_clk before the tree is built and get a branch of their
-# own below
+# The tree builder puts macros on a tree of their own, which clocks them
+# well ahead of the flops and costs hold buffers on every SRAM input. Their
+# pins come off core_clk here and go onto the register tree below.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -31,70 +32,73 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
+# Leaf nets of the ungated tree, each with its driver's location
+proc register_leaves {net} {
+  set leaves {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        # Dummy loads from the tree builder drive nothing
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend frontier $output }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        incr flops
+      }
+    }
+    if {!$flops} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend leaves [list $net {*}[inst_centre [$iterm getInst]]] }
+    }
+  }
+  return $leaves
+}
+
 proc inst_centre {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc add_clock_buffer {master name input x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block [regsub {buf} $name {}]]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $net
-}
-
-# SRAM branch
-# The SRAMs take their clock from the root, through a buffer beside the
-# root's load nearest them, one buffer at the centre of each bank side and
-# one beside each clock pin. Fed from the register tree, they were clocked
-# 80 ps after the fill registers at ff (217 against 137 ps), and with their
-# 50 ps hold time every write input took four or five hold buffers. From
-# the root they are clocked ahead of the registers, which costs the write
-# paths setup slack that they have to spare (377 ps at ss).
-set core [$block getCoreArea]
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set sides {}
-set sum_x 0
-set sum_y 0
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# that feeds the nearest register leaf. It then sees one buffer and a short
+# wire after that net, as the flops of the leaf do. Hung on a leaf net
+# itself, two SRAMs 27 um away slowed that leaf's edges, and three spare
+# flops on it saw 74 ps of clock slew in the first routed trial (limit 60).
+set leaves [register_leaves $clock_net]
+if {![llength $leaves]} { error "the tree of core_clk has no register leaves" }
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
 foreach pin $sram_pins {
   lassign [inst_centre $pin] x y
-  dict lappend sides [expr {$x < $middle ? "west" : "east"}] $pin
-  incr sum_x $x
-  incr sum_y $y
-}
-set centre [list [expr {$sum_x / [llength $sram_pins]}] [expr {$sum_y / [llength $sram_pins]}]]
-set root_load ""
-foreach iterm [$clock_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  lassign [inst_centre [$iterm getInst]] x y
-  set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
-  if {$root_load eq "" || $distance < [lindex $root_load 1]} { set root_load [list [$iterm getInst] $distance] }
-}
-if {$root_load eq ""} { error "core_clk drives no tree" }
-set root_net [add_clock_buffer BUFx12_ASAP7_75t_L sram_clkbuf_root $clock_net {*}[inst_centre [lindex $root_load 0]]]
-set index 0
-dict for {side pins} $sides {
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign [inst_centre $pin] x y
-    incr sum_x $x
-    incr sum_y $y
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 1]} { set best [list $net $distance] }
   }
-  set side_net [add_clock_buffer BUFx12_ASAP7_75t_L sram_clkbuf_$side $root_net \
-    [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
-  foreach pin $pins {
-    set net [add_clock_buffer BUFx4_ASAP7_75t_L sram_clkbuf_$index $side_net {*}[inst_centre $pin]]
-    $pin connect $net
-    puts [format "%s clk through sram_clkbuf_root, sram_clkbuf_%s and sram_clkbuf_%d" \
-      [[$pin getInst] getName] $side $index]
-    incr index
+  set leaf_net [lindex $best 0]
+  set feed ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} { set feed [[[$iterm getInst] findITerm A] getNet] }
   }
+  if {$feed eq "" || $feed eq "NULL"} { error "no net feeds the driver of [$leaf_net getName]" }
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clkbuf_$index]
+  set net [odb::dbNet_create $block sram_clk_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clk on %s through %s, %.1f um from the leaf %s" [[$pin getInst] getName] [$feed getName] \
+    [$buffer getName] [expr {[lindex $best 1] / double([$block getDbUnitsPerMicron])}] [$leaf_net getName]]
+  incr index
 }
 global_connect
 detailed_placement
