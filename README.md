@@ -28,7 +28,15 @@ lvs, routing, electrical, ir, power, levels, the function checks and the
 timing set-up checks passing. The project's own checks pass on the same
 databases: flat timing across the levels (+6.5 ps setup at SS, +1.9 ps
 hold at FF), clock skew at SS and FF, the top's scan shift through all 17
-chains, cell mix and the IR split. What stays open is listed below.
+chains, cell mix and the IR split.
+
+Since those runs, the top routes its slice clock trunk on M6 and M7
+(its guides are in run `top-h`, its routed spread is not yet measured),
+revision B is two changes that build alone or together, the cell-mix
+check counts only free spares, and `make signoff` runs both levels'
+release runs and the own checks side by side. No `make signoff` has run
+at this commit, so release 1.0 is not declared, and the figures below
+name the runs that made them. What stays open is listed at the end.
 
 ## Documents
 
@@ -55,13 +63,13 @@ figure that involves an SRAM is an estimate.
 | lanes | 8 to 16 | 8, the nearer to 26,000 cells a slice | `lanes` |
 | cells a slice | about 26,000 (limit 52,000 x 1.5) | 28,131 at synthesis | `slice-8-final` |
 | cells at the top | planned 38,968 by unit (list 12,835, reduce chain 10,807, output buffer 4,174, the rest 11,152), first estimate 18,000 (limit 36,000 x 1.5) | 38,968 at synthesis | `lanes`, `top-g` |
-| slice utilization | 56%, spares included | 56.2% placed, 60.3% after the tree and repairs | `slice-8-final` |
+| slice utilization | 56%, spares included | 56.2% placed, 60.3% after the tree and repairs (58.3% in the trial `slice-fix`, not taken) | `slice-8-final` |
 | channels between slices | at most 8 um | 7.98 um | `top-early` |
 | outline | near 2:1 | 598.968 x 329.67 um, 1.817:1 | `top-early` |
 | spares | 2% of cell area free after every ECO, one within 15 um of any row point | slice 816 free, 2.24%, worst point 14.3 um; top 1,362 free of 1,414 after its ECO (52 used), 2.35%, 14.1 um; revision B trial slice 792 free of 816, 2.18%, 14.3 um | `slice-8-final`, `top-g`, `free-spares` |
 | SLVT | at most 25% of cells | slice 18.3% routed; top 15.3% routed | `slice-8-final`, `top-g` |
-| revision B stages | 300 ps slack (E4), 100 ps before it (E3) | 475.0 ps and 281.0 ps after the trial ECO, routed and extracted | `revb-wide-routed` |
-| revision B changes | under 30 gates each | rounding 16 spare cells, spared slots 8 | `revb-wide-gr` |
+| revision B stages | 300 ps slack (E4), 100 ps before it (E3) | 478.8 ps and 281.7 ps after both changes, routed and extracted on the slice of `slice-8-final`; the whole slice +0.1 ps at SS | `revb-rounding-spared` |
+| revision B changes | under 30 gates each | rounding 16 spare cells, spared slots 8, each alone or both | `revb-rounding`, `revb-spared` |
 | routing layers | slices M6, top M7 | slice routed to M6; top to M7 | `slice-8-final`, `top-e` |
 | static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top 0.886% at sign-off, with M7 straps every 2.7 um and 2.0 um M8 and M9 | `slice-8-final`, `top-g` |
 | DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top: no router marker, drc (396 of 1,980 windows) and lvs pass | `slice-8-final`, `top-g` |
@@ -87,7 +95,7 @@ placed slice, and the broken-input tests of the own checks. The top's
 function runs take 7 cores while the slice's flow takes the other 8, and
 the steps that read the placed slice then share those. It ends with a line
 `ci: N passed, N failed`, in which a step that did not end counts as
-failed, and took 1,201 s in a clean clone with other jobs on the machine.
+failed, and took 768 s in a clean clone at commit `c108088`, with other jobs on the machine.
 
 The whole flow runs stage by stage, each stage with its own target and
 database under `build/`:
@@ -97,8 +105,9 @@ database under `build/`:
 | `make token_slice-gds`, `make token_slice-views` | the slice from synthesis to GDS (8 threads), then its LEF and one Liberty view per corner, each written in a session of its own from the routed slice (`TS_VIEWS_SOURCE=place` writes them from the placed slice, as CI does) |
 | `make token_slice-views-cts` | early slice views from the slice's clock-tree stage, with the tree's estimated latency, so that the top can start while the slice routes |
 | `make mismi_sae-gds` | the top from synthesis to GDS against the slice's views (4 threads, 8 for global routing and 14 for detailed routing and the ECO, which run alone on the machine), with an ECO on the routed database (`mismi_sae-eco`: threshold-voltage swaps for the slices' clock, setup and hold, then spare-cell repeaters for slew, load and the endpoints of `flow/mismi_sae/eco_hold.pins`, routed again, and setup and hold swaps once more on the rerouted top's own extraction); `TOP_VIEWS` and `TOP_BUILD` pick other views and another build folder, and `TOP_FINAL_VIEWS` the views that the ECO and later stages read |
-| `make token_slice-revision-b` | the revision B trial on the routed slice (`eco/README.rst`) |
-| `make signoff` | both levels to GDS, then `signoff run` on each level and every own check, with a table of results |
+| `make token_slice-revision-b` | revision B on the routed slice, the changes of `REVB_CHANGES` (rounding, spared slots, or both) in order, with `revision-b-rtl`, `revision-b-bench` and `token_slice-revision-b-check` (`eco/README.rst`) |
+| `make handoff REVISION=a` (or `b`) | the hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, each read back by a check |
+| `make signoff` | `scripts/release.sh`: both levels to GDS, then `signoff run --release` on each level and every own check, side by side within 15 cores, with a table of jobs and stage times |
 | `python3 model/gen_cases.py` | the bench cases from the reference model |
 
 Each stage rebuilds when the content of its inputs changes, not their dates.
@@ -118,8 +127,9 @@ inputs.
 | floorplan | `scripts/check_floorplan.tcl` (`scripts/test_check_floorplan.sh`) | utilization, orientations, keep-outs, pin edges, channels, outline, layers, scan |
 | flat timing | `make check-flat-timing` (`check-flat-timing-test` for broken inputs) | setup and hold slack, failing endpoints and the worst paths across the slice ports, flat in sta at SS and FF in both modes |
 | clock skew | `make check-clock-skew` | clock arrival at the registers on both sides of the slice ports, and the skew between the sides' means against the clock uncertainty |
-| cell mix | `make check-cells` (`check-cells-test`) | SLVT at most 25% of cells, spares at least 2% of cell area and within 15 um of every row point, at each level |
+| cell mix | `make check-cells` (`check-cells-test`, `check-cells-revision-b`) | SLVT at most 25% of cells, free spares at least 2% of cell area and within 15 um of every row point, at each level |
 | IR split | `make check-ir` (`check-ir-test`) | static drop from each level's sign-off report, at most 0.8% in the slice and 1.2% at the top |
+| base-layer XOR | `make check-xor` (`check-xor-test`) | every layer below M1 of revision B's GDS equal to revision A's, at the slice and at the top |
 
 ## RTL freeze
 
@@ -136,30 +146,36 @@ commit. Revision B stays a patch in `eco/` that make applies to a copy.
 
 ## Open
 
-Both levels pass their full sign-off runs and every own check (runs
-`top-g` and `signoff-g`); `signoff/pending` holds no row. These items stay open:
+Both levels pass their full sign-off runs and every own check on the
+databases of runs `top-g` and `signoff-g`; `signoff/pending` holds no row.
+These items stay open:
 
-- `make signoff` passed as one command (run `signoff-g`, 12 of 12
-  checks), but with both levels already built by run `top-g`, whose
-  build steps ran from an empty build folder. No single `make signoff`
-  has yet gone from an empty build folder to the table.
-- The top's release run has not run again since its record was
-  rewritten. Its last release run (run `slice-bench`) failed only the
-  record of power (462.97 mW against 438.13 mW), and the sign-off run
-  with `--record` after it passed every check.
-- The top's clock-skew room is small: the clock step's choice leaves
-  1.3 ps of room against the nearer of its two limits, which count from
-  run `top-f`'s measured skew, and the check read +6.9 ps at SS and +6.5 ps at FF
-  against the 8 ps limit.
-- The ECO's electrical route revisits the whole top in each pass (104
-  nets changed, 1,540 markers after the first pass; most of the ECO's
-  3,701 s on 14 threads).
-- The slices' clock pins lie up to 65 ps apart at FF once routed: the
-  west leg of the trunk's last net came out on M2 to M4 (84.6 ps of wire
-  against 37 ps on M6 for the east leg, run `top-e`), while the tree
-  stage estimated them within 2 ps (408.9 to 410.6 ps at SS). The trunk's
-  nets have only the layer range of every clock net (M4 to M7), no layer
-  of their own.
+- No `make signoff` has gone from an empty build folder to its table,
+  and none has run `--release` at both levels of both revisions.
+  `scripts/release.sh` is written but has not run end to end. On the
+  figures of `top-g` the top alone takes about 3.4 hours to GDS (global
+  routing 2,933 s, most of it hold repair; ECO 3,701 s) and its release
+  run about an hour, so the 6 hours hold only if the ECO's route and the
+  hold repair get shorter.
+- The ECO's electrical route still revisits the whole top (104 nets
+  changed, 1,540 markers after the first pass, most of the ECO's 3,701 s
+  on 14 threads). No route of the changed nets' region alone is in the
+  flow yet.
+- The trunk's guides now lie on M6 and M7 (run `top-h`), but its detailed
+  route was killed for memory, so the routed spread of the slice clock
+  pins is not measured. In `top-g` they lay 61.7 ps apart at FF before the
+  ECO, and the clock-skew check's room is 1.3 ps (+6.9 ps at SS and
+  +6.5 ps at FF against 8 ps). A detailed route of the top needs about
+  20 GB and must not share the machine with another route.
+- Hold buffers (run `hold-classes`): the slice has 6,999 and the top
+  11,801, 78% of the top's on scan links between flops behind different
+  clock gates. The slice's remedy (an SRAM clock branch and gate-aware
+  chains, run `slice-fix`) took it to 1,958 with +27.9 ps setup, but
+  missed the 320 ps slew limit at 18 pins, and was taken back out. The
+  same chain order at the top (run `top-scan-order`) halved the tree
+  stage's hold buffers but left global routing 2.3 ns short of setup, and
+  was not taken. The 15 ps extra hold margin on gated registers costs the
+  top about 1,300 more buffered links.
 - The slice's views give each output one clock-to-output arc at every
   corner, taken from its latest path and without the slice's derates. The
   top derates that arc by 5% for hold, so hold at the top through a slice
@@ -171,11 +187,17 @@ Both levels pass their full sign-off runs and every own check (runs
   The sign-off run times the top with the views, and only the own flat
   timing check judges hold through the slices' outputs (+1.9 ps at FF,
   +11.8 ps at SS).
-- Hold margin behind clock gates: global routing repairs the registers
-  behind a gate with 15 ps more hold margin than the rest, since the
-  gates' tree of few long nets came out 17.6 ps slower once routed than
-  estimated (run `top-c`). The margin cost 909 hold buffers; the tree
-  itself was not rebuilt with shorter nets.
+- Revision B's ECOs ran on the slice of `slice-8-final` and end at 0
+  router markers, but with both changes the slice keeps only +0.1 ps of
+  setup at SS, and the router also rerouted 213 untouched nets, 87 of them
+  clock nets. Revision B has no GDS, views, sign-off run, base-layer XOR
+  or hand-off views yet, and its sign-off configurations are not in the
+  repository.
+- The hand-off SDC files source the sign-off command's own `sdc.tcl`,
+  which the hand-off folder does not carry.
+- The top's release run has not run again since its record was
+  rewritten. Its last release run (run `slice-bench`) failed only the
+  record of power (462.97 mW against 438.13 mW).
 - The slice's mutant draw stands exactly at its floor: its own bench
   catches 26 of 30 and 17 of 20, and the top's bench 26 of 30 and 18 of
   20. None of the 13 survivors can show at the ports of its level. Four
@@ -193,5 +215,3 @@ Both levels pass their full sign-off runs and every own check (runs
   Verilator returns the in-range bits for the query select that the
   constant mutant pushes past the 128-bit word.
 - The slice bench's run `halve_order` fails by design (review row P6).
-- The revision B trial is routed and extracted (run `revb-wide-routed`),
-  but the changed slice has no GDS, LVS or sign-off run.
