@@ -17,6 +17,7 @@ include flow/token_slice.mk
 -include flow/mismi_sae.mk
 -include flow/checks.mk
 -include eco/revision_b.mk
+-include flow/revision_b.mk
 -include flow/handoff.mk
 
 # Checks of every landing (.ci/run calls this)
