@@ -190,9 +190,16 @@ These items stay open:
 - Revision B's ECOs ran on the slice of `slice-8-final` and end at 0
   router markers, but with both changes the slice keeps only +0.1 ps of
   setup at SS, and the router also rerouted 213 untouched nets, 87 of them
-  clock nets. Revision B has no GDS, views, sign-off run, base-layer XOR
-  or hand-off views yet, and its sign-off configurations are not in the
-  repository.
+  clock nets. Its sign-off configurations (`signoff/token_slice_revb.toml`,
+  `signoff/mismi_sae_revb.toml`) validate, and lock, design and bench pass
+  on the patched RTL at both levels, but revision B has no GDS, views,
+  layout sign-off run, base-layer XOR or hand-off views yet. A run of the
+  rounding step on a copy of the slice stopped on the stage's last line
+  (`file rename`, "wrong # args") after routing with 0 markers, which
+  the step's own three runs did not show. The top's revision B bench runs
+  the 10 committed revision B cases, and the spared-budget case of review
+  row S1 runs only in `make revision-b-bench`. Whether the sign-off equiv
+  check pairs the spare flop with the rounding register is not known.
 - The hand-off SDC files source the sign-off command's own `sdc.tcl`,
   which the hand-off folder does not carry.
 - The top's release run has not run again since its record was
