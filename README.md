@@ -159,12 +159,14 @@ These items stay open:
   hold repair get shorter.
 - The ECO's electrical route still revisits the whole top (104 nets
   changed, 1,540 markers after the first pass, most of the ECO's 3,701 s
-  on 14 threads). No route of the changed nets' region alone is in the
-  flow yet.
+  on 14 threads). A route of the changed nets alone, with every other net
+  held, ran by hand in 25.7 min on 6 threads with 0 markers and no held
+  net changed (run `top-eco-region`), but it is not in the flow.
 - The trunk's guides now lie on M6 and M7 (run `top-h`), but its detailed
   route was killed for memory, so the routed spread of the slice clock
   pins is not measured. In `top-g` they lay 61.7 ps apart at FF before the
-  ECO, and the clock-skew check's room is 1.3 ps (+6.9 ps at SS and
+  ECO, and rerouting the trunk on its guides on that tree spread them
+  75 ps (run `top-eco-region`). The clock-skew check's room is 1.3 ps (+6.9 ps at SS and
   +6.5 ps at FF against 8 ps). A detailed route of the top needs about
   20 GB and must not share the machine with another route.
 - Hold buffers (run `hold-classes`): the slice has 6,999 and the top
