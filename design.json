@@ -69,7 +69,7 @@
       "+test=budget_one",
       "+test=last_token",
       "+test=ring_reset",
-      "+test=core_reset",
+      "+test=core_reset +power_up=core_first +verilator+rand+reset+1",
       "+test=short_list",
       "+test=resync",
       "+test=importance",

@@ -87,9 +87,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # The ring hands its settings to the core by a four-phase request and acknowledge, each through a
 # two-flop synchronizer, and the data is held while its strobe is up. The launching registers are
 # bounded to one core_clk period, so that the data settles before its synchronized strobe, and
-# hold is left to the handshake.
-set ring_to_core [get_cells {settings/request$* settings/request_data*}]
-set core_to_ring [get_cells {settings/acknowledge$* settings/status_core*}]
+# hold is left to the handshake. Each strobe is gated by its own domain's synchronized reset, so
+# that reset's synchronizer launches into the other domain too.
+set ring_to_core [get_cells {settings/request$* settings/request_data* ring_reset/stages*}]
+set core_to_ring [get_cells {settings/acknowledge$* settings/status_core* core_reset/stages*}]
 set_max_delay 937.5 -ignore_clock_latency -from $ring_to_core -to [get_clocks core_clk]
 set_false_path -hold -from $ring_to_core -to [get_clocks core_clk]
 set_max_delay 937.5 -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]

@@ -413,7 +413,9 @@ synchronizer in their own domain. Every control register of the core domain
 (states, counters, valid bits, live bits and settings) is reset synchronously
 by the synchronized core reset, and likewise in the ring domain. Registers
 that hold only data are always written before they are read, so they have no
-reset and their value after a reset is not defined.
+reset and their value after a reset is not defined. ``q_ready``, ``f_ready``
+and ``o_valid`` are low from the moment ``core_rst_n`` is asserted, so no
+transfer completes at a clock edge at which the core is in reset.
 
 .. list-table::
    :header-rows: 1

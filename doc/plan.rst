@@ -420,10 +420,18 @@ Both reset pins go through a ``reset_sync`` in their own domain, with
 asynchronous assertion and release on the clock. Every control register has
 a synchronous reset, because no ASAP7 scan flop has an asynchronous one, and
 registers that hold only data have none (``doc/interface.rst``, Resets). The
-slices receive a registered copy of the synchronized core reset. A reset of
-one domain cannot start a transfer, because the core copies settings only on
-a rising synchronized request, and the ring raises the request only from an
-idle handshake.
+slices receive a registered copy of the synchronized core reset.
+
+A synchronous reset waits for a clock edge, so two kinds of register are
+gated by their synchronized reset as well, which is asserted at once. The
+request and the acknowledge cross gated by the reset of the domain that
+raises them, so a strobe that powers up high is never seen on the other side,
+even when that side leaves reset before the strobe's own clock has ticked.
+``q_ready``, ``f_ready`` and ``o_valid`` are gated by the core's reset, so no
+link completes a transfer at the edge at which the reset takes effect. A
+reset of one domain therefore cannot start a transfer. The core copies the
+settings while the synchronized request is high and it has not yet
+acknowledged, and the ring raises the request only from an idle handshake.
 
 Floorplan
 ---------

@@ -20,7 +20,7 @@ check-scan-test:
 check-reset:
 	bash scripts/reset_x.sh check
 
-# Passes only when the RTL copy without the o_valid reset fails the check
+# Passes only when every broken RTL copy fails the check in the power-up orders it names
 check-reset-test:
 	bash scripts/reset_x.sh test
 

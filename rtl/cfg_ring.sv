@@ -79,10 +79,20 @@ module cfg_ring
 
   assign cfg_out = ring[0];
 
+  // Strobes across
+  // Each strobe clears only at an edge of its own clock, which may not have
+  // come when the other domain leaves reset, so it crosses gated by its
+  // domain's reset, which is asserted at once. A strobe that powers up high
+  // is never seen on the other side.
+  logic request_sent, acknowledge_sent;
+
+  assign request_sent = request && ring_rst_n;
+  assign acknowledge_sent = acknowledge && core_rst_n;
+
   sync_2ff acknowledge_sync (
     .clk(ring_clk),
     .rst_n(ring_rst_n),
-    .d(acknowledge),
+    .d(acknowledge_sent),
     .q(acknowledge_ring)
   );
 
@@ -90,7 +100,7 @@ module cfg_ring
   sync_2ff request_sync (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .d(request),
+    .d(request_sent),
     .q(request_core)
   );
 

@@ -30,13 +30,18 @@ module fill_route
   localparam int DRAIN_BITS = $clog2(FILL_DRAIN + 1);
 
   // f_ready drops in the cycle after a query beat is taken, so the write
-  // taken together with beat 0 is the last one
+  // taken together with beat 0 is the last one. The reset gates the port at
+  // once, since its register clears only at the next edge.
+  logic ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      f_ready <= 1'b0;
+      ready <= 1'b0;
     else
-      f_ready <= slices_ready && !query_active_next;
+      ready <= slices_ready && !query_active_next;
   end
+
+  assign f_ready = ready && rst_n;
 
   // East edge input register
   logic taken_valid;

@@ -28,13 +28,47 @@ simulate() {
         echo "reset_x: FAIL, the bench does not compile"
         return 2
     fi
-    vvp -n "$work/reset_x.vvp" > "$work/sim.log" 2>&1
-    local status=$?
-    grep -E "^(cycle|idle|checked|message|q_ready)" "$work/sim.log"
-    if [ $status -eq 0 ] && grep -q "^reset x: PASS" "$work/sim.log"; then
-        return 0
+
+    # Both power-up orders, each with its own log
+    local order failed=0
+    for order in ring_first core_first; do
+        vvp -n "$work/reset_x.vvp" +power_up=$order > "$work/$order.log" 2>&1
+        local status=$?
+        grep -E "^(power-up|order|cycle|reset edge|settings|idle|checked|message|q_ready)" "$work/$order.log"
+        if [ $status -ne 0 ] || ! grep -q "^reset x: PASS" "$work/$order.log"; then
+            failed=1
+        fi
+    done
+    return $failed
+}
+
+# $1 work folder, $2 RTL file, $3 sed script that breaks it, rest: the power-up
+# orders that must catch the broken copy
+expect_caught() {
+    local work=$1 source=$2 edit=$3
+    shift 3
+    local broken=$work/$(basename "$source")
+    mkdir -p "$work"
+    sed "$edit" "$source" > "$broken"
+    if cmp -s "$source" "$broken"; then
+        echo "reset_x test: FAIL, the edit left $source unchanged"
+        return 1
     fi
-    return 1
+    diff "$source" "$broken"
+
+    simulate "$work" "$broken"
+    local status=$? order
+    if [ $status -ne 1 ]; then
+        echo "reset_x test: FAIL, $source with the edit was not caught"
+        return 1
+    fi
+    for order in "$@"; do
+        if ! grep -q "reset x: FAIL" "$work/$order.log"; then
+            echo "reset_x test: FAIL, $source with the edit passes the $order order"
+            return 1
+        fi
+    done
+    echo "caught by the $* order"
 }
 
 start=$SECONDS
@@ -43,33 +77,26 @@ case $mode in
         if simulate "$build/real"; then
             echo "reset_x: PASS ($((SECONDS - start)) s)"
         else
-            echo "reset_x: FAIL, see $build/real/sim.log"
+            echo "reset_x: FAIL, see the logs in $build/real"
             exit 1
         fi
         ;;
 
     test)
-        # Copy of the output FIFO whose o_valid is left out of the reset
-        broken=$build/broken/output_fifo.sv
-        mkdir -p "$(dirname "$broken")"
-        awk '/if \(!rst_n\) begin/ { in_reset = 1 }
-             in_reset && /o_valid <= 1.b0;/ && !done { done = 1; next }
-             in_reset && /end else begin/ { in_reset = 0 }
-             { print }' rtl/output_fifo.sv > "$broken"
-        if cmp -s rtl/output_fifo.sv "$broken"; then
-            echo "reset_x test: FAIL, could not remove the o_valid reset from the copy"
-            exit 1
-        fi
-        diff rtl/output_fifo.sv "$broken"
+        # Output FIFO whose beat_valid is left out of the reset
+        expect_caught "$build/no_beat_valid_reset" rtl/output_fifo.sv \
+            '/if (!rst_n) begin/,/end else begin/{/beat_valid <= 1.b0;/d}' ring_first core_first || exit 1
 
-        simulate "$build/broken" "$broken"
-        status=$?
-        if [ $status -eq 1 ] && grep -q "reset x: FAIL" "$build/broken/sim.log"; then
-            echo "reset_x test: PASS, the copy without the o_valid reset fails the check ($((SECONDS - start)) s)"
-        else
-            echo "reset_x test: FAIL, the copy without the o_valid reset was not caught"
-            exit 1
-        fi
+        # Ring whose request reaches the core while the ring is still in reset. Only
+        # the core_first order leaves the core running before the ring's first edge.
+        expect_caught "$build/ungated_request" rtl/cfg_ring.sv \
+            's/\.d(request_sent)/.d(request)/' core_first || exit 1
+
+        # Query port that takes a beat at the edge that starts the reset
+        expect_caught "$build/ungated_q_ready" rtl/query_bcast.sv \
+            's/assign q_ready = ready \&\& rst_n;/assign q_ready = ready;/' ring_first core_first || exit 1
+
+        echo "reset_x test: PASS, every edited copy fails the check ($((SECONDS - start)) s)"
         ;;
 
     *)

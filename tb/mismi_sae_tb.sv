@@ -13,6 +13,8 @@ module mismi_sae_tb;
   localparam logic [7:0] OP_CORE_RESET = 8'h06;
   localparam logic [7:0] OP_RING_RESET = 8'h07;
   localparam logic [7:0] OP_STATUS = 8'h08;
+  localparam logic [7:0] OP_HOLD = 8'h09;
+  localparam logic [7:0] OP_RESET_OFFERED = 8'h0a;
   localparam logic [7:0] OP_END = 8'hff;
 
   // Interface timing
@@ -26,6 +28,7 @@ module mismi_sae_tb;
   // Bench limits
   localparam real RING_PERIOD = 10.0;
   localparam real RING_OFFSET = 3.7;
+  localparam real CORE_FIRST_RING_OFFSET = 4.5;
   localparam int STALL_LIMIT = 20000;
   localparam int DRAIN_CYCLES = 256;
   localparam int ERROR_LIMIT = 20;
@@ -89,6 +92,7 @@ module mismi_sae_tb;
   int stall_percent;
   int stall_burst;
   real period_ns;
+  string power_up;
 
   logic [159:0] case_words [CASE_WORDS];
   int case_length;
@@ -107,6 +111,8 @@ module mismi_sae_tb;
   int stall_cycles;
   longint unsigned core_cycle;
   int ring_high_edges;
+  int ring_edges;
+  bit output_held;
   logic [15:0] last_settings;
   logic [15:0] last_status;
   bit status_read;
@@ -150,9 +156,16 @@ module mismi_sae_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // With +power_up=core_first the first rising edge of ring_clk comes at 9.5 ns,
+  // after the core has left its reset
+  function automatic bit core_first_power_up();
+    string order;
+    return $value$plusargs("power_up=%s", order) && order == "core_first";
+  endfunction
+
   initial begin
     ring_clk = 0;
-    #(RING_OFFSET);
+    #(core_first_power_up() ? CORE_FIRST_RING_OFFSET : RING_OFFSET);
     forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
   end
 
@@ -160,7 +173,9 @@ module mismi_sae_tb;
   int stall_left;
 
   always @(negedge core_clk) begin
-    if (stall_left > 0) begin
+    if (output_held) begin
+      o_ready <= 1'b0;
+    end else if (stall_left > 0) begin
       stall_left--;
     end else if (stall_percent > 0 && $urandom_range(99) < stall_percent) begin
       stall_left = (stall_burst > 1) ? $urandom_range(stall_burst, 1) - 1 : 0;
@@ -192,10 +207,10 @@ module mismi_sae_tb;
         reset_low_edges++;
         reset_acted = 1;
 
-        // The synchronous reset acts at the first edge, so outputs are judged from the second
-        if (reset_low_edges >= 2 && (q_ready !== 1'b0 || f_ready !== 1'b0 || o_valid !== 1'b0))
-          report_error($sformatf("ready or valid not low during core reset (q_ready %b f_ready %b o_valid %b)",
-                                 q_ready, f_ready, o_valid));
+        // No port may complete a handshake at any edge that sees the reset low, the first included
+        if (q_ready !== 1'b0 || f_ready !== 1'b0 || o_valid !== 1'b0)
+          report_error($sformatf("ready or valid not low at edge %0d of core reset (q_ready %b f_ready %b o_valid %b)",
+                                 reset_low_edges, q_ready, f_ready, o_valid));
 
         // Abandon the message in flight
         while (expect_head < expect_count && expect_lines[expect_head] < flush_line) expect_head++;
@@ -303,6 +318,7 @@ module mismi_sae_tb;
 
   // Ring-side monitor
   always @(posedge ring_clk) begin
+    ring_edges++;
     if (ring_rst_n !== 1'b1) begin
       ring_high_edges = 0;
     end else begin
@@ -414,6 +430,43 @@ module mismi_sae_tb;
     core_rst_n = 1;
   endtask
 
+  // Earlier messages are drained first, so that only the next one is held
+  task automatic hold_output();
+    driver_blocked = 1;
+    while (expect_head < expect_count && expect_lines[expect_head] < line) @(negedge core_clk);
+    driver_blocked = 0;
+    output_held = 1;
+    @(negedge core_clk);
+  endtask
+
+  // Once the block is idle with its message held, the core reset falls just after an
+  // edge, and in the same cycle the held beat, a fill and query beat 0 are offered
+  task automatic core_reset_offered(input logic [12:0] address, input logic [127:0] data);
+    driver_blocked = 1;
+    do @(posedge core_clk);
+    while (q_ready !== 1'b1 || f_ready !== 1'b1 || o_valid !== 1'b1);
+    driver_blocked = 0;
+
+    #(period_ns / 16.0);
+    flush_line = line;
+    core_rst_n = 0;
+    output_held = 0;
+    o_ready = 1;
+    f_valid = 1;
+    f_addr = address;
+    f_data = data;
+    q_valid = 1;
+    q_first = 1;
+    q_data = data;
+
+    repeat (4) @(posedge core_clk);
+    @(negedge core_clk);
+    f_valid = 0;
+    q_valid = 0;
+    q_first = 0;
+    core_rst_n = 1;
+  endtask
+
   task automatic pulse_ring_reset(input int wait_cycles);
     repeat (wait_cycles) @(negedge core_clk);
     #(period_ns / 4.0);
@@ -454,6 +507,8 @@ module mismi_sae_tb;
     stall_cycles = 0;
     core_cycle = 0;
     ring_high_edges = 0;
+    ring_edges = 0;
+    output_held = 0;
     reset_low_edges = 0;
     since_release = -1;
     reset_acted = 0;
@@ -486,6 +541,10 @@ module mismi_sae_tb;
     void'($value$plusargs("burst=%d", stall_burst));
     if (stall_percent < 0 || stall_percent > 95 || stall_burst < 1)
       abort_run($sformatf("+stall=%0d or +burst=%0d out of range", stall_percent, stall_burst));
+    power_up = "ring_first";
+    void'($value$plusargs("power_up=%s", power_up));
+    if (power_up != "ring_first" && power_up != "core_first")
+      abort_run({"+power_up=", power_up, " is neither ring_first nor core_first"});
 
     // Case file
     case_folder = "tests/cases";
@@ -502,20 +561,32 @@ module mismi_sae_tb;
       else if (case_words[i][159:152] == OP_EXPECT) expect_lines[expect_count++] = i;
     end
     if (case_length < 0) abort_run({"no END word in ", case_path});
-    $display("test %s: %0d transactions, %0d expected beats, stall %0d%% in bursts of up to %0d, core_clk %0.4f ns",
-             test_name, case_length, expect_count, stall_percent, stall_burst, period_ns);
+    $display("test %s: %0d transactions, %0d expected beats, stall %0d%% in bursts of up to %0d, core_clk %0.4f ns, %s power-up",
+             test_name, case_length, expect_count, stall_percent, stall_burst, period_ns, power_up);
 
     // Power-on reset of both domains. The resets start high for a moment so that a random
     // start still sees the falling edge that asserts the synchronizers.
     #0.1;
     core_rst_n = 0;
     ring_rst_n = 0;
-    repeat (2) @(posedge ring_clk);
-    @(negedge ring_clk);
-    ring_rst_n = 1;
-    repeat (4) @(posedge core_clk);
-    @(negedge core_clk);
-    core_rst_n = 1;
+    if (power_up == "core_first") begin
+      // The ring's registers keep their power-up state until the first ring_clk edge,
+      // and the core is already out of reset by then
+      repeat (3) @(posedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1;
+      if (ring_edges != 0) abort_run("core reset released after the first ring_clk edge");
+      repeat (3) @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1;
+    end else begin
+      repeat (2) @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1;
+      repeat (4) @(posedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1;
+    end
 
     // Transactions in file order
     for (line = 0; line < case_length; line++) begin
@@ -534,6 +605,8 @@ module mismi_sae_tb;
         OP_CORE_RESET: pulse_core_reset(int'(arg));
         OP_RING_RESET: pulse_ring_reset(int'(arg));
         OP_STATUS: read_status(arg, word[15:0]);
+        OP_HOLD: hold_output();
+        OP_RESET_OFFERED: core_reset_offered(arg[12:0], word[127:0]);
         default: abort_run($sformatf("unknown op %h", op));
       endcase
     end

@@ -1,4 +1,4 @@
-// Four-state reset check of the RTL: control outputs known after the reset sweep
+// Four-state reset check of the RTL: ports, settings and control outputs across the resets
 `timescale 1ns/1ps
 
 module reset_x_tb;
@@ -6,12 +6,15 @@ module reset_x_tb;
   localparam real CORE_HALF = 0.46875;
   localparam real RING_HALF = 5.0;
   localparam real RING_OFFSET = 2.3;
+  localparam real CORE_FIRST_RING_OFFSET = 4.5;
   localparam int RESET_CYCLES = 40;
   localparam int SWEEP_LIMIT = 80;
   localparam int IDLE_CYCLES = 500;
   localparam int MESSAGE_BEATS = 16;
   localparam int STALL_LIMIT = 20000;
   localparam int REPORT_LIMIT = 10;
+  localparam logic [4:0] EXP_SHIFT_DEFAULT = 5'd13;
+  localparam logic [10:0] BUDGET_DEFAULT = 11'd0;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -50,10 +53,21 @@ module reset_x_tb;
 
   always #(CORE_HALF) core_clk = ~core_clk;
 
+  // With +power_up=core_first both resets are asserted at power-up and the core
+  // leaves its reset before the first rising edge of ring_clk, at 9.5 ns
+  function automatic bit core_first_power_up();
+    string order;
+    return $value$plusargs("power_up=%s", order) && order == "core_first";
+  endfunction
+
+  int ring_edges = 0;
+
   initial begin
-    #(RING_OFFSET);
+    #(core_first_power_up() ? CORE_FIRST_RING_OFFSET : RING_OFFSET);
     forever #(RING_HALF) ring_clk = ~ring_clk;
   end
+
+  always @(posedge ring_clk) ring_edges++;
 
   // Output monitor
   // $isunknown misreads concatenations in this simulator, so every bit is
@@ -63,6 +77,7 @@ module reset_x_tb;
   endfunction
 
   bit checking = 1'b0;
+  bit ring_checking = 1'b0;
   int checked_cycles = 0;
   int unknown_cycles = 0;
   int core_cycle = 0;
@@ -72,12 +87,49 @@ module reset_x_tb;
   always @(negedge core_clk) begin
     if (checking) begin
       checked_cycles++;
-      if (unknown(q_ready) || unknown(f_ready) || unknown(o_valid) || unknown(o_last) || unknown(cfg_out)) begin
+      if (unknown(q_ready) || unknown(f_ready) || unknown(o_valid) || unknown(o_last) ||
+          (ring_checking && unknown(cfg_out))) begin
         if (unknown_cycles < REPORT_LIMIT)
           $display("cycle %0d: q_ready %b f_ready %b o_valid %b o_last %b cfg_out %b", core_cycle, q_ready,
                    f_ready, o_valid, o_last, cfg_out);
         unknown_cycles++;
       end
+    end
+  end
+
+  // Ports during the core reset, from the first edge at which it is low
+  int reset_edges = 0;
+  int reset_port_errors = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      reset_edges++;
+      if (q_ready !== 1'b0 || f_ready !== 1'b0 || o_valid !== 1'b0) begin
+        if (reset_port_errors < REPORT_LIMIT)
+          $display("reset edge %0d (cycle %0d): q_ready %b f_ready %b o_valid %b", reset_edges, core_cycle,
+                   q_ready, f_ready, o_valid);
+        reset_port_errors++;
+      end
+    end else begin
+      reset_edges = 0;
+    end
+  end
+
+  // Core settings once the core is out of reset. No update is written here, so
+  // they must stay at the defaults. This simulator takes an unknown if condition
+  // as false, which keeps the settings at the defaults even when an unknown
+  // request strobe reaches the core, so the strobes of the crossing are checked too.
+  int settings_errors = 0;
+
+  always @(negedge core_clk) begin
+    if (checking && (dut.exp_shift !== EXP_SHIFT_DEFAULT || dut.budget !== BUDGET_DEFAULT ||
+                     dut.query_exp_shift !== EXP_SHIFT_DEFAULT || dut.query_budget !== BUDGET_DEFAULT ||
+                     unknown(dut.settings.request_core) || unknown(dut.settings.acknowledge))) begin
+      if (settings_errors < REPORT_LIMIT)
+        $display("settings at cycle %0d: exp_shift %0d budget %0d, query %0d and %0d, request %b acknowledge %b",
+                 core_cycle, dut.exp_shift, dut.budget, dut.query_exp_shift, dut.query_budget,
+                 dut.settings.request_core, dut.settings.acknowledge);
+      settings_errors++;
     end
   end
 
@@ -117,25 +169,52 @@ module reset_x_tb;
   int waited;
   int seed;
   bit last_taken;
+  int released_cycle;
+  string power_up;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
-    // Flops run unknown for a few cycles before the resets
-    repeat (5) @(negedge core_clk);
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    repeat (RESET_CYCLES) @(negedge core_clk);
-    @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
+    power_up = core_first_power_up() ? "core_first" : "ring_first";
+    $display("power-up order %s", power_up);
+
+    if (power_up == "core_first") begin
+      // The ring's registers stay unknown until the first ring_clk edge, after the core has left its reset
+      #0.1;
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      repeat (3) @(posedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      released_cycle = core_cycle;
+      checking = 1'b1;
+      if (ring_edges != 0) begin
+        $display("order: core reset released after %0d ring_clk edges", ring_edges);
+        failures++;
+      end
+      repeat (3) @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      ring_checking = 1'b1;
+    end else begin
+      // Flops run unknown for a few cycles before the resets
+      repeat (5) @(negedge core_clk);
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      repeat (RESET_CYCLES) @(negedge core_clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      released_cycle = core_cycle;
+      checking = 1'b1;
+      ring_checking = 1'b1;
+    end
 
     // The sweep ends within SWEEP_LIMIT rising edges of core_rst_n high
-    repeat (SWEEP_LIMIT) @(posedge core_clk);
+    while (core_cycle < released_cycle + SWEEP_LIMIT) @(posedge core_clk);
     @(negedge core_clk);
-    checking = 1'b1;
     if (q_ready !== 1'b1 || f_ready !== 1'b1) begin
       $display("q_ready %b and f_ready %b after %0d cycles out of reset", q_ready, f_ready, SWEEP_LIMIT);
       failures++;
@@ -169,9 +248,11 @@ module reset_x_tb;
     repeat (IDLE_CYCLES) @(negedge core_clk);
     checking = 1'b0;
 
-    $display("checked %0d cycles, %0d with an unknown control output, message of %0d beats", checked_cycles,
-             unknown_cycles, beats);
-    if (failures != 0 || unknown_cycles != 0) $fatal(1, "reset x: FAIL");
+    $display("checked %0d cycles, %0d with an unknown control output, %0d with wrong settings, message of %0d beats",
+             checked_cycles, unknown_cycles, settings_errors, beats);
+    $display("reset edges: %0d with a ready or valid not low", reset_port_errors);
+    if (failures != 0 || unknown_cycles != 0 || settings_errors != 0 || reset_port_errors != 0)
+      $fatal(1, "reset x: FAIL");
     $display("reset x: PASS");
     $finish;
   end
