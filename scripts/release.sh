@@ -7,7 +7,6 @@ results=${RELEASE_RESULTS:-build/own_checks/signoff}
 rm -rf "$results"
 mkdir -p "$results"
 start=$SECONDS
-jobs_started=()
 
 # Jobs
 # A job runs in the background with its log in $results. Its result line
@@ -16,7 +15,6 @@ jobs_started=()
 job() {
     local name=$1
     shift
-    jobs_started+=("$name")
     (
         begin=$((SECONDS - start))
         echo "$(date +%H:%M:%S) start $name"
@@ -41,36 +39,45 @@ wait_for() {
     return $status
 }
 
-# Runs the rest of a chain only while its steps pass
-chain() {
-    local step
-    for step in "$@"; do
-        eval "$step" || return 1
-    done
-}
-
 # Revision A slice
 # The slice is built alone on 8 threads, since the top synthesizes against its views.
 job build.token_slice make token_slice-gds token_slice-views
 job reset_x bash scripts/reset_x.sh check
-wait_for build.token_slice || { echo "release: the slice did not build"; exit 1; }
+wait_for build.token_slice || { echo "release: the slice did not build"; wait; exit 1; }
 
-# The top's flow pins 4 threads (8 for global routing, 14 for detailed
-# routing and the ECO), so the slice's checks run beside its first stages
-# on the cores it leaves. Its detailed route needs about 20 GB of the 47,
-# and a slice's route 13 GB, so no route may run beside the top's.
+# Slice lane
+# Revision A's slice checks and revision B's slice change, views and checks
+# run beside the top's first stages on the cores that they leave. The top's
+# flow pins 4 threads (8 for global routing, 14 for detailed routing and the
+# ECO). Its detailed route needs about 20 GB of the 47, and revision B's
+# route of the changed nets comes well before it.
+revb=build/token_slice/revision_b/rounding-spared
+slice_lane() {
+    job signoff.token_slice signoff run signoff/token_slice.toml --release -j 3 --out build/signoff/token_slice
+    job cells.token_slice env CHECK_DB=build/token_slice/final.odb openroad -exit -no_init -no_splash -threads 1 \
+        scripts/check_cells.tcl
+    job floorplan.token_slice env CHECK_DB=build/token_slice/10_place.odb CHECK_SETTINGS=flow/token_slice/setup.tcl \
+        openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
+    job scan_shift.token_slice env SCAN_SHIFT_SLICE_DB=build/token_slice/final.odb bash scripts/scan_shift.sh check slice
+    job build.token_slice_revb make token_slice-revision-b token_slice-revision-b-synth token_slice-revision-b-gds \
+        token_slice-revision-b-views REVB_THREADS=4
+    wait_for build.token_slice_revb || { wait; return 1; }
+    job signoff.token_slice_revb signoff run signoff/token_slice_revb.toml --release -j 3 \
+        --out build/signoff/token_slice_revb
+    job cells.token_slice_revb env CHECK_DB=$revb/spared.odb openroad -exit -no_init -no_splash -threads 1 \
+        scripts/check_cells.tcl
+    job xor.token_slice make check-xor XOR_GDS_A=build/token_slice/final.gds XOR_GDS_B=$revb/spared.gds \
+        XOR_TOP=token_slice
+    wait
+}
+slice_lane &
+slice_lane_pid=$!
+
 job build.mismi_sae make mismi_sae-gds
-job signoff.token_slice signoff run signoff/token_slice.toml --release -j 3 --out build/signoff/token_slice
-job cells.token_slice env CHECK_DB=build/token_slice/final.odb openroad -exit -no_init -no_splash -threads 1 \
-    scripts/check_cells.tcl
-job floorplan.token_slice env CHECK_DB=build/token_slice/10_place.odb CHECK_SETTINGS=flow/token_slice/setup.tcl \
-    openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
-job scan_shift.token_slice env SCAN_SHIFT_SLICE_DB=build/token_slice/final.odb bash scripts/scan_shift.sh check slice
-
 wait_for build.mismi_sae || { echo "release: the top did not build"; wait; exit 1; }
 
 # Revision A top
-job signoff.mismi_sae signoff run signoff/mismi_sae.toml --release -j 6 --out build/signoff/mismi_sae
+job signoff.mismi_sae signoff run signoff/mismi_sae.toml --release -j 5 --out build/signoff/mismi_sae
 job flat_timing bash scripts/flat_timing.sh timing
 job clock_skew bash scripts/flat_timing.sh skew
 job cells.mismi_sae env CHECK_DB=build/mismi_sae/6_final.odb openroad -exit -no_init -no_splash -threads 1 \
@@ -80,19 +87,51 @@ job floorplan.mismi_sae env CHECK_DB=build/mismi_sae/3_place.odb CHECK_SETTINGS=
 job scan_shift.mismi_sae env SCAN_SHIFT_SLICE_DB=build/token_slice/final.odb \
     SCAN_SHIFT_TOP_DB=build/mismi_sae/6_final.odb bash scripts/scan_shift.sh check top
 
+# Revision B top
+# The top's database is revision A's, so only its GDS, its sign-off run
+# with revision B's slice and the flat timing through that slice are new.
+wait $slice_lane_pid
+job build.mismi_sae_revb make mismi_sae-revision-b-gds
+wait_for build.mismi_sae_revb
+job signoff.mismi_sae_revb signoff run signoff/mismi_sae_revb.toml --release -j 5 --out build/signoff/mismi_sae_revb
+job xor.mismi_sae make check-xor XOR_GDS_A=build/mismi_sae/6_final.gds XOR_GDS_B=build/mismi_sae/6_final_revb.gds \
+    XOR_TOP=mismi_sae
+job flat_timing_revb env FLAT_BUILD=build/own_checks/flat_timing_revb FLAT_SLICE_NETLIST=$revb/spared.v \
+    FLAT_SLICE_SPEF=$revb/spared.spef bash scripts/flat_timing.sh timing
+# The hand-off starts only after revision B's build, because every make that
+# reaches the slice's stamps rewrites them, so two such makes must not overlap
+job handoff bash -c "make handoff REVISION=a HANDOFF_THREADS=2 && make handoff REVISION=b HANDOFF_THREADS=2"
+
 wait_for signoff.token_slice signoff.mismi_sae
 job ir python3 scripts/check_ir.py build/signoff/token_slice/report.json build/signoff/mismi_sae/report.json
+wait_for signoff.token_slice_revb signoff.mismi_sae_revb
+job ir_revb python3 scripts/check_ir.py build/signoff/token_slice_revb/report.json \
+    build/signoff/mismi_sae_revb/report.json
 wait
 
 # Table
+# The slice lane's jobs start in a subshell, so the table goes by this list,
+# and a job without a result line failed or never started.
+expected="build.token_slice reset_x signoff.token_slice cells.token_slice floorplan.token_slice
+  scan_shift.token_slice build.token_slice_revb signoff.token_slice_revb cells.token_slice_revb xor.token_slice
+  build.mismi_sae signoff.mismi_sae flat_timing clock_skew cells.mismi_sae floorplan.mismi_sae scan_shift.mismi_sae
+  build.mismi_sae_revb signoff.mismi_sae_revb xor.mismi_sae flat_timing_revb handoff ir ir_revb"
 echo "job                          result  start   length  last line of its log in $results"
-for name in "${jobs_started[@]}"; do cat "$results/$name.result"; done
+total=0
+passed=0
+for name in $expected; do
+    total=$((total + 1))
+    if [ -f "$results/$name.result" ]; then
+        cat "$results/$name.result"
+        awk '$2 == "PASS"' "$results/$name.result" | grep -q . && passed=$((passed + 1))
+    else
+        printf '%-28s %-6s  no result line, so it failed or never started\n' "$name" FAIL
+    fi
+done
 echo "stage times of the flows (s):"
 for level in token_slice mismi_sae; do
     [ -f build/$level/logs/times.txt ] && awk -v level=$level '{ printf "  %-12s %-18s %6d\n", level, $1, $2 }' \
         build/$level/logs/times.txt
 done
-total=${#jobs_started[@]}
-passed=$(cat "$results"/*.result | awk '$2 == "PASS"' | wc -l)
 echo "signoff: $passed of $total jobs passed in $((SECONDS - start)) s"
 [ "$passed" -eq "$total" ]
