@@ -6,7 +6,8 @@ through it: area and pin counts against the floorplan, timing budgets across
 the slice boundary and the corners, the clock and reset plan, and the design's
 own hazards. Rows R1 to R11 come from the first review, rows S1 to S4 from a
 second review of the plan, rows P1 to P5 were found while the specification
-was written, and row P6 by the slice's own testbench. Each row names the test
+was written, row P6 by the slice's own testbench, and rows L1 and L2 after
+the top was laid out. Each row names the test
 or run that shows the case. The status of each test is in the README.
 
 .. list-table::
@@ -123,3 +124,13 @@ or run that shows the case. The status of each test is in the README.
      - low
      - None in the RTL, because the spine always runs a high pass between the histogram of one query and the importance step of the next. The slice boundary now states the rule.
      - Slice bench run ``halve_order``, which issues the commands out of that order and fails. It is kept in the bench and left out of the sign-off runs.
+   * - L1
+     - The core leaves reset before the first ``ring_clk`` edge, while the ring's request still holds its power-up value. A request that powers up high is copied as settings (random ``exp_shift`` and ``budget``, live slots evicted).
+     - high
+     - The request crosses gated by the ring's synchronized reset, and the acknowledge by the core's, so a strobe from power-up never reaches the other side.
+     - Bench run ``core_reset`` (all registers high at power-up, core released first); the four-state reset check in both power-up orders.
+   * - L2
+     - ``core_rst_n`` falls just after an edge. ``q_ready``, ``f_ready`` and ``o_valid`` clear only at the next edge, so a query beat, a fill and an output beat are taken as the reset starts and then lost.
+     - high
+     - Each of the three is its register gated by the synchronized core reset, which is asserted at once.
+     - Bench run ``core_reset`` (the three offered together) and the bench's reset monitor from the first edge; the four-state reset check.
