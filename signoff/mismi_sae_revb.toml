@@ -84,6 +84,13 @@ scheme = "synchroniser"
 from = ["settings/request", "settings/acknowledge"]
 reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
 
+# A strobe that powers up high must not reach the other side before its own
+# clock has cleared it, so each is gated by its domain's synchronized reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_reset.stages[1]", "core_reset.stages[1]"]
+reason = "the sending domain's synchronized reset gates its strobe into the same two-flop synchronizer"
+
 [[crossing]]
 scheme = "qualified"
 from = ["settings/request_data", "settings/status_core"]
