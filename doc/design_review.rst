@@ -132,5 +132,5 @@ or run that shows the case. The status of each test is in the README.
    * - L2
      - ``core_rst_n`` falls just after an edge. ``q_ready``, ``f_ready`` and ``o_valid`` clear only at the next edge, so a query beat, a fill and an output beat are taken as the reset starts and then lost.
      - high
-     - Each of the three is its register gated by the synchronized core reset, which is asserted at once.
+     - Each of the three is its register gated by the ``core_rst_n`` pin, which reaches the ports at once.
      - Bench run ``core_reset`` (the three offered together) and the bench's reset monitor from the first edge; the four-state reset check.

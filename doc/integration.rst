@@ -44,7 +44,7 @@ Pins
 All signal pins sit on the west and east edges within the spine's height,
 at least two tracks apart, on the horizontal layers M4 and M6. The north and
 south edges have no pins. The positions below are pin centres from the
-PINS section of the final DEF.
+pin stage of run ``top-i``, which the later stages keep.
 
 .. list-table::
    :header-rows: 1
@@ -55,15 +55,15 @@ PINS section of the final DEF.
      - layers
      - y (um)
    * - west
-     - query and output links, ring, ``core_clk``, ``ring_clk``, both resets, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - 306
-     - 220 on M4, 86 on M6
+     - query and output links, ring, ``core_clk``, ``ring_clk``, ``ring_rst_n``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 305
+     - 220 on M4, 85 on M6
      - 136.9 to 192.7
    * - east
-     - fill link (``f_valid``, ``f_addr``, ``f_data``, ``f_ready``)
-     - 143
+     - fill link (``f_valid``, ``f_addr``, ``f_data``, ``f_ready``), ``core_rst_n``
+     - 144
      - M4
-     - 158.0 to 171.6
+     - 158.0 to 171.7
    * - die
      - ``VDD``, ``VSS``
      - 54 and 55 stripes
@@ -74,7 +74,9 @@ An M4 pin is 0.084 x 0.024 um and an M6 pin 0.069 x 0.032 um. The layer of
 each pin is the pin placer's choice and is given per pin in the DEF. Since
 every link enters on the west edge except the fill link, the chip's query,
 output and ring wiring reaches each instance from the west and its fill
-wiring from the east.
+wiring from the east. ``core_rst_n`` enters on the east edge beside the fill
+link, because it gates ``q_ready``, ``f_ready`` and ``o_valid`` at the ports
+and ``f_ready`` has the shortest output budget (Resets).
 
 Power
 -----
@@ -336,6 +338,12 @@ interface, Resets, gives what each does alone:
    * - ``ring_rst_n``
      - returns the ring to its defaults and drops a transfer that has not reached the core. Settings that the core has taken are kept.
      - ``cfg_shift`` and ``cfg_update`` honoured from the third rising edge of ``ring_clk`` with ``ring_rst_n`` high
+
+``q_ready``, ``f_ready`` and ``o_valid`` fall as soon as ``core_rst_n`` is
+asserted, since the pin gates them at the ports. Each such path is bounded
+to one ``core_clk`` period less the port's output budget (Port budgets), so a
+reset that falls at the pin just after a rising edge of ``core_clk`` holds all
+three low at the next edge.
 
 No order between the two is required. A reset of one domain cannot start a
 settings transfer (the MISMI-SAE plan, Clocks and resets), so they may be

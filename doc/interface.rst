@@ -148,7 +148,8 @@ Ports
 
 Every link uses a valid and ready pair. A transfer happens at a rising edge
 at which both are high. ``q_ready``, ``f_ready`` and ``o_valid`` come from
-registers and never depend on an input in the same cycle. A sender must hold
+registers gated only by ``core_rst_n`` (Resets), and never depend on a link
+input in the same cycle. A sender must hold
 valid and data until the transfer, and the block holds ``o_valid``,
 ``o_data`` and ``o_last`` the same way.
 

@@ -423,13 +423,19 @@ registers that hold only data have none (``doc/interface.rst``, Resets). The
 slices receive a registered copy of the synchronized core reset.
 
 A synchronous reset waits for a clock edge, so two kinds of register are
-gated by their synchronized reset as well, which is asserted at once. The
-request and the acknowledge cross gated by the reset of the domain that
-raises them, so a strobe that powers up high is never seen on the other side,
-even when that side leaves reset before the strobe's own clock has ticked.
-``q_ready``, ``f_ready`` and ``o_valid`` are gated by the core's reset, so no
-link completes a transfer at the edge at which the reset takes effect. A
-reset of one domain therefore cannot start a transfer. The core copies the
+gated by a reset that is asserted at once. The request and the acknowledge
+cross gated by the synchronized reset of the domain that raises them, so a
+strobe that powers up high is never seen on the other side, even when that
+side leaves reset before the strobe's own clock has ticked. ``q_ready``,
+``f_ready`` and ``o_valid`` are gated by the ``core_rst_n`` pin itself, so no
+link completes a transfer at the edge at which the reset takes effect. We
+use the pin there because the synchronized reset, which fans out from its
+synchronizer to the whole spine, reached ``f_ready`` 165 ps too late at
+placement. Each gate adds a path from the pin to its port, bounded like every
+path from the pin to one period less the port's output budget. ``f_ready``'s
+515 ps budget leaves the least of that, so the pin sits on the east edge
+beside the fill link, 600 um from the west ports, whose budgets are wider.
+A reset of one domain therefore cannot start a transfer. The core copies the
 settings while the synchronized request is high and it has not yet
 acknowledged, and the ring raises the request only from an idle handshake.
 

@@ -30,18 +30,13 @@ module fill_route
   localparam int DRAIN_BITS = $clog2(FILL_DRAIN + 1);
 
   // f_ready drops in the cycle after a query beat is taken, so the write
-  // taken together with beat 0 is the last one. The reset gates the port at
-  // once, since its register clears only at the next edge.
-  logic ready;
-
+  // taken together with beat 0 is the last one
   always_ff @(posedge clk) begin
     if (!rst_n)
-      ready <= 1'b0;
+      f_ready <= 1'b0;
     else
-      ready <= slices_ready && !query_active_next;
+      f_ready <= slices_ready && !query_active_next;
   end
-
-  assign f_ready = ready && rst_n;
 
   // East edge input register
   logic taken_valid;

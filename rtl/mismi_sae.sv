@@ -66,6 +66,17 @@ module mismi_sae
     .rst_n_out(ring_rst_sync_n)
   );
 
+  // Link handshakes
+  // The synchronized reset clears the ready and valid registers only at the
+  // next edge, and it reaches the east edge too late to gate them there in
+  // the same cycle, so the reset pin gates the three ports itself. No link
+  // then completes a transfer at an edge at which the core is in reset.
+  logic query_ready, fill_ready, output_valid;
+
+  assign q_ready = query_ready && core_rst_n;
+  assign f_ready = fill_ready && core_rst_n;
+  assign o_valid = output_valid && core_rst_n;
+
   // Settings
   logic [SHIFT_BITS-1:0] exp_shift, query_exp_shift;
   logic [BUDGET_BITS-1:0] budget, query_budget;
@@ -142,7 +153,7 @@ module mismi_sae
     .q_valid(q_valid),
     .q_first(q_first),
     .q_data(q_data),
-    .q_ready(q_ready),
+    .q_ready(query_ready),
     .slices_ready(slices_ready),
     .query_done(query_done),
     .query_active_next(query_active_next),
@@ -256,7 +267,7 @@ module mismi_sae
     .hist(hist),
     .count_valid(count_valid),
     .count(count),
-    .o_valid(o_valid),
+    .o_valid(output_valid),
     .o_data(o_data),
     .o_last(o_last),
     .o_ready(o_ready),
@@ -284,7 +295,7 @@ module mismi_sae
     .f_valid(f_valid),
     .f_addr(f_addr),
     .f_data(f_data),
-    .f_ready(f_ready),
+    .f_ready(fill_ready),
     .slices_ready(slices_ready),
     .query_active_next(query_active_next),
     .fill_busy(fill_busy),

@@ -30,13 +30,8 @@ module output_fifo #(
   logic [DEPTH-1:0] read_select;
   logic [POINTER_BITS:0] stored;
   logic load;
-  logic beat_valid;
 
-  assign load = stored != 0 && (!beat_valid || o_ready);
-
-  // The reset clears beat_valid only at the next edge, so it also gates the
-  // port to hand out no beat at the edge that starts it
-  assign o_valid = beat_valid && rst_n;
+  assign load = stored != 0 && (!o_valid || o_ready);
 
   // Storage rows
   logic [WIDTH:0] rows [DEPTH];
@@ -73,7 +68,7 @@ module output_fifo #(
       write_pointer <= '0;
       read_select <= DEPTH'(1);
       stored <= '0;
-      beat_valid <= 1'b0;
+      o_valid <= 1'b0;
       o_last <= 1'b0;
     end else begin
       if (push)
@@ -83,10 +78,10 @@ module output_fifo #(
       stored <= stored + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(load);
 
       if (load) begin
-        beat_valid <= 1'b1;
+        o_valid <= 1'b1;
         o_last <= oldest[WIDTH];
       end else if (o_ready) begin
-        beat_valid <= 1'b0;
+        o_valid <= 1'b0;
       end
     end
   end
@@ -104,6 +99,6 @@ module output_fifo #(
   always_ff @(posedge output_clk)
     o_data <= oldest[WIDTH-1:0];
 
-  assign occupancy = COUNT_BITS'(stored) + COUNT_BITS'(beat_valid);
+  assign occupancy = COUNT_BITS'(stored) + COUNT_BITS'(o_valid);
 
 endmodule

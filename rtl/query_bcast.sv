@@ -56,11 +56,6 @@ module query_bcast
   logic assembling, processing;
   logic assembling_next, processing_next;
   logic [1:0] beat_count;
-  logic ready;
-
-  // The reset acts on ready at the next edge, so the port is gated by the
-  // reset as well to take no beat at the edge that starts it
-  assign q_ready = ready && rst_n;
 
   assign take = q_valid && q_ready;
   assign start_beat = take && q_first;
@@ -88,14 +83,14 @@ module query_bcast
       assembling <= 1'b0;
       processing <= 1'b0;
       beat_count <= '0;
-      ready <= 1'b0;
+      q_ready <= 1'b0;
       query_start <= 1'b0;
       query_exp_shift <= EXP_SHIFT_DEFAULT;
       query_budget <= BUDGET_DEFAULT;
     end else begin
       assembling <= assembling_next;
       processing <= processing_next;
-      ready <= slices_ready && !processing_next;
+      q_ready <= slices_ready && !processing_next;
       query_start <= last_beat;
       if (start_beat)
         beat_count <= 2'd1;

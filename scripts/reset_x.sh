@@ -83,9 +83,9 @@ case $mode in
         ;;
 
     test)
-        # Output FIFO whose beat_valid is left out of the reset
-        expect_caught "$build/no_beat_valid_reset" rtl/output_fifo.sv \
-            '/if (!rst_n) begin/,/end else begin/{/beat_valid <= 1.b0;/d}' ring_first core_first || exit 1
+        # Output FIFO whose o_valid is left out of the reset
+        expect_caught "$build/no_o_valid_reset" rtl/output_fifo.sv \
+            '/if (!rst_n) begin/,/end else begin/{/o_valid <= 1.b0;/d}' ring_first core_first || exit 1
 
         # Ring whose request reaches the core while the ring is still in reset. Only
         # the core_first order leaves the core running before the ring's first edge.
@@ -93,8 +93,8 @@ case $mode in
             's/\.d(request_sent)/.d(request)/' core_first || exit 1
 
         # Query port that takes a beat at the edge that starts the reset
-        expect_caught "$build/ungated_q_ready" rtl/query_bcast.sv \
-            's/assign q_ready = ready \&\& rst_n;/assign q_ready = ready;/' ring_first core_first || exit 1
+        expect_caught "$build/ungated_q_ready" rtl/mismi_sae.sv \
+            's/assign q_ready = query_ready \&\& core_rst_n;/assign q_ready = query_ready;/' ring_first core_first || exit 1
 
         echo "reset_x test: PASS, every edited copy fails the check ($((SECONDS - start)) s)"
         ;;

@@ -16,6 +16,32 @@ set_dont_use $dont_use
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 
+# Link port gates
+# core_rst_n gates q_ready, f_ready and o_valid at the ports. Left to the
+# placer, f_ready's gate sat beside the fill route's ready register in the
+# middle of the die, and the path from the reset pin missed by 74 ps at SS
+# (run top-i-pin). Moved to its port after global placement, the gate left
+# the register 240 um away, placed for a gate beside it, and that path missed
+# by 12.7 ps (run top-i-east). Each gate is therefore held at its pin through
+# global placement, so that the placer places the register against it.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set port_gates {}
+foreach port {q_ready f_ready o_valid} {
+  set bterm [$block findBTerm $port]
+  set gate [[[$bterm getNet] getFirstOutput] getInst]
+  if {![string match AND2* [[$gate getMaster] getName]]} {
+    error "$port is driven by [$gate getName], not by its reset gate"
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {[$pin xMin] < $core_middle ? [$core xMin] : [$core xMax] - [[$gate getMaster] getWidth]}]
+  $gate setLocation $x [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $gate setPlacementStatus FIRM
+  lappend port_gates $gate
+  puts "$port: gate [$gate getName] held at its pin"
+}
+
 # Global placement
 # With -skip_io the placer left out the nets to the pins, which are placed
 # by now: the fill route's input registers sat among their loads, 140 to
@@ -26,6 +52,7 @@ set_false_path -from [get_ports {scan_en test_mode}]
 # see, so their repairs are taken back (-keep_resize_below_overflow 0) and
 # the repair of this stage comes after the trees.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+foreach gate $port_gates { $gate setPlacementStatus PLACED }
 estimate_parasitics -placement
 
 # Port buffers

@@ -28,8 +28,12 @@ set max_routing_layer M7
 # Pins
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
-set west_pins {q_* o_* cfg_* core_clk ring_clk core_rst_n ring_rst_n scan_* test_mode}
-set east_pins {f_*}
+# core_rst_n gates q_ready, f_ready and o_valid at the ports, and f_ready's
+# 515 ps output budget leaves the shortest time for that path, so the pin sits
+# beside the fill link. On the west edge its path to f_ready missed by 28.4 ps
+# at SS after placement (run top-i-place).
+set west_pins {q_* o_* cfg_* core_clk ring_clk ring_rst_n scan_* test_mode}
+set east_pins {f_* core_rst_n}
 
 # Power
 # The slices' current reaches their M6 pins from the M9 feed through M8,
