@@ -18,25 +18,19 @@ spine cells colored by unit: the reduce chain yellow, the list teal,
 softmax orange, the fill route grey at the east end, port and slice output
 buffers blue, spare clusters red).
 
-Both levels are signed off by the project's sign-off command on the
-databases of run `top-g`, built from an empty build folder. The slice's
-release run ends `SIGNOFF PASS token_slice: 28 passed`
-(`runs/token_slice_release.txt`, run `slice-bench`), and the top's
-sign-off run `SIGNOFF PASS mismi_sae: 29 passed` (`runs/mismi_sae_signoff.txt`),
-with setup +6.8 ps at SS and hold +3.7 ps at FF after the ECO, and drc,
-lvs, routing, electrical, ir, power, levels, the function checks and the
-timing set-up checks passing. The project's own checks pass on the same
-databases: flat timing across the levels (+6.5 ps setup at SS, +1.9 ps
-hold at FF), clock skew at SS and FF, the top's scan shift through all 17
-chains, cell mix and the IR split.
-
-Since those runs, the top routes its slice clock trunk on M6 and M7
-(its guides are in run `top-h`, its routed spread is not yet measured),
-revision B is two changes that build alone or together, the cell-mix
-check counts only free spares, and `make signoff` runs both levels'
-release runs and the own checks side by side. No `make signoff` has run
-at this commit, so release 1.0 is not declared, and the figures below
-name the runs that made them. What stays open is listed at the end.
+The slice is signed off by the project's sign-off command: rebuilt from an
+empty build folder on this machine (run `slice-i`, the markers and figures
+of `slice-8-final`), its release run ends `SIGNOFF PASS token_slice: 29
+passed`, and its cell mix, floorplan and scan shift pass. The top was
+signed off on the databases of run `top-g` (`SIGNOFF PASS mismi_sae: 29
+passed`, `runs/mismi_sae_signoff.txt`), but its RTL has changed since: the
+spine's reset mend (review rows L1 and L2) gates the settings strobes and
+the three link handshakes at the reset's first edge, and `core_rst_n`
+moved to the east edge. The top is being laid out again from that RTL
+(run `top-i`, placed with +0.7 ps at SS and no failing endpoint), and
+neither revision's top has been signed off on it. Release 1.0 is not
+declared, and the figures below name the runs that made them. What stays
+open is listed at the end.
 
 ## Documents
 
@@ -62,7 +56,7 @@ figure that involves an SRAM is an estimate.
 | high pass | 512 cycles at 16 lanes, `cycles x lanes` at most 8,192 | 1,024 cycles at 8 lanes, 8,192 | bench `workload` |
 | lanes | 8 to 16 | 8, the nearer to 26,000 cells a slice | `lanes` |
 | cells a slice | about 26,000 (limit 52,000 x 1.5) | 28,131 at synthesis | `slice-8-final` |
-| cells at the top | planned 38,968 by unit (list 12,835, reduce chain 10,807, output buffer 4,174, the rest 11,152), first estimate 18,000 (limit 36,000 x 1.5) | 38,968 at synthesis | `lanes`, `top-g` |
+| cells at the top | planned 38,968 by unit (list 12,835, reduce chain 10,807, output buffer 4,174, the rest 11,152), first estimate 18,000 (limit 36,000 x 1.5) | 38,968 at synthesis (`top-g`), 38,911 from the RTL with the reset mend (`top-i`) | `lanes`, `top-g`, `top-i` |
 | slice utilization | 56%, spares included | 56.2% placed, 60.3% after the tree and repairs (58.3% in the trial `slice-fix`, not taken) | `slice-8-final` |
 | channels between slices | at most 8 um | 7.98 um | `top-early` |
 | outline | near 2:1 | 598.968 x 329.67 um, 1.817:1 | `top-early` |
@@ -135,9 +129,15 @@ inputs.
 
 The RTL was frozen at commit `963ac94`. Commit `3232b14` changed `rtl/cfg_ring.sv` for a report of the top's RTL comparison (a constant status bit without a reset), together with the top's synthesis settings. Commits `af3bfa4` and `4a95c9a` wired the slices' scan ports to the top's scan ports in `rtl/mismi_sae.sv`, for the equiv and rtl reports of run `top-eco` (16 slice scan inputs that the flow had fed after synthesis), and for the four-state reset check, which Icarus could not compile with the first form. The
 slice's sign-off run proves its final netlist equal to that RTL, and the
-tops of runs `top-final` and `top-early` were synthesized from the RTL before `3232b14`; run `top-next` from the RTL of `af3bfa4`, and runs `top-c` and `top-e` from that of `4a95c9a`, the RTL of this commit. From here an RTL change
+tops of runs `top-final` and `top-early` were synthesized from the RTL before `3232b14`; run `top-next` from the RTL of `af3bfa4`, and runs `top-c` to `top-h` from that of `4a95c9a`. From here an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit. Revision B stays a patch in `eco/` that make applies to a copy.
+commit. Commits `c4299f7` and `0f34e89` changed the spine for review rows
+L1 and L2, found with the failing cases of the bench's `core_reset` run
+and the four-state check: `rtl/cfg_ring.sv` gates each settings strobe
+with its own domain's synchronized reset, and `rtl/mismi_sae.sv` gates
+`q_ready`, `f_ready` and `o_valid` with the `core_rst_n` pin (run `top-i`
+and those before it). Runs `top-g` and earlier were built from the RTL
+before them. Revision B stays a patch in `eco/` that make applies to a copy.
 
 | level | die (um) | core (um) | core area (um2) | instances | cell area (um2) | run |
 |---|---|---|---|---|---|---|
@@ -146,17 +146,31 @@ commit. Revision B stays a patch in `eco/` that make applies to a copy.
 
 ## Open
 
-Both levels pass their full sign-off runs and every own check on the
-databases of runs `top-g` and `signoff-g`; `signoff/pending` holds no row.
-These items stay open:
+The slice passes its release run and every own check (run `slice-i`).
+The top's sign-off runs of `top-g` and `signoff-g` judged the RTL before
+the reset mend, so they no longer stand for this commit. `signoff/pending`
+holds no row. These items stay open:
 
-- No `make signoff` has gone from an empty build folder to its table,
-  and none has run `--release` at both levels of both revisions.
-  `scripts/release.sh` is written but has not run end to end. On the
-  figures of `top-g` the top alone takes about 3.4 hours to GDS (global
-  routing 2,933 s, most of it hold repair; ECO 3,701 s) and its release
-  run about an hour, so the 6 hours hold only if the ECO's route and the
-  hold repair get shorter.
+- The top from the RTL with the reset mend (run `top-i`) is placed with
+  +0.7 ps at SS and no failing endpoint, and its flow goes on from the
+  tree stage. Its global and detailed routing, ECO, fill and GDS, the
+  sign-off runs of revision A's and revision B's tops, flat timing, clock
+  skew, the top's scan shift and cell mix, the hand-off views and the IR
+  split have not run on it. The paths from the `core_rst_n` pin to
+  `o_valid` and `q_ready` keep only +9.6 ps and +33.5 ps at placement.
+  The ECO's hold repeater list (`flow/mismi_sae/eco_hold.pins`) names an
+  endpoint found on `top-e` and `top-g`; whether the new layout still needs
+  it is known only after its flat timing.
+- No `make signoff` has gone from an empty build folder to its table.
+  The run at commit `f3d3efe` built the slice, passed the slice's release
+  run (1,942 s), cell mix, floorplan, scan shift and the four-state check,
+  and built revision B's slice, its GDS and views (8,219 s), whose cell mix
+  and base-layer XOR pass. Its top was stopped in the tree stage when
+  placement showed the `f_ready` miss of `top-i-sync`, and the top was then
+  run stage by stage. This machine is slower than `top-g`'s: the slice's
+  detailed route took 3,391 s against 1,533 s, and on that ratio the top
+  alone needs about seven hours to GDS, so the six hours of a release run
+  hold only if the ECO's route and the hold repair get much shorter.
 - The ECO's electrical route still revisits the whole top (104 nets
   changed, 1,540 markers after the first pass, most of the ECO's 3,701 s
   on 14 threads). A route of the changed nets alone, with every other net
