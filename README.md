@@ -89,7 +89,7 @@ placed slice, and the broken-input tests of the own checks. The top's
 function runs take 7 cores while the slice's flow takes the other 8, and
 the steps that read the placed slice then share those. It ends with a line
 `ci: N passed, N failed`, in which a step that did not end counts as
-failed, and took 768 s in a clean clone at commit `c108088`, with other jobs on the machine.
+failed, and ended with 19 passed and 0 failed in about 1,000 s in a clean clone at commit `90d0370`, beside the top's global routing.
 
 The whole flow runs stage by stage, each stage with its own target and
 database under `build/`:
