@@ -203,19 +203,18 @@ holds no row. These items stay open:
   The sign-off run times the top with the views, and only the own flat
   timing check judges hold through the slices' outputs (+1.9 ps at FF,
   +11.8 ps at SS).
-- Revision B's ECOs ran on the slice of `slice-8-final` and end at 0
-  router markers, but with both changes the slice keeps only +0.1 ps of
-  setup at SS, and the router also rerouted 213 untouched nets, 87 of them
-  clock nets. Its sign-off configurations (`signoff/token_slice_revb.toml`,
-  `signoff/mismi_sae_revb.toml`) validate, and lock, design and bench pass
-  on the patched RTL at both levels, but revision B has no GDS, views,
-  layout sign-off run, base-layer XOR or hand-off views yet. A run of the
-  rounding step on a copy of the slice stopped on the stage's last line
-  (`file rename`, "wrong # args") after routing with 0 markers, which
-  the step's own three runs did not show. The top's revision B bench runs
-  the 10 committed revision B cases, and the spared-budget case of review
-  row S1 runs only in `make revision-b-bench`. Whether the sign-off equiv
-  check pairs the spare flop with the rounding register is not known.
+- Revision B's slice is signed off on the slice of `slice-i` (run
+  `revb-i`): both changes end at 0 router markers, the base-layer XOR of
+  its 17 layers below M1 is empty, the cell mix passes, and its release
+  run ends `SIGNOFF PASS token_slice_revb: 30 passed`
+  (`runs/token_slice_revb_release.txt`, after a `--record` run wrote its
+  row in `runs/signoff.csv`). Its setup at SS keeps only 0.15 ps. The
+  top's revision B GDS, release run, XOR, flat timing and hand-off views
+  wait for the top, and `runs/signoff.csv` has no row for
+  `mismi_sae_revb` yet, so its first release run needs a `--record` run
+  before it. The top's revision B bench runs the 10 committed revision B
+  cases, and the spared-budget case of review row S1 runs only in
+  `make revision-b-bench`.
 - The hand-off SDC files source the sign-off command's own `sdc.tcl`,
   which the hand-off folder does not carry.
 - The top's release run has not run again since its record was
