@@ -130,7 +130,7 @@ or run that shows the case. The status of each test is in the README.
      - The request crosses gated by the ring's synchronized reset, and the acknowledge by the core's, so a strobe from power-up never reaches the other side.
      - Bench run ``core_reset`` (all registers high at power-up, core released first); the four-state reset check in both power-up orders.
    * - L2
-     - ``core_rst_n`` falls just after an edge. ``q_ready``, ``f_ready`` and ``o_valid`` clear only at the next edge, so a query beat, a fill and an output beat are taken as the reset starts and then lost.
+     - ``core_rst_n`` falls just after an edge, or falls and rises again between two edges. ``q_ready``, ``f_ready`` and ``o_valid`` clear only at the next edge, or are already back high there, so a query beat, a fill and an output beat are taken as the reset starts and then lost.
      - high
-     - Each of the three is its register gated by the ``core_rst_n`` pin, which reaches the ports at once.
-     - Bench run ``core_reset`` (the three offered together) and the bench's reset monitor from the first edge; the four-state reset check.
+     - Each of the three is its register gated by a link enable, a flop beside the port that ``core_rst_n`` clears at once and that then follows the synchronized reset, so the port stays low until the first edge at which the synchronized reset is high.
+     - Bench run ``core_reset`` (the three offered with a reset held across an edge and with a pulse between two edges) and the bench's reset monitor, which counts the two edges after a rise as in reset; the four-state reset check with both.

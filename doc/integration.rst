@@ -75,8 +75,9 @@ each pin is the pin placer's choice and is given per pin in the DEF. Since
 every link enters on the west edge except the fill link, the chip's query,
 output and ring wiring reaches each instance from the west and its fill
 wiring from the east. ``core_rst_n`` enters on the east edge beside the fill
-link, because it gates ``q_ready``, ``f_ready`` and ``o_valid`` at the ports
-and ``f_ready`` has the shortest output budget (Resets).
+link, because it clears the enables of ``q_ready``, ``f_ready`` and
+``o_valid`` at the ports and ``f_ready`` has the shortest output budget
+(Resets).
 
 Power
 -----
@@ -155,8 +156,10 @@ Clocks
 
 ``core_clk`` has a period of 0.9375 ns in the functional mode and 10 ns in
 the shift mode. ``ring_clk`` has 10 ns in both, and it is asynchronous to
-``core_clk``. The block holds its own clock trees. Setup is signed off at SS
-(0.63 V, 100 C), hold at SS and FF.
+``core_clk``. ``ring_clk`` may stop between transfers, once the transfer of
+the last update has ended, and start again later. The core keeps its settings
+and runs queries while it is stopped. The block holds its own clock trees.
+Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF.
 
 The insertion delay from each clock port to the registers, from the final
 report of run ``top-g``:
@@ -340,10 +343,15 @@ interface, Resets, gives what each does alone:
      - ``cfg_shift`` and ``cfg_update`` honoured from the third rising edge of ``ring_clk`` with ``ring_rst_n`` high
 
 ``q_ready``, ``f_ready`` and ``o_valid`` fall as soon as ``core_rst_n`` is
-asserted, since the pin gates them at the ports. Each such path is bounded
-to one ``core_clk`` period less the port's output budget (Port budgets), so a
-reset that falls at the pin just after a rising edge of ``core_clk`` holds all
-three low at the next edge.
+asserted, since the pin clears a flop beside the ports that gates them, and
+they stay low until the first edge at which the synchronized core reset is
+high, also after a pulse that ends between two edges. Each path from the pin
+through such a flop to its port is bounded to one ``core_clk`` period less
+the port's output budget (Port budgets), so a reset that falls at the pin
+just after a rising edge of ``core_clk`` holds all three low at the next
+edge. Standard timing analysis skips a flop's asynchronous reset arc, so
+these paths are timed by the flow and by the flat timing check with such
+arcs enabled.
 
 No order between the two is required. A reset of one domain cannot start a
 settings transfer (the MISMI-SAE plan, Clocks and resets), so they may be

@@ -6,7 +6,7 @@ the best 32 tokens, and returns their softmax-weighted sum of values together
 with the tile's live map after this query's evictions. This document gives
 what is seen at every port and every programmable register of the top level
 ``mismi_sae``, and the arithmetic that turns inputs into outputs, so that the
-block can be verified from it. The plan (``doc/plan.rst``) gives the
+block can be verified from it. The MISMI-SAE plan gives the
 structure, the slice boundary and the physical design.
 
 All signals of the query, output and fill links are sampled on the rising
@@ -148,7 +148,7 @@ Ports
 
 Every link uses a valid and ready pair. A transfer happens at a rising edge
 at which both are high. ``q_ready``, ``f_ready`` and ``o_valid`` come from
-registers gated only by ``core_rst_n`` (Resets), and never depend on a link
+registers gated only by the core reset (Resets), and never depend on a link
 input in the same cycle. A sender must hold
 valid and data until the transfer, and the block holds ``o_valid``,
 ``o_data`` and ``o_last`` the same way.
@@ -211,9 +211,10 @@ answers with one message of 16 beats on the output link:
    * - 15
      - ``o_last`` high
 
-The live map is taken after this query's evictions, so the fill side can
-refill the freed slots at once. A query with no live token returns zero
-results and its live map.
+The live map holds the live bits right after this query's evictions, so the
+fill side can refill the freed slots at once. Fills taken later, while the
+message waits for the output link, do not change it. A query with no live
+token returns zero results and its live map.
 
 Query processing
 ----------------
@@ -356,17 +357,23 @@ when the query's fourth beat is taken.
      - meaning
    * - 10:0
      - ``score_pass_cycles``
-     - cycles from the first to the last candidate of the last high pass, inclusive (1,024 at 8 lanes and 512 at 16 lanes, with slots 0 and 1,023 live)
+     - cycles from the first to the last candidate of the last high pass, inclusive (1,024 at 8 lanes and 512 at 16 lanes, with slots 0 and 1,023 live), and 0 after a high pass with no live token
    * - 15:11
      - ``lanes``
      - lanes per slice (8 or 16)
 
 The status word is the one that the core returned with the acknowledge of
 the previous update, so reading the status of a query takes two updates after
-it. An update that arrives while a transfer is in flight is held and started
-when that transfer ends, with the ring's contents at the time of the update.
-Shifting during a transfer is allowed and does not change what is
-transferred.
+it. More exactly, an update loads the ring with the status of the last
+transfer whose acknowledge the ring has seen, so an update that comes before
+the previous transfer's acknowledge has reached the ring cannot load that
+transfer's status. A ring reset clears the held status, so the first update after
+one loads a status word with ``score_pass_cycles`` 0, even when the core has
+run a pass and an update came before the reset. An update that arrives while a
+transfer is in flight is held and started when that transfer ends, with the
+ring's contents at the time of the update. A later update replaces one that
+is still held. Shifting during a transfer is allowed and does not change what
+is transferred.
 
 Ordering and conflicts
 ----------------------
@@ -415,8 +422,10 @@ synchronizer in their own domain. Every control register of the core domain
 by the synchronized core reset, and likewise in the ring domain. Registers
 that hold only data are always written before they are read, so they have no
 reset and their value after a reset is not defined. ``q_ready``, ``f_ready``
-and ``o_valid`` are low from the moment ``core_rst_n`` is asserted, so no
-transfer completes at a clock edge at which the core is in reset.
+and ``o_valid`` are low from the moment ``core_rst_n`` is asserted until the
+first rising edge of ``core_clk`` at which the synchronized core reset is
+high, however short the pulse, so no transfer completes at a clock edge at
+which the core is in reset.
 
 .. list-table::
    :header-rows: 1

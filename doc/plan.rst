@@ -8,7 +8,7 @@ placed in two rows of four on either side of a spine of top logic
 tokens near the cut are refetched with their low nibbles, and the best 32
 tokens give the softmax-weighted sum of values. Each query also adds to the
 importance of the tokens it used and evicts the least important ones. What is
-seen at the ports, and the exact arithmetic, are in ``doc/interface.rst``.
+seen at the ports, and the exact arithmetic, are in the MISMI-SAE interface.
 This document gives the structure, the boundary between the slices and the
 spine, the clocking and the floorplan.
 
@@ -55,7 +55,7 @@ Sizes
 The token table keeps no live or refetch bit. The live bits sit in registers,
 where the live map and eviction read all 128 at once, and the refetch decision
 is made from the stored high score during the refetch pass. That leaves 10
-bits for importance (``doc/interface.rst``, Importance and eviction).
+bits for importance (MISMI-SAE interface, Importance and eviction).
 
 Cells at the top
 ~~~~~~~~~~~~~~~~
@@ -299,7 +299,7 @@ Commands
      - sweeps both tables, halving if told, and builds its histogram of live tokens
    * - ``OP_EVICT`` (6)
      - ``[63:0]`` quota of slice ``s`` in ``[8s+7:8s]``, ``[67:64]`` threshold bin
-     - clears live bits as ``doc/interface.rst`` defines
+     - clears live bits as the MISMI-SAE interface defines
    * - ``OP_SEND`` (7)
      - ``[4:0]`` beat, ``[8:5]`` bin for ``SEND_COUNT``
      - sends one partial-output beat
@@ -419,7 +419,7 @@ acknowledge is high.
 Both reset pins go through a ``reset_sync`` in their own domain, with
 asynchronous assertion and release on the clock. Every control register has
 a synchronous reset, because no ASAP7 scan flop has an asynchronous one, and
-registers that hold only data have none (``doc/interface.rst``, Resets). The
+registers that hold only data have none (MISMI-SAE interface, Resets). The
 slices receive a registered copy of the synchronized core reset.
 
 A synchronous reset waits for a clock edge, so two kinds of register are
@@ -427,14 +427,21 @@ gated by a reset that is asserted at once. The request and the acknowledge
 cross gated by the synchronized reset of the domain that raises them, so a
 strobe that powers up high is never seen on the other side, even when that
 side leaves reset before the strobe's own clock has ticked. ``q_ready``,
-``f_ready`` and ``o_valid`` are gated by the ``core_rst_n`` pin itself, so no
-link completes a transfer at the edge at which the reset takes effect. We
-use the pin there because the synchronized reset, which fans out from its
-synchronizer to the whole spine, reached ``f_ready`` 165 ps too late at
-placement. Each gate adds a path from the pin to its port, bounded like every
-path from the pin to one period less the port's output budget. ``f_ready``'s
-515 ps budget leaves the least of that, so the pin sits on the east edge
-beside the fill link, 600 um from the west ports, whose budgets are wider.
+``f_ready`` and ``o_valid`` are gated by link enables, one flop beside the
+west ports' gates and one beside the east port's. The ``core_rst_n`` pin
+clears them at once, and at each edge they take the synchronized reset, so a
+port is low from the assertion of the pin until the first edge at which the
+synchronized reset is high, even after a pulse that ends between two edges.
+No link then completes a transfer at an edge at which the core is in reset.
+The synchronized reset itself fans out from its synchronizer to the whole
+spine and reached ``f_ready`` 165 ps too late at placement, so it enters the
+enables only at their D inputs, with a whole period. The path from the pin
+through an enable's reset to its port is bounded like every path from the
+pin, to one period less the port's output budget. ``f_ready``'s 515 ps budget
+leaves the least of that, so the pin sits on the east edge beside the fill
+link, 600 um from the west ports, whose budgets are wider. Timing analysis
+skips asynchronous reset arcs unless told, so the flow and the flat timing
+check enable the enables' arcs and leave the synchronizers' arcs out.
 A reset of one domain therefore cannot start a transfer. The core copies the
 settings while the synchronized request is high and it has not yet
 acknowledged, and the ring raises the request only from an idle handshake.

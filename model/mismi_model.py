@@ -260,7 +260,7 @@ class MismiModel:
         self.values = np.zeros((SLOTS, DIMS), dtype=np.int8)
 
         self.ring = SETTINGS_DEFAULT
-        self.held_status = 0
+        self.held_status = status_word(0, lanes)
         self.core_reset()
 
     # Resets
@@ -276,7 +276,7 @@ class MismiModel:
 
     def ring_reset(self):
         self.ring = SETTINGS_DEFAULT
-        self.held_status = 0
+        self.held_status = status_word(0, self.lanes)
 
     # Settings ring
 

@@ -67,15 +67,33 @@ module mismi_sae
   );
 
   // Link handshakes
-  // The synchronized reset clears the ready and valid registers only at the
-  // next edge, and it reaches the east edge too late to gate them there in
-  // the same cycle, so the reset pin gates the three ports itself. No link
-  // then completes a transfer at an edge at which the core is in reset.
+  // No link completes a transfer at an edge at which the core is in reset.
+  // The ready and valid registers clear only at an edge, so each port is
+  // gated by a link enable: a flop that core_rst_n clears at once and that
+  // then takes the synchronized reset at each edge. It stays low until after
+  // the first edge at which the synchronized reset is high, also after a
+  // pulse that ends between two edges. The registers that it gates rise
+  // only after the slices' first sweep, many cycles later.
+  // The flow places one enable beside the east port's gate (f_ready) and one
+  // beside the west ports' gates (q_ready, o_valid); keep stops synthesis
+  // from merging the two.
+  logic east_enable, west_enable;
   logic query_ready, fill_ready, output_valid;
 
-  assign q_ready = query_ready && core_rst_n;
-  assign f_ready = fill_ready && core_rst_n;
-  assign o_valid = output_valid && core_rst_n;
+  (* keep *)
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      east_enable <= 1'b0;
+      west_enable <= 1'b0;
+    end else begin
+      east_enable <= core_rst_sync_n;
+      west_enable <= core_rst_sync_n;
+    end
+  end
+
+  assign q_ready = query_ready && west_enable;
+  assign f_ready = fill_ready && east_enable;
+  assign o_valid = output_valid && west_enable;
 
   // Settings
   logic [SHIFT_BITS-1:0] exp_shift, query_exp_shift;

@@ -40,6 +40,41 @@ proc boundary_paths {pins count report} {
   return $lines
 }
 
+# Link enables
+# core_rst_n reaches q_ready, f_ready and o_valid only through the reset arcs
+# of their link enables, which STA skips unless told. Those arcs are timed in
+# the functional mode, the other asynchronous flops' arcs (the reset
+# synchronizers') are left out, and each port must be reached.
+proc link_enable_problems {} {
+  set ports [expr {[info exists ::env(FLAT_LINK_PORTS)] ? $::env(FLAT_LINK_PORTS) : "q_ready f_ready o_valid"}]
+  if {![llength $ports]} { return {} }
+  sta::set_preset_clr_arcs_enabled 1
+  set enables {}
+  foreach cell [get_cells -quiet -filter "ref_name =~ DFFASR*" *] {
+    if {[string match *_enable* [get_full_name $cell]]} {
+      lappend enables $cell
+    } else {
+      set_disable_timing -from RESETN -to QN $cell
+    }
+  }
+  set resets {}
+  foreach enable $enables {
+    foreach pin [get_pins -of_objects $enable] {
+      if {[get_property $pin lib_pin_name] eq "RESETN"} { lappend resets $pin }
+    }
+  }
+  set problems {}
+  set pin [get_ports -quiet core_rst_n]
+  foreach port $ports {
+    set end [get_ports -quiet $port]
+    if {![llength $pin] || ![llength $end] || ![llength $resets]
+        || ![llength [find_timing_paths -from $pin -through $resets -to $end -path_delay max]]} {
+      lappend problems "no timed path from core_rst_n through a link enable's reset to $port"
+    }
+  }
+  return $problems
+}
+
 proc main {} {
   global corner mode reports path_count flat_notes
   if {$corner ni {ss ff}} { error "FLAT_CORNER is '$corner', not ss or ff" }
@@ -48,6 +83,7 @@ proc main {} {
   sta::set_thread_count [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 2}]
 
   set slices [read_flat $corner $mode $reports]
+  set problems [expr {$mode eq "func" ? [link_enable_problems] : {}}]
 
   # Whole design
   set setup [sta::worst_slack_cmd max]
@@ -57,7 +93,7 @@ proc main {} {
   puts "timed ([elapsed])"
 
   # Parasitics
-  set problems [parasitic_problems]
+  lappend problems {*}[parasitic_problems]
 
   # Registers that no clock reaches are untimed. In shift, OpenSTA passes no
   # edge through a clock gate whose test enable is held high.

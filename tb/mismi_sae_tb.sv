@@ -15,6 +15,7 @@ module mismi_sae_tb;
   localparam logic [7:0] OP_STATUS = 8'h08;
   localparam logic [7:0] OP_HOLD = 8'h09;
   localparam logic [7:0] OP_RESET_OFFERED = 8'h0a;
+  localparam logic [7:0] OP_RESET_PULSE = 8'h0b;
   localparam logic [7:0] OP_END = 8'hff;
 
   // Interface timing
@@ -32,6 +33,10 @@ module mismi_sae_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int DRAIN_CYCLES = 256;
   localparam int ERROR_LIMIT = 20;
+
+  // Core reset pulse within a cycle, in core_clk periods from the edge before it
+  localparam real PULSE_START = 0.6;
+  localparam real PULSE_LENGTH = 0.31;
 
   logic core_clk;
   logic core_rst_n;
@@ -186,7 +191,10 @@ module mismi_sae_tb;
   end
 
   // Core-side monitor
-  int reset_low_edges;
+  int reset_edges;
+  bit reset_low_since_edge;
+  bit reset_window;
+  bit last_reset_window;
   int since_release;
   bit reset_acted;
   bit q_ready_seen;
@@ -199,18 +207,30 @@ module mismi_sae_tb;
   int query_beats;
   bit query_done;
 
+  // A pulse that ends between two edges is seen only here
+  always @(core_rst_n) if (core_rst_n !== 1'b1) reset_low_since_edge = 1;
+
   always @(posedge core_clk) begin
     if (!finished) begin
       core_cycle++;
 
-      if (core_rst_n !== 1'b1) begin
-        reset_low_edges++;
-        reset_acted = 1;
+      // In reset if core_rst_n was low since the edge two before, as the synchronizer releases two edges after the rise
+      reset_window = reset_low_since_edge;
+      reset_low_since_edge = core_rst_n !== 1'b1;
 
-        // No port may complete a handshake at any edge that sees the reset low, the first included
+      // No port may complete a handshake at any edge at which the core is in reset
+      if (reset_window || last_reset_window) begin
+        reset_edges++;
         if (q_ready !== 1'b0 || f_ready !== 1'b0 || o_valid !== 1'b0)
           report_error($sformatf("ready or valid not low at edge %0d of core reset (q_ready %b f_ready %b o_valid %b)",
-                                 reset_low_edges, q_ready, f_ready, o_valid));
+                                 reset_edges, q_ready, f_ready, o_valid));
+      end else begin
+        reset_edges = 0;
+      end
+      last_reset_window = reset_window;
+
+      if (reset_window) begin
+        reset_acted = 1;
 
         // Abandon the message in flight
         while (expect_head < expect_count && expect_lines[expect_head] < flush_line) expect_head++;
@@ -218,17 +238,14 @@ module mismi_sae_tb;
         hold_pending = 0;
         query_beats = 0;
         query_done = 0;
-        since_release = -1;
+
+        // Release is counted from the first edge that samples core_rst_n high
+        since_release = (core_rst_n === 1'b1) ? 0 : -1;
+        q_ready_seen = 0;
+        f_ready_seen = 0;
+        query_beat_seen = 0;
       end else if (reset_acted) begin
-        if (reset_low_edges > 0) begin
-          since_release = 0;
-          q_ready_seen = 0;
-          f_ready_seen = 0;
-          query_beat_seen = 0;
-        end else if (since_release >= 0) begin
-          since_release++;
-        end
-        reset_low_edges = 0;
+        if (since_release >= 0) since_release++;
 
         if ($isunknown({q_ready, f_ready, o_valid, o_last}))
           report_error($sformatf("unknown control output (q_ready %b f_ready %b o_valid %b o_last %b)",
@@ -467,6 +484,36 @@ module mismi_sae_tb;
     core_rst_n = 1;
   endtask
 
+  // The same offer, with a core reset pulse that falls and rises again before the next edge
+  task automatic core_reset_pulse(input logic [12:0] address, input logic [127:0] data);
+    driver_blocked = 1;
+    do @(posedge core_clk);
+    while (q_ready !== 1'b1 || f_ready !== 1'b1 || o_valid !== 1'b1);
+    driver_blocked = 0;
+
+    #(period_ns / 16.0);
+    flush_line = line;
+    output_held = 0;
+    o_ready = 1;
+    f_valid = 1;
+    f_addr = address;
+    f_data = data;
+    q_valid = 1;
+    q_first = 1;
+    q_data = data;
+
+    #(period_ns * (PULSE_START - 1.0 / 16.0));
+    core_rst_n = 0;
+    #(period_ns * PULSE_LENGTH);
+    core_rst_n = 1;
+
+    repeat (3) @(posedge core_clk);
+    @(negedge core_clk);
+    f_valid = 0;
+    q_valid = 0;
+    q_first = 0;
+  endtask
+
   task automatic pulse_ring_reset(input int wait_cycles);
     repeat (wait_cycles) @(negedge core_clk);
     #(period_ns / 4.0);
@@ -509,7 +556,10 @@ module mismi_sae_tb;
     ring_high_edges = 0;
     ring_edges = 0;
     output_held = 0;
-    reset_low_edges = 0;
+    reset_edges = 0;
+    reset_low_since_edge = 0;
+    reset_window = 0;
+    last_reset_window = 0;
     since_release = -1;
     reset_acted = 0;
     q_ready_seen = 0;
@@ -607,6 +657,7 @@ module mismi_sae_tb;
         OP_STATUS: read_status(arg, word[15:0]);
         OP_HOLD: hold_output();
         OP_RESET_OFFERED: core_reset_offered(arg[12:0], word[127:0]);
+        OP_RESET_PULSE: core_reset_pulse(arg[12:0], word[127:0]);
         default: abort_run($sformatf("unknown op %h", op));
       endcase
     end

@@ -16,6 +16,10 @@ module reset_x_tb;
   localparam logic [4:0] EXP_SHIFT_DEFAULT = 5'd13;
   localparam logic [10:0] BUDGET_DEFAULT = 11'd0;
 
+  // Core reset pulse within a cycle, in core_clk periods from the edge before it
+  localparam real PULSE_START = 0.6;
+  localparam real PULSE_LENGTH = 0.31;
+
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
   logic core_rst_n = 1'b1;
@@ -97,12 +101,19 @@ module reset_x_tb;
     end
   end
 
-  // Ports during the core reset, from the first edge at which it is low
+  // Ports during the core reset. The synchronizer releases two edges after
+  // core_rst_n rises, so an edge is in reset if core_rst_n was low at any time
+  // since the edge two before, which also catches a pulse between two edges.
   int reset_edges = 0;
+  int last_reset_edges = 0;
   int reset_port_errors = 0;
+  bit low_since_edge = 1'b0;
+  bit last_low_window = 1'b0;
+
+  always @(core_rst_n) if (core_rst_n !== 1'b1) low_since_edge = 1'b1;
 
   always @(posedge core_clk) begin
-    if (core_rst_n === 1'b0) begin
+    if (low_since_edge || last_low_window) begin
       reset_edges++;
       if (q_ready !== 1'b0 || f_ready !== 1'b0 || o_valid !== 1'b0) begin
         if (reset_port_errors < REPORT_LIMIT)
@@ -110,9 +121,12 @@ module reset_x_tb;
                    q_ready, f_ready, o_valid);
         reset_port_errors++;
       end
-    end else begin
+    end else if (reset_edges > 0) begin
+      last_reset_edges = reset_edges;
       reset_edges = 0;
     end
+    last_low_window = low_since_edge;
+    low_since_edge = core_rst_n !== 1'b1;
   end
 
   // Core settings once the core is out of reset. No update is written here, so
@@ -246,6 +260,50 @@ module reset_x_tb;
       failures++;
     end
     repeat (IDLE_CYCLES) @(negedge core_clk);
+
+    // Core reset pulse between two edges, with the held beat, a fill and query
+    // beat 0 offered in the cycle before it
+    o_ready = 1'b0;
+    for (int beat = 0; beat < 4; beat++)
+      query_beat(beat == 0, random_beat());
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+    end while ((q_ready !== 1'b1 || f_ready !== 1'b1 || o_valid !== 1'b1) && waited < STALL_LIMIT);
+    if (waited >= STALL_LIMIT) begin
+      $display("pulse: the held message and both readies never met");
+      failures++;
+    end
+
+    #(CORE_HALF / 8.0);
+    o_ready = 1'b1;
+    f_valid = 1'b1;
+    f_addr = {10'd5, 3'd7};
+    f_data = random_beat();
+    q_valid = 1'b1;
+    q_first = 1'b1;
+    q_data = random_beat();
+    #(2.0 * CORE_HALF * PULSE_START - CORE_HALF / 8.0);
+    core_rst_n = 1'b0;
+    #(2.0 * CORE_HALF * PULSE_LENGTH);
+    core_rst_n = 1'b1;
+    released_cycle = core_cycle;
+
+    repeat (3) @(posedge core_clk);
+    @(negedge core_clk);
+    f_valid = 1'b0;
+    q_valid = 1'b0;
+    q_first = 1'b0;
+    $display("pulse: %0d edges in reset after it", last_reset_edges);
+    if (last_reset_edges != 2) failures++;
+
+    while (core_cycle < released_cycle + SWEEP_LIMIT) @(posedge core_clk);
+    @(negedge core_clk);
+    if (q_ready !== 1'b1 || f_ready !== 1'b1) begin
+      $display("q_ready %b and f_ready %b after %0d cycles out of the pulse", q_ready, f_ready, SWEEP_LIMIT);
+      failures++;
+    end
     checking = 1'b0;
 
     $display("checked %0d cycles, %0d with an unknown control output, %0d with wrong settings, message of %0d beats",

@@ -16,18 +16,47 @@ set_dont_use $dont_use
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 
+# Link enables
+# core_rst_n reaches q_ready, f_ready and o_valid through the reset arcs of
+# their link enables, which STA skips unless told. The flow times those arcs,
+# so that each path from the pin to a port is repaired to the port's budget.
+# The reset synchronizers' own reset arcs stay untimed, like the resets of the
+# registers that they feed.
+sta::set_preset_clr_arcs_enabled 1
+set_disable_timing -from RESETN -to QN [get_cells {core_reset/stages* ring_reset/stages*}]
+
 # Link port gates
-# core_rst_n gates q_ready, f_ready and o_valid at the ports. Left to the
+# Each of q_ready, f_ready and o_valid is its register gated by a link enable,
+# a flop that core_rst_n clears at once, through an inverter. Left to the
 # placer, f_ready's gate sat beside the fill route's ready register in the
 # middle of the die, and the path from the reset pin missed by 74 ps at SS
 # (run top-i-pin). Moved to its port after global placement, the gate left
 # the register 240 um away, placed for a gate beside it, and that path missed
-# by 12.7 ps (run top-i-east). Each gate is therefore held at its pin through
-# global placement, so that the placer places the register against it.
+# by 12.7 ps (run top-i-east). Each gate, with its enable flop and inverter,
+# is therefore held at its pin through global placement, so that the placer
+# places the register against it.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set port_gates {}
+
+proc enable_chain {gate} {
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set chain {}
+    set net [$iterm getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match DFFASRHQN* $master]} { return [linsert $chain end $inst] }
+      if {![string match INV* $master]} break
+      lappend chain $inst
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  error "[$gate getName] has no input from a link enable flop"
+}
+
+set held {}
 foreach port {q_ready f_ready o_valid} {
   set bterm [$block findBTerm $port]
   set gate [[[$bterm getNet] getFirstOutput] getInst]
@@ -35,11 +64,23 @@ foreach port {q_ready f_ready o_valid} {
     error "$port is driven by [$gate getName], not by its reset gate"
   }
   set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {[$pin xMin] < $core_middle ? [$core xMin] : [$core xMax] - [[$gate getMaster] getWidth]}]
-  $gate setLocation $x [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  $gate setPlacementStatus FIRM
-  lappend port_gates $gate
-  puts "$port: gate [$gate getName] held at its pin"
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set west [expr {[$pin xMin] < $core_middle}]
+  set x [expr {$west ? [$core xMin] : [$core xMax]}]
+  foreach inst [linsert [enable_chain $gate] 0 $gate] {
+    if {[lsearch $held $inst] >= 0} continue
+    set width [[$inst getMaster] getWidth]
+    if {$west} {
+      $inst setLocation $x $y
+      incr x $width
+    } else {
+      incr x -$width
+      $inst setLocation $x $y
+    }
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    puts "$port: [$inst getName] held at its pin"
+  }
 }
 
 # Global placement
@@ -52,7 +93,7 @@ foreach port {q_ready f_ready o_valid} {
 # see, so their repairs are taken back (-keep_resize_below_overflow 0) and
 # the repair of this stage comes after the trees.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
-foreach gate $port_gates { $gate setPlacementStatus PLACED }
+foreach inst $held { $inst setPlacementStatus PLACED }
 estimate_parasitics -placement
 
 # Port buffers
