@@ -132,5 +132,5 @@ or run that shows the case. The status of each test is in the README.
    * - L2
      - ``core_rst_n`` falls just after an edge, or falls and rises again between two edges. ``q_ready``, ``f_ready`` and ``o_valid`` clear only at the next edge, or are already back high there, so a query beat, a fill and an output beat are taken as the reset starts and then lost.
      - high
-     - Each of the three is its register gated by a link enable, a flop beside the port that ``core_rst_n`` clears at once and that then follows the synchronized reset, so the port stays low until the first edge at which the synchronized reset is high.
+     - Each of the three is its register gated by a flop beside the port that ``core_rst_n`` sets at once and that then follows the inverted synchronized reset, so the port stays low until the first edge at which the synchronized reset is high.
      - Bench run ``core_reset`` (the three offered with a reset held across an edge and with a pulse between two edges) and the bench's reset monitor, which counts the two edges after a rise as in reset; the four-state reset check with both.

@@ -75,8 +75,8 @@ each pin is the pin placer's choice and is given per pin in the DEF. Since
 every link enters on the west edge except the fill link, the chip's query,
 output and ring wiring reaches each instance from the west and its fill
 wiring from the east. ``core_rst_n`` enters on the east edge beside the fill
-link, because it clears the enables of ``q_ready``, ``f_ready`` and
-``o_valid`` at the ports and ``f_ready`` has the shortest output budget
+link, because it sets the flops that block ``q_ready``, ``f_ready`` and
+``o_valid`` at the ports, and ``f_ready`` has the shortest output budget
 (Resets).
 
 Power
@@ -343,15 +343,14 @@ interface, Resets, gives what each does alone:
      - ``cfg_shift`` and ``cfg_update`` honoured from the third rising edge of ``ring_clk`` with ``ring_rst_n`` high
 
 ``q_ready``, ``f_ready`` and ``o_valid`` fall as soon as ``core_rst_n`` is
-asserted, since the pin clears a flop beside the ports that gates them, and
+asserted, since the pin sets a flop beside the ports that blocks them, and
 they stay low until the first edge at which the synchronized core reset is
 high, also after a pulse that ends between two edges. Each path from the pin
 through such a flop to its port is bounded to one ``core_clk`` period less
 the port's output budget (Port budgets), so a reset that falls at the pin
 just after a rising edge of ``core_clk`` holds all three low at the next
-edge. Standard timing analysis skips a flop's asynchronous reset arc, so
-these paths are timed by the flow and by the flat timing check with such
-arcs enabled.
+edge. Timing analysis skips a flop's asynchronous set and reset arcs unless
+told, so the flow and the flat timing check time these arcs.
 
 No order between the two is required. A reset of one domain cannot start a
 settings transfer (the MISMI-SAE plan, Clocks and resets), so they may be

@@ -427,21 +427,24 @@ gated by a reset that is asserted at once. The request and the acknowledge
 cross gated by the synchronized reset of the domain that raises them, so a
 strobe that powers up high is never seen on the other side, even when that
 side leaves reset before the strobe's own clock has ticked. ``q_ready``,
-``f_ready`` and ``o_valid`` are gated by link enables, one flop beside the
-west ports' gates and one beside the east port's. The ``core_rst_n`` pin
-clears them at once, and at each edge they take the synchronized reset, so a
-port is low from the assertion of the pin until the first edge at which the
-synchronized reset is high, even after a pulse that ends between two edges.
-No link then completes a transfer at an edge at which the core is in reset.
-The synchronized reset itself fans out from its synchronizer to the whole
-spine and reached ``f_ready`` 165 ps too late at placement, so it enters the
-enables only at their D inputs, with a whole period. The path from the pin
-through an enable's reset to its port is bounded like every path from the
-pin, to one period less the port's output budget. ``f_ready``'s 515 ps budget
+``f_ready`` and ``o_valid`` are blocked by two flops, one beside the west
+ports' gates and one beside the east port's. The ``core_rst_n`` pin sets
+them at once, and at each edge they take the inverted synchronized reset, so
+a port is low from the assertion of the pin until the first edge at which
+the synchronized reset is high, even after a pulse that ends between two
+edges. No link then completes a transfer at an edge at which the core is in
+reset. The synchronized reset itself fans out from its synchronizer to the
+whole spine and reached ``f_ready`` 165 ps too late at placement, so it
+enters the flops only at their D inputs, with a whole period. The flops are
+set rather than cleared because the set arc of ASAP7's asynchronous flop is
+the faster one and its inverted output then gates the port without an
+inverter. The path from the pin through a flop's set to its port is bounded
+like every path from the pin, to one period less the port's output budget. ``f_ready``'s 515 ps budget
 leaves the least of that, so the pin sits on the east edge beside the fill
 link, 600 um from the west ports, whose budgets are wider. Timing analysis
-skips asynchronous reset arcs unless told, so the flow and the flat timing
-check enable the enables' arcs and leave the synchronizers' arcs out.
+skips asynchronous set and reset arcs unless told, so the flow and the flat
+timing check time these flops' set arcs and leave the synchronizers' arcs
+out.
 A reset of one domain therefore cannot start a transfer. The core copies the
 settings while the synchronized request is high and it has not yet
 acknowledged, and the ring raises the request only from an idle handshake.

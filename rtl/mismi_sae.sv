@@ -69,31 +69,33 @@ module mismi_sae
   // Link handshakes
   // No link completes a transfer at an edge at which the core is in reset.
   // The ready and valid registers clear only at an edge, so each port is
-  // gated by a link enable: a flop that core_rst_n clears at once and that
-  // then takes the synchronized reset at each edge. It stays low until after
-  // the first edge at which the synchronized reset is high, also after a
-  // pulse that ends between two edges. The registers that it gates rise
-  // only after the slices' first sweep, many cycles later.
-  // The flow places one enable beside the east port's gate (f_ready) and one
-  // beside the west ports' gates (q_ready, o_valid); keep stops synthesis
-  // from merging the two.
-  logic east_enable, west_enable;
+  // gated by a flop that core_rst_n sets at once and that then takes the
+  // inverted synchronized reset at each edge. A port is thus blocked until
+  // after the first edge at which the synchronized reset is high, also after
+  // a pulse that ends between two edges. The registers that it gates rise
+  // only after the slices' first sweep, many cycles later. The flops are set
+  // rather than cleared because the set arc of the only asynchronous flop is
+  // the faster one, and its inverted output then gates the port directly.
+  // The flow places one beside the east port's gate (f_ready) and one beside
+  // the west ports' gates (q_ready, o_valid); keep stops synthesis from
+  // merging the two.
+  logic east_blocked, west_blocked;
   logic query_ready, fill_ready, output_valid;
 
   (* keep *)
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      east_enable <= 1'b0;
-      west_enable <= 1'b0;
+      east_blocked <= 1'b1;
+      west_blocked <= 1'b1;
     end else begin
-      east_enable <= core_rst_sync_n;
-      west_enable <= core_rst_sync_n;
+      east_blocked <= !core_rst_sync_n;
+      west_blocked <= !core_rst_sync_n;
     end
   end
 
-  assign q_ready = query_ready && west_enable;
-  assign f_ready = fill_ready && east_enable;
-  assign o_valid = output_valid && west_enable;
+  assign q_ready = query_ready && !west_blocked;
+  assign f_ready = fill_ready && !east_blocked;
+  assign o_valid = output_valid && !west_blocked;
 
   // Settings
   logic [SHIFT_BITS-1:0] exp_shift, query_exp_shift;

@@ -40,36 +40,33 @@ proc boundary_paths {pins count report} {
   return $lines
 }
 
-# Link enables
-# core_rst_n reaches q_ready, f_ready and o_valid only through the reset arcs
-# of their link enables, which STA skips unless told. Those arcs are timed in
-# the functional mode, the other asynchronous flops' arcs (the reset
+# Link port flops
+# core_rst_n reaches q_ready, f_ready and o_valid only through the set arcs of
+# the flops that block them, which STA skips unless told. Those arcs are timed
+# in the functional mode, the other asynchronous flops' arcs (the reset
 # synchronizers') are left out, and each port must be reached.
-proc link_enable_problems {} {
+proc link_port_problems {} {
   set ports [expr {[info exists ::env(FLAT_LINK_PORTS)] ? $::env(FLAT_LINK_PORTS) : "q_ready f_ready o_valid"}]
   if {![llength $ports]} { return {} }
   sta::set_preset_clr_arcs_enabled 1
-  set enables {}
+  set sets {}
   foreach cell [get_cells -quiet -filter "ref_name =~ DFFASR*" *] {
-    if {[string match *_enable* [get_full_name $cell]]} {
-      lappend enables $cell
+    if {[string match *_blocked* [get_full_name $cell]]} {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "SETN"} { lappend sets $pin }
+      }
     } else {
       set_disable_timing -from RESETN -to QN $cell
-    }
-  }
-  set resets {}
-  foreach enable $enables {
-    foreach pin [get_pins -of_objects $enable] {
-      if {[get_property $pin lib_pin_name] eq "RESETN"} { lappend resets $pin }
+      set_disable_timing -from SETN -to QN $cell
     }
   }
   set problems {}
   set pin [get_ports -quiet core_rst_n]
   foreach port $ports {
     set end [get_ports -quiet $port]
-    if {![llength $pin] || ![llength $end] || ![llength $resets]
-        || ![llength [find_timing_paths -from $pin -through $resets -to $end -path_delay max]]} {
-      lappend problems "no timed path from core_rst_n through a link enable's reset to $port"
+    if {![llength $pin] || ![llength $end] || ![llength $sets]
+        || ![llength [find_timing_paths -from $pin -through $sets -to $end -path_delay max]]} {
+      lappend problems "no timed path from core_rst_n through a blocking flop's set to $port"
     }
   }
   return $problems
@@ -83,7 +80,7 @@ proc main {} {
   sta::set_thread_count [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 2}]
 
   set slices [read_flat $corner $mode $reports]
-  set problems [expr {$mode eq "func" ? [link_enable_problems] : {}}]
+  set problems [expr {$mode eq "func" ? [link_port_problems] : {}}]
 
   # Whole design
   set setup [sta::worst_slack_cmd max]

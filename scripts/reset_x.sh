@@ -94,11 +94,11 @@ case $mode in
 
         # Query port that takes a beat at the edge that starts the reset
         expect_caught "$build/ungated_q_ready" rtl/mismi_sae.sv \
-            's/assign q_ready = query_ready \&\& west_enable;/assign q_ready = query_ready;/' ring_first core_first || exit 1
+            's/assign q_ready = query_ready \&\& !west_blocked;/assign q_ready = query_ready;/' ring_first core_first || exit 1
 
         # Ports gated by the reset pin alone, which reopen at the edge after a short pulse
         expect_caught "$build/pin_gated_ports" rtl/mismi_sae.sv \
-            's/ \&\& \(east\|west\)_enable;/ \&\& core_rst_n;/' ring_first core_first || exit 1
+            's/ \&\& !\(east\|west\)_blocked;/ \&\& core_rst_n;/' ring_first core_first || exit 1
 
         echo "reset_x test: PASS, every edited copy fails the check ($((SECONDS - start)) s)"
         ;;

@@ -9,7 +9,7 @@ scratch=${2:-build/own_checks/flat_timing_test}
 rm -rf "$scratch"
 mkdir -p "$scratch"
 export FLAT_THREADS=${FLAT_THREADS:-2}
-# The stand-ins have no link enables, so only the case that names a port looks for one
+# The stand-ins have no link port flops, so only the case that names a port looks for one
 export FLAT_LINK_PORTS=
 start=$SECONDS
 status=0
@@ -313,9 +313,9 @@ small "$scratch/small_slice.spef" "$scratch/small_top_gap.spef" "$scratch/top_ga
 small "$scratch/small_slice_gap.spef" "$scratch/small_top.spef" "$scratch/slice_gap" \
     expect_fail skew_slice_gap clock_skew "problem: 2 slice drivers without parasitics"
 
-# A link port that no link enable gates
+# A link port that no flop blocks
 FLAT_LINK_PORTS=o_valid small "$scratch/small_slice.spef" "$scratch/small_top.spef" "$scratch/link" \
-    expect_fail link_enable flat_timing "no timed path from core_rst_n through a link enable's reset to o_valid"
+    expect_fail link_port flat_timing "no timed path from core_rst_n through a blocking flop's set to o_valid"
 
 # The driver fails when its sessions do
 FLAT_BUILD=$scratch/driver FLAT_SLICE_NETLIST=$scratch/slice.v FLAT_SLICE_SPEF=$scratch/none.spef \

@@ -17,11 +17,11 @@ set_input_delay {*}$enable_ring 0 [get_ports scan_en] -add_delay
 set_false_path -setup -from [get_ports scan_en]
 set_false_path -from [get_ports test_mode]
 
-# Link enables
-# core_rst_n reaches q_ready, f_ready and o_valid through the reset arcs of
-# their link enables, which STA skips unless told. The flow times those arcs,
-# so that each path from the pin to a port is repaired to the port's budget.
-# The reset synchronizers' own reset arcs stay untimed, like the resets of the
-# registers that they feed.
+# Link port flops
+# core_rst_n reaches q_ready, f_ready and o_valid through the set arcs of the
+# flops that block them, which STA skips unless told. The flow times those
+# arcs, so that each path from the pin to a port is repaired to the port's
+# budget. The reset synchronizers' own reset arcs stay untimed, like the
+# resets of the registers that they feed.
 sta::set_preset_clr_arcs_enabled 1
 set_disable_timing -from RESETN -to QN [get_cells {core_reset/stages* ring_reset/stages*}]

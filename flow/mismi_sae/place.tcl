@@ -16,46 +16,27 @@ set_dont_use $dont_use
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 
-# Link enables
-# core_rst_n reaches q_ready, f_ready and o_valid through the reset arcs of
-# their link enables, which STA skips unless told. The flow times those arcs,
-# so that each path from the pin to a port is repaired to the port's budget.
-# The reset synchronizers' own reset arcs stay untimed, like the resets of the
-# registers that they feed.
+# Link port flops
+# core_rst_n reaches q_ready, f_ready and o_valid through the set arcs of the
+# flops that block them, which STA skips unless told. The flow times those
+# arcs, so that each path from the pin to a port is repaired to the port's
+# budget. The reset synchronizers' own reset arcs stay untimed, like the
+# resets of the registers that they feed.
 sta::set_preset_clr_arcs_enabled 1
 set_disable_timing -from RESETN -to QN [get_cells {core_reset/stages* ring_reset/stages*}]
 
 # Link port gates
-# Each of q_ready, f_ready and o_valid is its register gated by a link enable,
-# a flop that core_rst_n clears at once, through an inverter. Left to the
-# placer, f_ready's gate sat beside the fill route's ready register in the
-# middle of the die, and the path from the reset pin missed by 74 ps at SS
-# (run top-i-pin). Moved to its port after global placement, the gate left
-# the register 240 um away, placed for a gate beside it, and that path missed
-# by 12.7 ps (run top-i-east). Each gate, with its enable flop and inverter,
-# is therefore held at its pin through global placement, so that the placer
-# places the register against it.
+# Each of q_ready, f_ready and o_valid is its register gated by the output of
+# a flop that core_rst_n sets. Left to the placer, f_ready's gate sat beside
+# the fill route's ready register in the middle of the die, and the path from
+# the reset pin missed by 74 ps at SS (run top-i-pin). Moved to its port after
+# global placement, the gate left the register 240 um away, placed for a gate
+# beside it, and that path missed by 12.7 ps (run top-i-east). Each gate and
+# its flop are therefore held at the pin through global placement, so that
+# the placer places the register against them.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
-
-proc enable_chain {gate} {
-  foreach iterm [$gate getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set chain {}
-    set net [$iterm getNet]
-    while {[set driver [$net getFirstOutput]] ne "NULL"} {
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match DFFASRHQN* $master]} { return [linsert $chain end $inst] }
-      if {![string match INV* $master]} break
-      lappend chain $inst
-      set net [[$inst findITerm A] getNet]
-    }
-  }
-  error "[$gate getName] has no input from a link enable flop"
-}
-
 set held {}
 foreach port {q_ready f_ready o_valid} {
   set bterm [$block findBTerm $port]
@@ -63,11 +44,21 @@ foreach port {q_ready f_ready o_valid} {
   if {![string match AND2* [[$gate getMaster] getName]]} {
     error "$port is driven by [$gate getName], not by its reset gate"
   }
+  set blocking {}
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match DFFASRHQN* [[[$driver getInst] getMaster] getName]]} {
+      set blocking [$driver getInst]
+    }
+  }
+  if {$blocking eq ""} { error "$port's gate [$gate getName] has no input from a blocking flop" }
+
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set west [expr {[$pin xMin] < $core_middle}]
   set x [expr {$west ? [$core xMin] : [$core xMax]}]
-  foreach inst [linsert [enable_chain $gate] 0 $gate] {
+  foreach inst [list $gate $blocking] {
     if {[lsearch $held $inst] >= 0} continue
     set width [[$inst getMaster] getWidth]
     if {$west} {
