@@ -24,11 +24,12 @@ of `slice-8-final`), its release run ends `SIGNOFF PASS token_slice: 29
 passed`, and its cell mix, floorplan and scan shift pass. The top was
 signed off on the databases of run `top-g` (`SIGNOFF PASS mismi_sae: 29
 passed`, `runs/mismi_sae_signoff.txt`), but its RTL has changed since: the
-spine's reset mend (review rows L1 and L2) gates the settings strobes and
-the three link handshakes at the reset's first edge, and `core_rst_n`
-moved to the east edge. The top is being laid out again from that RTL
-(run `top-i`, placed with +0.7 ps at SS and no failing endpoint), and
-neither revision's top has been signed off on it. Release 1.0 is not
+spine's reset mend (review rows L1 and L2) gates the settings strobes, and
+blocks the three link handshakes from the assertion of `core_rst_n` until
+the first edge at which the synchronized reset is high, however short the
+pulse, and `core_rst_n` moved to the east edge. The top is being laid out
+again from that RTL (run `top-j`, placed with +6.0 ps at SS and no failing
+endpoint), and neither revision's top has been signed off on it. Release 1.0 is not
 declared, and the figures below name the runs that made them. What stays
 open is listed at the end.
 
@@ -119,7 +120,7 @@ inputs.
 | four-state reset | `make check-reset` (`check-reset-test` for the broken input) | no control output is X or Z after reset, in Icarus from unknown flops |
 | scan shift | `scripts/scan_shift.sh check slice` or `top` (`test` for broken inputs) | a random pattern shifts through every chain traced from the placed netlist |
 | floorplan | `scripts/check_floorplan.tcl` (`scripts/test_check_floorplan.sh`) | utilization, orientations, keep-outs, pin edges, channels, outline, layers, scan |
-| flat timing | `make check-flat-timing` (`check-flat-timing-test` for broken inputs) | setup and hold slack, failing endpoints and the worst paths across the slice ports, flat in sta at SS and FF in both modes |
+| flat timing | `make check-flat-timing` (`check-flat-timing-test` for broken inputs) | setup and hold slack, failing endpoints and the worst paths across the slice ports, flat in sta at SS and FF in both modes, with the paths from `core_rst_n` through the blocking flops to `q_ready`, `f_ready` and `o_valid` timed and required |
 | clock skew | `make check-clock-skew` | clock arrival at the registers on both sides of the slice ports, and the skew between the sides' means against the clock uncertainty |
 | cell mix | `make check-cells` (`check-cells-test`, `check-cells-revision-b`) | SLVT at most 25% of cells, free spares at least 2% of cell area and within 15 um of every row point, at each level |
 | IR split | `make check-ir` (`check-ir-test`) | static drop from each level's sign-off report, at most 0.8% in the slice and 1.2% at the top |
@@ -136,8 +137,12 @@ L1 and L2, found with the failing cases of the bench's `core_reset` run
 and the four-state check: `rtl/cfg_ring.sv` gates each settings strobe
 with its own domain's synchronized reset, and `rtl/mismi_sae.sv` gates
 `q_ready`, `f_ready` and `o_valid` with the `core_rst_n` pin (run `top-i`
-and those before it). Runs `top-g` and earlier were built from the RTL
-before them. Revision B stays a patch in `eco/` that make applies to a copy.
+and those before it). Commits `be4ff9c` and `074c0ce` replaced the pin gate
+in `rtl/mismi_sae.sv` by flops that the pin sets and that follow the
+synchronized reset, for a reset pulse that ends between two edges, found
+with a new failing case of the `core_reset` run (review row L2, runs
+`top-j-clear` and `top-j`). Runs `top-g` and earlier were built from the
+RTL before `c4299f7`. Revision B stays a patch in `eco/` that make applies to a copy.
 
 | level | die (um) | core (um) | core area (um2) | instances | cell area (um2) | run |
 |---|---|---|---|---|---|---|
@@ -151,13 +156,17 @@ The top's sign-off runs of `top-g` and `signoff-g` judged the RTL before
 the reset mend, so they no longer stand for this commit. `signoff/pending`
 holds no row. These items stay open:
 
-- The top from the RTL with the reset mend (run `top-i`) is placed with
-  +0.7 ps at SS and no failing endpoint, and its flow goes on from the
+- The top from the RTL with the reset mend (run `top-j`) is placed with
+  +6.0 ps at SS and no failing endpoint, and its flow goes on from the
   tree stage. Its global and detailed routing, ECO, fill and GDS, the
   sign-off runs of revision A's and revision B's tops, flat timing, clock
   skew, the top's scan shift and cell mix, the hand-off views and the IR
-  split have not run on it. The paths from the `core_rst_n` pin to
-  `o_valid` and `q_ready` keep only +9.6 ps and +33.5 ps at placement.
+  split have not run on it. The paths from the `core_rst_n` pin through
+  the blocking flops to `o_valid` and `q_ready` keep only +10.5 ps and
+  +25.1 ps at placement, and `f_ready` from its register +6.7 ps. OpenSTA
+  skips a flop's asynchronous set arc unless told, so the flow and the own
+  flat timing check time the paths from the pin to the three ports;
+  whether the sign-off command's timing reports them has not been seen.
   The ECO's hold repeater list (`flow/mismi_sae/eco_hold.pins`) names an
   endpoint found on `top-e` and `top-g`; whether the new layout still needs
   it is known only after its flat timing.
