@@ -184,7 +184,8 @@ holds no row. These items stay open:
   changed, 1,540 markers after the first pass, most of the ECO's 3,701 s
   on 14 threads). A route of the changed nets alone, with every other net
   held, ran by hand in 25.7 min on 6 threads with 0 markers and no held
-  net changed (run `top-eco-region`), but it is not in the flow.
+  net changed (run `top-eco-region`), but it is not in the flow, and the
+  scripts of that run were never committed.
 - The trunk's guides now lie on M6 and M7 (run `top-h`), but its detailed
   route was killed for memory, so the routed spread of the slice clock
   pins is not measured. In `top-g` they lay 61.7 ps apart at FF before the
