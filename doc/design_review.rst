@@ -48,7 +48,7 @@ or run that shows the case. The status of each test is in the README.
      - A rounding incrementer built from spares does not fit in 150 ps of slack, and revision A may lack the first dropped bit.
      - high
      - The stage that revision B touches keeps 300 ps of slack at SS and the stage before it 100 ps. The patch is synthesized now to count its gates, including those that rebuild the dropped bit.
-     - ``eco/revision_b.patch`` gate count; a trial on the placed and then the routed slice.
+     - ``eco/rounding.patch`` gate count; a trial on the placed and then the routed slice.
    * - R7
      - ``scan_en`` held constant in both modes is never timed, scan ports have no budget, and a chain between clock domains has no lockup.
      - medium
