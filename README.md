@@ -11,9 +11,9 @@ eight hardened token slices (`token_slice`, two banks of four SRAMs each,
 64 SRAMs in all) placed in two rows of four around a spine of top logic
 (`mismi_sae`).
 
-![Globally routed top level: eight slices around the spine](runs/mismi_sae_top_e_gr.png)
+![Globally routed top level: eight slices around the spine](runs/mismi_sae_top_j_gr.png)
 
-The picture is the globally routed top level of run `top-e` (slices grey,
+The picture is the globally routed top level of run `top-j` (slices grey,
 spine cells colored by unit: the reduce chain yellow, the list teal,
 softmax orange, the fill route grey at the east end, port and slice output
 buffers blue, spare clusters red).
@@ -28,8 +28,9 @@ spine's reset mend (review rows L1 and L2) gates the settings strobes, and
 blocks the three link handshakes from the assertion of `core_rst_n` until
 the first edge at which the synchronized reset is high, however short the
 pulse, and `core_rst_n` moved to the east edge. The top is being laid out
-again from that RTL (run `top-j`, placed with +6.0 ps at SS and no failing
-endpoint), and neither revision's top has been signed off on it. Release 1.0 is not
+again from that RTL (run `top-j`, globally routed with no overflow and
++4.7 ps at SS, detailed routing running at landing), and neither
+revision's top has been signed off on it. Release 1.0 is not
 declared, and the figures below name the runs that made them. What stays
 open is listed at the end.
 
@@ -156,9 +157,10 @@ The top's sign-off runs of `top-g` and `signoff-g` judged the RTL before
 the reset mend, so they no longer stand for this commit. `signoff/pending`
 holds no row. These items stay open:
 
-- The top from the RTL with the reset mend (run `top-j`) is placed with
-  +6.0 ps at SS and no failing endpoint, and its flow goes on from the
-  tree stage. Its global and detailed routing, ECO, fill and GDS, the
+- The top from the RTL with the reset mend (run `top-j`) is globally
+  routed (969,807 um, no overflow, +4.7 ps setup at SS, -17.8 ps hold at
+  FF on two list scan inputs left to the ECO), and its detailed route was
+  running at landing. Its detailed routing, ECO, fill and GDS, the
   sign-off runs of revision A's and revision B's tops, flat timing, clock
   skew, the top's scan shift and cell mix, the hand-off views and the IR
   split have not run on it. The paths from the `core_rst_n` pin through
