@@ -269,8 +269,9 @@ if {$index == 0} {
 # Nets that stopped the detailed router
 # The router can stop with DRT-1231 (a pin without an access point) on a
 # net that the change leaves alone (run revb-wide-gr). Each such pin is
-# listed here and its net is routed again too.
-set reroute {}
+# listed here and its net is routed again too. The scan enable pin below
+# stopped the router at the start of its third pass on top-j.
+set reroute {{evict/stored_bins[12][10]$_DFF_P_/SE}}
 foreach name $reroute { lappend touched [[db_iterm $name] getNet] }
 
 set touched [lsort -unique $touched]

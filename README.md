@@ -28,8 +28,9 @@ spine's reset mend (review rows L1 and L2) gates the settings strobes, and
 blocks the three link handshakes from the assertion of `core_rst_n` until
 the first edge at which the synchronized reset is high, however short the
 pulse, and `core_rst_n` moved to the east edge. The top is being laid out
-again from that RTL (run `top-j`, globally routed with no overflow and
-+4.7 ps at SS, detailed routing running at landing), and neither
+again from that RTL (run `top-j`, routed with no marker, -90.6 ps at SS
+and +1.5 ps at FF on its own extraction, +8.2 ps at SS after the ECO's
+first swaps, the ECO running at landing), and neither
 revision's top has been signed off on it. Release 1.0 is not
 declared, and the figures below name the runs that made them. What stays
 open is listed at the end.
@@ -157,11 +158,12 @@ The top's sign-off runs of `top-g` and `signoff-g` judged the RTL before
 the reset mend, so they no longer stand for this commit. `signoff/pending`
 holds no row. These items stay open:
 
-- The top from the RTL with the reset mend (run `top-j`) is globally
-  routed (969,807 um, no overflow, +4.7 ps setup at SS, -17.8 ps hold at
-  FF on two list scan inputs left to the ECO), and its detailed route was
-  running at landing. Its detailed routing, ECO, fill and GDS, the
-  sign-off runs of revision A's and revision B's tops, flat timing, clock
+- The top from the RTL with the reset mend (run `top-j`) is routed with
+  no marker (877,207 um; -90.6 ps setup at SS, +1.5 ps hold at FF on its
+  own extraction, +8.2 ps at SS after the ECO's first swaps). The ECO's
+  electrical route stopped once on a pin without an access point, which
+  the step now routes again, and the ECO was running again at landing.
+  Its ECO, fill and GDS, the sign-off runs of revision A's and revision B's tops, flat timing, clock
   skew, the top's scan shift and cell mix, the hand-off views and the IR
   split have not run on it. The paths from the `core_rst_n` pin through
   the blocking flops to `o_valid` and `q_ready` keep only +10.5 ps and
