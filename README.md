@@ -162,7 +162,9 @@ holds no row. These items stay open:
   no marker (877,207 um; -90.6 ps setup at SS, +1.5 ps hold at FF on its
   own extraction, +8.2 ps at SS after the ECO's first swaps). The ECO's
   electrical route stopped once on a pin without an access point, which
-  the step now routes again, and the ECO was running again at landing.
+  the step now routes again; run again, its route passed that point
+  (1,520, 496 and 493 markers after three passes) and was still running at
+  landing.
   Its ECO, fill and GDS, the sign-off runs of revision A's and revision B's tops, flat timing, clock
   skew, the top's scan shift and cell mix, the hand-off views and the IR
   split have not run on it. The paths from the `core_rst_n` pin through
