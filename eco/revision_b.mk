@@ -35,9 +35,13 @@ REVB_OUTPUT := $(REVB_BUILD)/$(REVB_LAST)/$(lastword $(REVB_SELECTED))
 
 # $(call revb_step,STEP,CHANGE,INPUT): the gate list of CHANGE on INPUT. A
 # gate list with tap: signals first has its shifter nets found by function.
+# The step's stamp hashes its scripts and lists (ts_stamp), so that a fresh
+# checkout with new dates does not change the routed slice again.
 define revb_step
-$(REVB_BUILD)/$(1)/$(2).odb: $(3).odb $(3).v $(3).spef eco/$(2).gates $(wildcard eco/$(2).reroute) \
-    $(REVB_FILES) $(TS_SETUP) $(TS_BACKEND)
+$(REVB_BUILD)/$(1)/stamps/$(2).sum: FORCE
+	$$(call ts_stamp,eco/$(2).gates $(wildcard eco/$(2).reroute) $(REVB_FILES) $(TS_SETUP) $(TS_BACKEND),$(REVB_THREADS) $(REVB_DETAILED))
+
+$(REVB_BUILD)/$(1)/$(2).odb: $(3).odb $(3).v $(3).spef $(REVB_BUILD)/$(1)/stamps/$(2).sum
 	@mkdir -p $(REVB_BUILD)/$(1)/logs $(REVB_BUILD)/$(1)/reports
 	taps=; if grep -q 'tap:' eco/$(2).gates; then \
 	  python3 eco/trace_taps.py $(3).v --libs $(REVB_LIBS) > $(REVB_BUILD)/$(1)/taps.txt || exit 1; \

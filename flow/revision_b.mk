@@ -7,9 +7,14 @@ HELP_TARGETS += token_slice-revision-b-synth token_slice-revision-b-gds token_sl
   mismi_sae-revision-b-gds
 
 # Patched RTL
-# revision-b-rtl always rewrites the copy; this rule only when a patch or
-# the RTL changes, so that synthesis does not rerun for nothing.
-$(REVB_RTL)/changes.txt: $(REVB_SELECTED:%=eco/%.patch) eco/apply_revision_b.sh $(wildcard rtl/*.sv)
+# revision-b-rtl always rewrites the copy; this rule only when the content
+# of a patch or of the RTL changes (ts_stamp), so that synthesis does not
+# rerun for nothing. The stamps lie beside the copy, which the script
+# removes first.
+$(REVB_FOLDER)/stamps/rtl.sum: FORCE
+	$(call ts_stamp,$(REVB_SELECTED:%=eco/%.patch) eco/apply_revision_b.sh $(wildcard rtl/*.sv),$(REVB_SELECTED))
+
+$(REVB_RTL)/changes.txt: $(REVB_FOLDER)/stamps/rtl.sum
 	bash eco/apply_revision_b.sh $(REVB_RTL) $(REVB_SELECTED)
 
 # Synthesis
@@ -21,7 +26,12 @@ REVB_ORFS_ARGS = DESIGN_CONFIG=$(abspath $(TS_FLOW)/config.mk) WORK_HOME=$(abspa
   NUM_CORES=$(REVB_THREADS) TS_LANES=$(TS_LANES) TS_RTL="$(abspath $(REVB_SYNTH_RTL))" \
   TS_FUNC_SDC=$(abspath $(TS_FUNC_SDC)) DONT_USE_CELLS="$(TS_DONT_USE)"
 
-$(REVB_SYNTH)/1_synth.v: $(REVB_RTL)/changes.txt $(TS_FLOW)/config.mk $(TS_FUNC_SDC)
+# The stamp hashes the slice's files of the patched copy, so that a change
+# of the spine alone does not synthesize the slice again.
+$(REVB_FOLDER)/stamps/synth.sum: $(REVB_RTL)/changes.txt FORCE
+	$(call ts_stamp,$(REVB_SYNTH_RTL) $(TS_FLOW)/config.mk $(TS_FUNC_SDC),$(REVB_THREADS) $(TS_LANES) $(TS_DONT_USE))
+
+$(REVB_SYNTH)/1_synth.v: $(REVB_FOLDER)/stamps/synth.sum
 	@mkdir -p $(REVB_SYNTH)/logs $(REVB_SYNTH)/reports
 	$(MAKE) -C $(FLOW_HOME) $(REVB_ORFS_ARGS) clean_synth > $(REVB_SYNTH)/logs/synth.log 2>&1
 	$(MAKE) -C $(FLOW_HOME) $(REVB_ORFS_ARGS) synth >> $(REVB_SYNTH)/logs/synth.log 2>&1 \
@@ -56,7 +66,10 @@ token_slice-revision-b-gds: $(REVB_OUTPUT).gds
 REVB_VIEWS := $(REVB_FOLDER)/views
 REVB_VIEWS_ENV = $(TS_ENV) THREADS=$(REVB_THREADS) REPORTS=$(REVB_FOLDER)/reports
 
-$(REVB_VIEWS)/token_slice_%.lib: $(REVB_OUTPUT).odb $(TS_FLOW)/views.tcl $(TS_SETUP)
+$(REVB_FOLDER)/stamps/views.sum: FORCE
+	$(call ts_stamp,$(TS_FLOW)/views.tcl $(TS_SETUP),$(REVB_THREADS))
+
+$(REVB_VIEWS)/token_slice_%.lib: $(REVB_OUTPUT).odb $(REVB_FOLDER)/stamps/views.sum
 	@mkdir -p $(@D) $(REVB_FOLDER)/logs $(REVB_FOLDER)/reports
 	grep -v '^set_driving_cell' $(TS_FUNC_SDC) > $(REVB_VIEWS)/token_slice_$*.sdc
 	$(REVB_VIEWS_ENV) STAGE_IN=$< SPEF=$(REVB_OUTPUT).spef CORNERS=$* VIEWS=$(REVB_VIEWS) \
