@@ -18,6 +18,14 @@
 # with the least setup slack that is not itself listed stays on the driver
 # and the others move.
 # Setup slack is read at SS from the routed parasitics before any change.
+#
+# A net that a tie cell drives carries a constant, so a repeater only
+# carries its slew further: in run top-j the tie-high net of the slices'
+# identity pins also held the reset pins of the two link-blocking flops,
+# 440 um apart, and a repeater pair from one cluster left 1.33 ns of slew at
+# the east flop at sign-off. Each listed load of such a net gets a constant
+# of its own from the spare cluster nearest to it instead: its tie-low net
+# for a 0, and for a 1 one of its inverters, whose input is on that net.
 source flow/mismi_sae/backend.tcl
 set corners SS
 open_top_stage 5_2_eco_hold
@@ -191,8 +199,49 @@ proc centre {iterm} {
   return [list $x $y]
 }
 
+# A constant for a load of a tie net, from the spare cluster nearest to it:
+# the cluster's tie-low net for a 0 (level LO), or for a 1 (level HI) the
+# output of a free inverter of the cluster, on a new net. Returns the net,
+# what gives the constant and the distance in um.
+set constant_index 0
+proc tie_source {load level} {
+  global constant_index dbu
+  set block [ord::get_db_block]
+  lassign [centre $load] lx ly
+  set best ""
+  set best_distance 1e18
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$level eq "LO"} {
+      if {![regexp {^spare_\d+_\d+_tie$} $name]} continue
+    } else {
+      if {![regexp {^spare_\d+_\d+_inv_\d+$} $name]} continue
+      set a [$inst findITerm A]
+      set y [$inst findITerm Y]
+      if {[$y getNet] ne "NULL" || [$a getNet] eq "NULL" || ![string match spare_*_low [[$a getNet] getName]]} continue
+    }
+    lassign [$inst getLocation] x y0
+    set distance [expr {abs($x - $lx) + abs($y0 - $ly)}]
+    if {$distance < $best_distance} { set best $inst; set best_distance $distance }
+  }
+  if {$best eq ""} { error "no spare constant $level left for [[$load getInst] getName]" }
+  set microns [expr {$best_distance / double($dbu)}]
+  if {$level eq "LO"} {
+    set net [$block findNet [regsub {_tie$} [$best getName] _low]]
+    if {$net eq "NULL"} { error "no tie-low net for [$best getName]" }
+    $net setDoNotTouch 0
+    return [list $net [$best getName] $microns]
+  }
+  $best setDoNotTouch 0
+  set net [odb::dbNet_create $block eco_t_${constant_index}]
+  incr constant_index
+  [$best findITerm Y] connect $net
+  return [list $net [$best getName] $microns]
+}
+
 global_route -start_incremental
 set touched {}
+set tied 0
 set free [dict create electrical [free_pairs inv] hold [free_pairs nor2]]
 set index 0
 dict for {net loads} $moves {
@@ -203,6 +252,24 @@ dict for {net loads} $moves {
     if {[$iterm isOutputSignal]} { set driver $iterm }
   }
   if {$driver eq ""} { error "[$net getName] has no driver" }
+  set driver_master [[$driver getInst] getMaster]
+  if {[regexp {^TIE(HI|LO)} [$driver_master getName] -> level]} {
+    if {$kind ne "electrical"} { error "[$net getName]: a hold endpoint on the tie net of [[$driver getInst] getName]" }
+    dict for {load flag} $loads {
+      set source [tie_source $load $level]
+      $load disconnect
+      $load connect [lindex $source 0]
+      if {$level eq "LO"} { [lindex $source 0] setDoNotTouch 1 }
+      # A cluster with an inverter taken gives no repeater pair
+      regexp {^(spare_\d+_\d+)_} [lindex $source 1] -> cluster
+      dict set free electrical [dict remove [dict get $free electrical] $cluster]
+      lappend touched $net [lindex $source 0]
+      lappend lines [format "electrical: %s/%s of tie net %s to %s, %.1f um from it" [[$load getInst] getName] \
+        [[$load getMTerm] getName] [$net getName] [lindex $source 1] [lindex $source 2]]
+    }
+    incr tied
+    continue
+  }
   lassign [centre $driver] dx dy
   set sx 0.0
   set sy 0.0
@@ -258,9 +325,9 @@ dict for {net loads} $moves {
     [dict size $loads] [$first getName] [$second getName] [expr {$best_distance / double($dbu)}]]
   incr index
 }
-lappend lines "electrical: $index nets given a repeater of spare gates"
+lappend lines "electrical: $index nets given a repeater of spare gates, the loads of $tied tie nets a constant of their own"
 report_lines $lines $summary
-if {$index == 0} {
+if {$index == 0 && $tied == 0} {
   global_route -end_incremental
   save_top_stage 5_2_eco_routed
   exit
