@@ -11,9 +11,9 @@ eight hardened token slices (`token_slice`, two banks of four SRAMs each,
 64 SRAMs in all) placed in two rows of four around a spine of top logic
 (`mismi_sae`).
 
-![Globally routed top level: eight slices around the spine](runs/mismi_sae_top_j_gr.png)
+![Final top level: eight slices around the spine](runs/mismi_sae_top_j_final.png)
 
-The picture is the globally routed top level of run `top-j` (slices grey,
+The picture is the first final database of run `top-j` (slices grey,
 spine cells colored by unit: the reduce chain yellow, the list teal,
 softmax orange, the fill route grey at the east end, port and slice output
 buffers blue, spare clusters red).
@@ -27,11 +27,15 @@ passed`, `runs/mismi_sae_signoff.txt`), but its RTL has changed since: the
 spine's reset mend (review rows L1 and L2) gates the settings strobes, and
 blocks the three link handshakes from the assertion of `core_rst_n` until
 the first edge at which the synchronized reset is high, however short the
-pulse, and `core_rst_n` moved to the east edge. The top is being laid out
-again from that RTL (run `top-j`, routed with no marker, -90.6 ps at SS
-and +1.5 ps at FF on its own extraction, +8.2 ps at SS after the ECO's
-first swaps, the ECO running at landing), and neither
-revision's top has been signed off on it. Release 1.0 is not
+pulse, and `core_rst_n` moved to the east edge. The top was laid out
+again from that RTL to GDS (run `top-j`: no router marker, +12.9 ps setup
+at SS and +1.5 ps hold at FF at its final stage), but the sign-off's
+electrical check failed at the reset pins of the two link-blocking flops,
+which the ECO had put behind a repeater on a tie net, and flat timing read
+-3.1 ps hold at FF at five endpoints fed by slice outputs. The ECO now
+gives such pins a constant of their own and the five endpoints hold
+repeaters; it was running again at landing, and neither revision's top
+has been signed off on `top-j`. Release 1.0 is not
 declared, and the figures below name the runs that made them. What stays
 open is listed at the end.
 
@@ -158,24 +162,33 @@ The top's sign-off runs of `top-g` and `signoff-g` judged the RTL before
 the reset mend, so they no longer stand for this commit. `signoff/pending`
 holds no row. These items stay open:
 
-- The top from the RTL with the reset mend (run `top-j`) is routed with
-  no marker (877,207 um; -90.6 ps setup at SS, +1.5 ps hold at FF on its
-  own extraction, +8.2 ps at SS after the ECO's first swaps). The ECO's
-  electrical route stopped once on a pin without an access point, which
-  the step now routes again; run again, its route passed that point
-  (1,520, 496 and 493 markers after three passes) and was still running at
-  landing.
-  Its ECO, fill and GDS, the sign-off runs of revision A's and revision B's tops, flat timing, clock
-  skew, the top's scan shift and cell mix, the hand-off views and the IR
-  split have not run on it. The paths from the `core_rst_n` pin through
+- The top from the RTL with the reset mend (run `top-j`) went to GDS once:
+  no router marker, 878,098 um, +12.9 ps setup at SS and +1.5 ps hold at
+  FF at its final stage, and its cell mix and scan shift pass. On it the
+  sign-off's electrical check failed at four pins (1.33 ns slew at the
+  east link-blocking flop's reset pin, driven through a repeater pair on
+  the slices' tie-high net from 440 um away), and flat timing read
+  -3.1 ps hold at FF at five D pins fed by slice outputs (`runs/README.rst`,
+  record of `top-j`). The ECO's electrical step now gives each listed
+  load of a tie net a constant from the nearest spare cluster, and the
+  five pins stand in `flow/mismi_sae/eco_hold.pins`; the ECO (about two
+  hours, most of it the whole-top route) was running again at landing.
+  No whole sign-off run of either revision's top has ended on `top-j`:
+  both tops' sign-off runs (6 jobs each) beside flat timing, the scan
+  shift check and a picture's dump ran the 47 GB machine out of memory,
+  and revision A's run died after its crossings check. Revision B's run
+  had ended 15 of its checks when it was stopped: electrical failed and
+  the other 14 passed. Clock skew, the hand-off views, the IR split and
+  the base-layer XOR have not run on `top-j`. The paths from the `core_rst_n` pin through
   the blocking flops to `o_valid` and `q_ready` keep only +10.5 ps and
   +25.1 ps at placement, and `f_ready` from its register +6.7 ps. OpenSTA
   skips a flop's asynchronous set arc unless told, so the flow and the own
   flat timing check time the paths from the pin to the three ports;
   whether the sign-off command's timing reports them has not been seen.
   The ECO's hold repeater list (`flow/mismi_sae/eco_hold.pins`) names an
-  endpoint found on `top-e` and `top-g`; whether the new layout still needs
-  it is known only after its flat timing.
+  endpoint found on `top-e` and `top-g` and the five of `top-j`; whether
+  the repeaters are enough is known only from flat timing on the new
+  final database.
 - No `make signoff` has gone from an empty build folder to its table.
   The run at commit `f3d3efe` built the slice, passed the slice's release
   run (1,942 s), cell mix, floorplan, scan shift and the four-state check,
