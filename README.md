@@ -35,9 +35,8 @@ which the ECO had put behind a repeater on a tie net, and flat timing read
 -3.1 ps hold at FF at five endpoints fed by slice outputs. The ECO now
 gives such pins a constant of their own and the five endpoints hold
 repeaters. Run again (7,687 s), it left no pin over a slew or load limit,
-+6.2 ps setup at SS and +1.5 ps hold at FF on its own extraction; its
-final stage was running at landing, and neither revision's top has been
-signed off on `top-j`. Release 1.0 is not
++6.2 ps setup at SS and +1.5 ps hold at FF at its final stage, whose GDS
+was written, but neither revision's top has been signed off on `top-j`. Release 1.0 is not
 declared, and the figures below name the runs that made them. What stays
 open is listed at the end.
 
@@ -176,8 +175,8 @@ holds no row. These items stay open:
   five pins stand in `flow/mismi_sae/eco_hold.pins`. The ECO run again
   with both (7,687 s, most of it the whole-top route; 0 router markers,
   877,636 um) left no pin over a slew or load limit, +6.2 ps setup at SS
-  and +1.5 ps hold at FF on its own extraction; its final stage was
-  running at landing, and flat timing has not run on it.
+  and +1.5 ps hold at FF at its final stage, and its cell mix passes
+  (1,370 spares free, 2.33%).
   No whole sign-off run of either revision's top has ended on `top-j`:
   both tops' sign-off runs (6 jobs each) beside flat timing, the scan
   shift check and a picture's dump ran the 47 GB machine out of memory,
