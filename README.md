@@ -176,7 +176,10 @@ holds no row. These items stay open:
   with both (7,687 s, most of it the whole-top route; 0 router markers,
   877,636 um) left no pin over a slew or load limit, +6.2 ps setup at SS
   and +1.5 ps hold at FF at its final stage, and its cell mix passes
-  (1,370 spares free, 2.33%).
+  (1,370 spares free, 2.33%). Flat timing on it still read -2.7 ps hold
+  at FF at one endpoint, the scan input of `fill/column_data[3][15]`,
+  whose D pin the hold list had named by mistake; the list now names the
+  SI pin, so the ECO (about two hours) must run again before sign-off.
   No whole sign-off run of either revision's top has ended on `top-j`:
   both tops' sign-off runs (6 jobs each) beside flat timing, the scan
   shift check and a picture's dump ran the 47 GB machine out of memory,
