@@ -135,21 +135,19 @@ inputs.
 
 ## RTL freeze
 
-The RTL was frozen at commit `963ac94`. Commit `3232b14` changed `rtl/cfg_ring.sv` for a report of the top's RTL comparison (a constant status bit without a reset), together with the top's synthesis settings. Commits `af3bfa4` and `4a95c9a` wired the slices' scan ports to the top's scan ports in `rtl/mismi_sae.sv`, for the equiv and rtl reports of run `top-eco` (16 slice scan inputs that the flow had fed after synthesis), and for the four-state reset check, which Icarus could not compile with the first form. The
-slice's sign-off run proves its final netlist equal to that RTL, and the
-tops of runs `top-final` and `top-early` were synthesized from the RTL before `3232b14`; run `top-next` from the RTL of `af3bfa4`, and runs `top-c` to `top-h` from that of `4a95c9a`. From here an RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit. Commits `c4299f7` and `0f34e89` changed the spine for review rows
-L1 and L2, found with the failing cases of the bench's `core_reset` run
-and the four-state check: `rtl/cfg_ring.sv` gates each settings strobe
-with its own domain's synchronized reset, and `rtl/mismi_sae.sv` gates
-`q_ready`, `f_ready` and `o_valid` with the `core_rst_n` pin (run `top-i`
-and those before it). Commits `be4ff9c` and `074c0ce` replaced the pin gate
-in `rtl/mismi_sae.sv` by flops that the pin sets and that follow the
-synchronized reset, for a reset pulse that ends between two edges, found
-with a new failing case of the `core_reset` run (review row L2, runs
-`top-j-clear` and `top-j`). Runs `top-g` and earlier were built from the
-RTL before `c4299f7`. Revision B stays a patch in `eco/` that make applies to a copy.
+The RTL was frozen at commit `963ac94`. Since then an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+The slice's RTL is unchanged since the freeze; the spine changed in these
+commits:
+
+| commits | change | reason | tops built from it |
+|---|---|---|---|
+| `3232b14` | `rtl/cfg_ring.sv`: a constant status bit gets its reset | the top's RTL comparison report | none on its own (`top-final` and `top-early` are from the RTL before it) |
+| `af3bfa4`, `4a95c9a` | `rtl/mismi_sae.sv`: the slices' scan ports wired to the top's | equiv and rtl reports of run `top-eco`; the four-state check could not compile the first form | `top-next` (`af3bfa4`); `top-c` to `top-h` (`4a95c9a`), signed off as `top-g` |
+| `c4299f7`, `0f34e89` | `rtl/cfg_ring.sv`: each settings strobe gated by its own domain's synchronized reset; `rtl/mismi_sae.sv`: the three link ports gated by the `core_rst_n` pin | review rows L1 and L2, failing cases of the bench's `core_reset` run and of the four-state check | `top-i` and its trials |
+| `be4ff9c`, `074c0ce` | `rtl/mismi_sae.sv`: `q_ready`, `f_ready` and `o_valid` blocked by flops that `core_rst_n` sets at once and that follow the synchronized reset | review row L2, the `core_reset` run's case of a pulse that ends between two edges | `top-j-clear`, `top-j`, `top-k` |
+
+Revision B stays a patch in `eco/` that make applies to a copy.
 
 | level | die (um) | core (um) | core area (um2) | instances | cell area (um2) | run |
 |---|---|---|---|---|---|---|
