@@ -160,12 +160,20 @@ if {$design eq "token_slice"} {
     }
   }
 
-  # Ports on their edges within the spine
+  # Ports on their edges within the spine: the east edge for the patterns
+  # of east_pins in the flow settings, the west edge for every other port
+  if {![regexp {set east_pins \{([^\}]*)\}} $text -> east_patterns]} {
+    miss "no east_pins in $settings"
+    set east_patterns {}
+  }
   set off {}
   foreach bterm [$block getBTerms] {
     if {![is_signal $bterm]} continue
     set name [$bterm getName]
-    set edge [expr {[string match f_* $name] ? "east" : "west"}]
+    set edge west
+    foreach pattern $east_patterns {
+      if {[string match $pattern $name]} { set edge east }
+    }
     foreach bpin [$bterm getBPins] {
       set pin [$bpin getBBox]
       set x [expr {$edge eq "west" ? [$pin xMin] == [$die xMin] : [$pin xMax] == [$die xMax]}]

@@ -57,4 +57,12 @@ sed -E 's/\bM([67])\b/M5/g' "$settings" > "$wrong"
 run_check "$db" "$wrong" "$scratch/layer.log"
 expect_miss "a wrong routing layer" $? "$scratch/layer.log" "routing layer"
 
+# Settings that put core_rst_n back among the west edge's ports
+if grep -q '^set east_pins' "$settings"; then
+    west="$scratch/west_reset_$(basename "$settings")"
+    sed -E '/^set east_pins/s/ core_rst_n//' "$settings" > "$west"
+    run_check "$db" "$west" "$scratch/edge.log"
+    expect_miss "core_rst_n expected on the west edge" $? "$scratch/edge.log" "off the west edge"
+fi
+
 exit $status
