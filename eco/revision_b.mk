@@ -16,7 +16,10 @@ endif
 # final stage unless given
 REVB_INPUT ?= $(TS_BUILD)/final
 REVB_BUILD ?= $(TS_BUILD)/revision_b
-REVB_THREADS ?= $(TS_THREADS)
+# Revision B runs on 4 threads beside the top's flow; its stamps hold the
+# count, so every target that reaches it (the top's revision B GDS and the
+# hand-off too) must use the same one or rebuild it
+REVB_THREADS ?= 4
 REVB_DETAILED ?= 1
 REVB_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 REVB_FILES := eco/revision_b.tcl eco/spare_eco.tcl eco/trace_taps.py eco/check_revision_b.py
