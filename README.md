@@ -11,34 +11,23 @@ eight hardened token slices (`token_slice`, two banks of four SRAMs each,
 64 SRAMs in all) placed in two rows of four around a spine of top logic
 (`mismi_sae`).
 
-![Final top level: eight slices around the spine](runs/mismi_sae_top_j_final.png)
+![Final top level: eight slices around the spine](runs/mismi_sae_top_k_final.png)
 
-The picture is the first final database of run `top-j` (slices grey,
-spine cells colored by unit: the reduce chain yellow, the list teal,
-softmax orange, the fill route grey at the east end, port and slice output
-buffers blue, spare clusters red).
+The picture is the final database of run `top-k` (slices grey, the
+spine's fillers grey over its cells, spare clusters red, port buffers
+blue).
 
-The slice is signed off by the project's sign-off command: rebuilt from an
-empty build folder on this machine (run `slice-i`, the markers and figures
-of `slice-8-final`), its release run ends `SIGNOFF PASS token_slice: 29
-passed`, and its cell mix, floorplan and scan shift pass. The top was
-signed off on the databases of run `top-g` (`SIGNOFF PASS mismi_sae: 29
-passed`, `runs/mismi_sae_signoff.txt`), but its RTL has changed since: the
-spine's reset mend (review rows L1 and L2) gates the settings strobes, and
-blocks the three link handshakes from the assertion of `core_rst_n` until
-the first edge at which the synchronized reset is high, however short the
-pulse, and `core_rst_n` moved to the east edge. The top was laid out
-again from that RTL to GDS (run `top-j`: no router marker, +12.9 ps setup
-at SS and +1.5 ps hold at FF at its final stage), but the sign-off's
-electrical check failed at the reset pins of the two link-blocking flops,
-which the ECO had put behind a repeater on a tie net, and flat timing read
--3.1 ps hold at FF at five endpoints fed by slice outputs. The ECO now
-gives such pins a constant of their own and the five endpoints hold
-repeaters. Run again (7,687 s), it left no pin over a slew or load limit,
-+6.2 ps setup at SS and +1.5 ps hold at FF at its final stage, whose GDS
-was written, but neither revision's top has been signed off on `top-j`. Release 1.0 is not
-declared, and the figures below name the runs that made them. What stays
-open is listed at the end.
+The slice and revision B's slice are signed off: rebuilt from an empty
+build folder (run `top-k`), their release runs end `SIGNOFF PASS
+token_slice: 29 passed` and `SIGNOFF PASS token_slice_revb: 30 passed`.
+
+The RTL at this commit is in no signed-off top. The last signed-off top
+is run `top-g` (commit `3051df2`, `SIGNOFF PASS mismi_sae: 29 passed`,
+`runs/mismi_sae_signoff.txt`), built from the RTL before commit
+`c4299f7`, without the spine's reset mend (review rows L1 and L2). Run
+`top-k` is the top from the RTL at head, laid out to GDS for both
+revisions: no router marker, +17.9 ps setup at SS and +3.1 ps hold at FF at its final stage, and a sign-off run of only its `slack` and `electrical` checks passes (36 of 36 and 13 of 13 items), but neither revision's top has had a whole sign-off run on it. Release 1.0 is not declared, and the figures below
+name the runs that made them. What stays open is listed at the end.
 
 ## Documents
 
@@ -59,17 +48,17 @@ figure that involves an SRAM is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top +6.8 ps at sign-off, +6.5 ps in flat timing across the levels | `slice-8-final`, `top-g` |
-| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top met at every corner at sign-off (+3.7 ps at FF), +11.8 ps (SS) and +1.9 ps (FF) in flat timing | `slice-8-final`, `top-g` |
+| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top +6.8 ps at sign-off, +6.5 ps in flat timing across the levels (`top-g`); top from the RTL at head +17.9 ps in its sign-off `slack` check, +2.8 ps in flat timing (`top-k`) | `slice-8-final`, `top-g`, `top-k` |
+| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top met at every corner at sign-off (+3.7 ps at FF), +11.8 ps (SS) and +1.9 ps (FF) in flat timing (`top-g`); top from the RTL at head +2.65 ps in its sign-off `slack` check, +6.3 ps (SS) and -5.2 ps at 37 endpoints (FF) in flat timing (`top-k`) | `slice-8-final`, `top-g`, `top-k` |
 | high pass | 512 cycles at 16 lanes, `cycles x lanes` at most 8,192 | 1,024 cycles at 8 lanes, 8,192 | bench `workload` |
 | lanes | 8 to 16 | 8, the nearer to 26,000 cells a slice | `lanes` |
 | cells a slice | about 26,000 (limit 52,000 x 1.5) | 28,131 at synthesis | `slice-8-final` |
-| cells at the top | planned 38,968 by unit (list 12,835, reduce chain 10,807, output buffer 4,174, the rest 11,152), first estimate 18,000 (limit 36,000 x 1.5) | 38,968 at synthesis (`top-g`), 38,911 from the RTL with the reset mend (`top-i`) | `lanes`, `top-g`, `top-i` |
+| cells at the top | planned 38,968 by unit (list 12,835, reduce chain 10,807, output buffer 4,174, the rest 11,152), first estimate 18,000 (limit 36,000 x 1.5) | 38,968 at synthesis (`top-g`), 38,957 from the RTL at head (`top-k`) | `lanes`, `top-g`, `top-k` |
 | slice utilization | 56%, spares included | 56.2% placed, 60.3% after the tree and repairs (58.3% in the trial `slice-fix`, not taken) | `slice-8-final` |
 | channels between slices | at most 8 um | 7.98 um | `top-early` |
 | outline | near 2:1 | 598.968 x 329.67 um, 1.817:1 | `top-early` |
-| spares | 2% of cell area free after every ECO, one within 15 um of any row point | slice 816 free, 2.24%, worst point 14.3 um; top 1,362 free of 1,414 after its ECO (52 used), 2.35%, 14.1 um; revision B trial slice 792 free of 816, 2.18%, 14.3 um | `slice-8-final`, `top-g`, `free-spares` |
-| SLVT | at most 25% of cells | slice 18.3% routed; top 15.3% routed | `slice-8-final`, `top-g` |
+| spares | 2% of cell area free after every ECO, one within 15 um of any row point | slice 816 free, 2.24%, worst point 14.3 um; top 1,362 free of 1,414 after its ECO (52 used), 2.35%, 14.1 um (`top-g`), 1,368 free (46 used), 2.33%, 14.1 um (`top-k`); revision B trial slice 792 free of 816, 2.18%, 14.3 um | `slice-8-final`, `top-g`, `free-spares` |
+| SLVT | at most 25% of cells | slice 18.3% routed; top 15.3% routed (`top-g`), 13.3% (`top-k`) | `slice-8-final`, `top-g`, `top-k` |
 | revision B stages | 300 ps slack (E4), 100 ps before it (E3) | 478.8 ps and 281.7 ps after both changes, routed and extracted on the slice of `slice-8-final`; the whole slice +0.1 ps at SS | `revb-rounding-spared` |
 | revision B changes | under 30 gates each | rounding 16 spare cells, spared slots 8, each alone or both | `revb-rounding`, `revb-spared` |
 | routing layers | slices M6, top M7 | slice routed to M6; top to M7 | `slice-8-final`, `top-e` |
@@ -107,7 +96,7 @@ database under `build/`:
 | `make token_slice-gds`, `make token_slice-views` | the slice from synthesis to GDS (8 threads), then its LEF and one Liberty view per corner, each written in a session of its own from the routed slice (`TS_VIEWS_SOURCE=place` writes them from the placed slice, as CI does) |
 | `make token_slice-views-cts` | early slice views from the slice's clock-tree stage, with the tree's estimated latency, so that the top can start while the slice routes |
 | `make mismi_sae-gds` | the top from synthesis to GDS against the slice's views (4 threads, 8 for global routing and 14 for detailed routing and the ECO, which run alone on the machine), with an ECO on the routed database (`mismi_sae-eco`: threshold-voltage swaps for the slices' clock, setup and hold, then spare-cell repeaters for slew, load and the endpoints of `flow/mismi_sae/eco_hold.pins`, routed again, and setup and hold swaps once more on the rerouted top's own extraction); `TOP_VIEWS` and `TOP_BUILD` pick other views and another build folder, and `TOP_FINAL_VIEWS` the views that the ECO and later stages read |
-| `make token_slice-revision-b` | revision B on the routed slice, the changes of `REVB_CHANGES` (rounding, spared slots, or both) in order, with `revision-b-rtl`, `revision-b-bench` and `token_slice-revision-b-check` (`eco/README.rst`) |
+| `make token_slice-revision-b` | revision B on the routed slice (4 threads, `REVB_THREADS`), the changes of `REVB_CHANGES` (rounding, spared slots, or both) in order, with `revision-b-rtl`, `revision-b-bench` and `token_slice-revision-b-check` (`eco/README.rst`) |
 | `make handoff REVISION=a` (or `b`) | the hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, each read back by a check |
 | `make signoff` | `scripts/release.sh`: both levels to GDS, then `signoff run --release` on each level and every own check, side by side within 15 cores, with a table of jobs and stage times |
 | `python3 model/gen_cases.py` | the bench cases from the reference model |
@@ -156,104 +145,78 @@ Revision B stays a patch in `eco/` that make applies to a copy.
 
 ## Open
 
-The slice passes its release run and every own check (run `slice-i`).
-The top's sign-off runs of `top-g` and `signoff-g` judged the RTL before
-the reset mend, so they no longer stand for this commit. `signoff/pending`
-holds no row. These items stay open:
+`signoff/pending` holds no row. These items stay open:
 
-- The top from the RTL with the reset mend (run `top-j`) went to GDS once:
-  no router marker, 878,098 um, +12.9 ps setup at SS and +1.5 ps hold at
-  FF at its final stage, and its cell mix and scan shift pass. On it the
-  sign-off's electrical check failed at four pins (1.33 ns slew at the
-  east link-blocking flop's reset pin, driven through a repeater pair on
-  the slices' tie-high net from 440 um away), and flat timing read
-  -3.1 ps hold at FF at five D pins fed by slice outputs (`runs/README.rst`,
-  record of `top-j`). The ECO's electrical step now gives each listed
-  load of a tie net a constant from the nearest spare cluster, and the
-  five pins stand in `flow/mismi_sae/eco_hold.pins`. The ECO run again
-  with both (7,687 s, most of it the whole-top route; 0 router markers,
-  877,636 um) left no pin over a slew or load limit, +6.2 ps setup at SS
-  and +1.5 ps hold at FF at its final stage, and its cell mix passes
-  (1,370 spares free, 2.33%). Flat timing on it still read -2.7 ps hold
-  at FF at one endpoint, the scan input of `fill/column_data[3][15]`,
-  whose D pin the hold list had named by mistake; the list now names the
-  SI pin, so the ECO (about two hours) must run again before sign-off.
-  No whole sign-off run of either revision's top has ended on `top-j`:
-  both tops' sign-off runs (6 jobs each) beside flat timing, the scan
-  shift check and a picture's dump ran the 47 GB machine out of memory,
-  and revision A's run died after its crossings check. Revision B's run
-  had ended 15 of its checks when it was stopped: electrical failed and
-  the other 14 passed. Clock skew, the hand-off views, the IR split and
-  the base-layer XOR have not run on `top-j`. The paths from the `core_rst_n` pin through
-  the blocking flops to `o_valid` and `q_ready` keep only +10.5 ps and
-  +25.1 ps at placement, and `f_ready` from its register +6.7 ps. OpenSTA
-  skips a flop's asynchronous set arc unless told, so the flow and the own
-  flat timing check time the paths from the pin to the three ports;
-  whether the sign-off command's timing reports them has not been seen.
-  The ECO's hold repeater list (`flow/mismi_sae/eco_hold.pins`) names an
-  endpoint found on `top-e` and `top-g` and the five of `top-j`; whether
-  the repeaters are enough is known only from flat timing on the new
-  final database.
-- No `make signoff` has gone from an empty build folder to its table.
-  The run at commit `f3d3efe` built the slice, passed the slice's release
-  run (1,942 s), cell mix, floorplan, scan shift and the four-state check,
-  and built revision B's slice, its GDS and views (8,219 s), whose cell mix
-  and base-layer XOR pass. Its top was stopped in the tree stage when
-  placement showed the `f_ready` miss of `top-i-sync`, and the top was then
-  run stage by stage. This machine is slower than `top-g`'s: the slice's
-  detailed route took 3,391 s against 1,533 s, and on that ratio the top
-  alone needs about seven hours to GDS, so the six hours of a release run
-  hold only if the ECO's route and the hold repair get much shorter.
-- The ECO's electrical route still revisits the whole top (104 nets
-  changed, 1,540 markers after the first pass, most of the ECO's 3,701 s
-  on 14 threads). A route of the changed nets alone, with every other net
-  held, ran by hand in 25.7 min on 6 threads with 0 markers and no held
-  net changed (run `top-eco-region`), but it is not in the flow, and the
-  scripts of that run were never committed.
-- The trunk's guides now lie on M6 and M7 (run `top-h`), but its detailed
-  route was killed for memory, so the routed spread of the slice clock
-  pins is not measured. In `top-g` they lay 61.7 ps apart at FF before the
-  ECO, and rerouting the trunk on its guides on that tree spread them
-  75 ps (run `top-eco-region`). The clock-skew check's room is 1.3 ps (+6.9 ps at SS and
-  +6.5 ps at FF against 8 ps). A detailed route of the top needs about
-  20 GB and must not share the machine with another route.
+- The top from the RTL at head (run `top-k`, the final databases of
+  both revisions' tops and their GDS) has had no whole sign-off run, so
+  neither `SIGNOFF PASS mismi_sae` nor `SIGNOFF PASS mismi_sae_revb`
+  stands for this commit. What ran on it: a sign-off run of `slack` and
+  `electrical` only passes; cell mix (1,368 spares free, 2.33%; SLVT
+  13.3%), floorplan, scan shift (17 chains, 49,963 bits) and the
+  base-layer XOR of revision B's top against revision A's (17 layers,
+  64 abstract placements) pass; two own checks fail on it. Flat timing across the
+  levels meets setup (+2.8 ps at SS) and hold at SS (+6.3 ps), but reads
+  -5.2 ps hold at FF at 37 endpoints that slice outputs feed
+  (`merge/column_entry` and the reduce chain), where the slices' views
+  read optimistic; the clock-skew check fails at SS (slice launch to top
+  capture +13.1 ps against 8 ps; it passes at FF). Both need another ECO
+  round before a sign-off run is worth its hour. The paths from
+  `core_rst_n` through the blocking flops keep +13.4 ps (`o_valid`),
+  +28.8 ps (`q_ready`) and +289.1 ps (`f_ready`) against their max-delay
+  bounds at SS in flat timing (+127.7, +160.9 and +348.7 ps at FF); the
+  SDC takes their hold out as that of an asynchronous input (`runs/mismi_sae_top_k_checks.txt`). Not run on it: the whole
+  sign-off runs of both tops (`runs/signoff.csv` has no row for
+  `mismi_sae_revb`, so its release run needs a `--record` run before
+  it, and revision A's row holds `top-g`'s figures), the IR split (it
+  reads the sign-off reports), flat timing of revision B's top and the
+  hand-off views.
+- The sign-off command's timing leaves out paths through a register's
+  asynchronous set or clear arc: its timing scripts turn on recovery and
+  removal checks but not those arcs, so its slack check does not time
+  the paths from `core_rst_n` through the two blocking flops to
+  `q_ready`, `f_ready` and `o_valid` (tool: no setting of the command
+  adds them). The flow and the own flat timing check time and require
+  them at SS and FF.
+- From an empty build folder this machine took 50 minutes for the slice
+  to its views, 1 h 42 min for revision B's slice on 4 threads beside the
+  top, and 4 h 25 min for the top to GDS (run `top-k`: global routing
+  4,827 s, detailed routing 5,263 s, ECO 3,661 s); each top's whole
+  sign-off run takes about an hour. A release from an empty build folder
+  (`make signoff`) therefore needs about seven hours, more than a
+  six-hour window.
+- The final stage writes the pins over a slew or load limit to
+  `final_electrical.txt` but does not stop on them; the sign-off's
+  electrical check is the gate.
+- The ECO's electrical route revisits the whole top, most of the ECO's
+  time. A route of the changed nets alone, with every other net held, ran
+  by hand in 25.7 min on 6 threads with 0 markers and no held net changed
+  (run `top-eco-region`), but it is not in the flow, and the scripts of
+  that run were never committed.
+- The slice clock trunk's guides lie on M6 and M7 (run `top-h`), and the
+  clock-skew check's room was 1.3 ps in `top-g` (+6.9 ps at SS and +6.5 ps
+  at FF against 8 ps). A detailed route of the top needs about 20 GB and
+  must not share the machine with another route.
 - Hold buffers (run `hold-classes`): the slice has 6,999 and the top
   11,801, 78% of the top's on scan links between flops behind different
-  clock gates. The slice's remedy (an SRAM clock branch and gate-aware
-  chains, run `slice-fix`) took it to 1,958 with +27.9 ps setup, but
-  missed the 320 ps slew limit at 18 pins, and was taken back out. The
-  same chain order at the top (run `top-scan-order`) halved the tree
-  stage's hold buffers but left global routing 2.3 ns short of setup, and
-  was not taken. The 15 ps extra hold margin on gated registers costs the
-  top about 1,300 more buffered links.
+  clock gates. The remedies tried (an SRAM clock branch and gate-aware
+  chains in the slice, run `slice-fix`; the same chain order at the top,
+  run `top-scan-order`) broke the slew limit or setup and were not taken.
+  The 15 ps extra hold margin on gated registers costs the top about
+  1,300 more buffered links.
 - The slice's views give each output one clock-to-output arc at every
-  corner, taken from its latest path and without the slice's derates. The
-  top derates that arc by 5% for hold, so hold at the top through a slice
-  output reads optimistic in the views: by 10.3 to 15.1 ps at FF and 19.7
-  to 26.4 ps at SS over the 1,768 top endpoints that slice outputs feed
-  (run `views-hold`). OpenROAD's `write_timing_model` has no option for
-  early arcs, and the sign-off run reads one Liberty view a corner for a
-  macro, so a second view for min analysis cannot be given to it either.
-  The sign-off run times the top with the views, and only the own flat
-  timing check judges hold through the slices' outputs (+1.9 ps at FF,
-  +11.8 ps at SS).
-- Revision B's slice is signed off on the slice of `slice-i` (run
-  `revb-i`): both changes end at 0 router markers, the base-layer XOR of
-  its 17 layers below M1 is empty, the cell mix passes, and its release
-  run ends `SIGNOFF PASS token_slice_revb: 30 passed`
-  (`runs/token_slice_revb_release.txt`, after a `--record` run wrote its
-  row in `runs/signoff.csv`). Its setup at SS keeps only 0.15 ps. The
-  top's revision B GDS, release run, XOR, flat timing and hand-off views
-  wait for the top, and `runs/signoff.csv` has no row for
-  `mismi_sae_revb` yet, so its first release run needs a `--record` run
-  before it. The top's revision B bench runs the 10 committed revision B
-  cases, and the spared-budget case of review row S1 runs only in
+  corner, taken from its latest path and without the slice's derates, so
+  hold at the top through a slice output reads optimistic in them: by
+  10.3 to 15.1 ps at FF and 19.7 to 26.4 ps at SS over the 1,768 top
+  endpoints that slice outputs feed (run `views-hold`). OpenROAD's
+  `write_timing_model` has no option for early arcs, and the sign-off run
+  reads one Liberty view a corner for a macro, so only the own flat timing
+  check judges hold through the slices' outputs.
+- Revision B's slice keeps only 0.15 ps of setup at SS (run `revb-i`).
+  The top's revision B bench runs the 10 committed revision B cases; the
+  spared-budget case of review row S1 runs only in
   `make revision-b-bench`.
 - The hand-off SDC files source the sign-off command's own `sdc.tcl`,
   which the hand-off folder does not carry.
-- The top's release run has not run again since its record was
-  rewritten. Its last release run (run `slice-bench`) failed only the
-  record of power (462.97 mW against 438.13 mW).
 - The slice's mutant draw stands exactly at its floor: its own bench
   catches 26 of 30 and 17 of 20, and the top's bench 26 of 30 and 18 of
   20. None of the 13 survivors can show at the ports of its level. Four
