@@ -156,7 +156,7 @@ Revision B stays a patch in `eco/` that make applies to a copy.
   base-layer XOR of revision B's top against revision A's (17 layers,
   64 abstract placements) pass; two own checks fail on it. Flat timing across the
   levels meets setup (+2.8 ps at SS) and hold at SS (+6.3 ps), but reads
-  -5.2 ps hold at FF at 37 endpoints that slice outputs feed
+  -5.2 ps hold at FF in both modes at 37 endpoints that slice outputs feed
   (`merge/column_entry` and the reduce chain), where the slices' views
   read optimistic; the clock-skew check fails at SS (slice launch to top
   capture +13.1 ps against 8 ps; it passes at FF). Both need another ECO
