@@ -11,7 +11,11 @@ start=$SECONDS
 # Jobs
 # A job runs in the background with its log in $results. Its result line
 # gives its name, PASS or FAIL by exit code (OPEN when a sign-off run ends
-# open), its start and length in seconds and its log's last line.
+# open), its start and length in seconds and its log's last line. Under
+# make signoff every make here is a sub-make, which ends its log with the
+# folder it leaves; without that line a failed make's last line names the
+# target that failed, after the tail of that stage's log.
+mk="make --no-print-directory"
 job() {
     local name=$1
     shift
@@ -41,7 +45,7 @@ wait_for() {
 
 # Revision A slice
 # The slice is built alone on 8 threads, since the top synthesizes against its views.
-job build.token_slice make token_slice-gds token_slice-views
+job build.token_slice $mk token_slice-gds token_slice-views
 job reset_x bash scripts/reset_x.sh check
 wait_for build.token_slice || { echo "release: the slice did not build"; wait; exit 1; }
 
@@ -59,21 +63,21 @@ slice_lane() {
     job floorplan.token_slice env CHECK_DB=build/token_slice/10_place.odb CHECK_SETTINGS=flow/token_slice/setup.tcl \
         openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
     job scan_shift.token_slice env SCAN_SHIFT_SLICE_DB=build/token_slice/final.odb bash scripts/scan_shift.sh check slice
-    job build.token_slice_revb make token_slice-revision-b token_slice-revision-b-synth token_slice-revision-b-gds \
+    job build.token_slice_revb $mk token_slice-revision-b token_slice-revision-b-synth token_slice-revision-b-gds \
         token_slice-revision-b-views REVB_THREADS=4
     wait_for build.token_slice_revb || { wait; return 1; }
     job signoff.token_slice_revb signoff run signoff/token_slice_revb.toml --release -j 3 \
         --out build/signoff/token_slice_revb
     job cells.token_slice_revb env CHECK_DB=$revb/spared.odb openroad -exit -no_init -no_splash -threads 1 \
         scripts/check_cells.tcl
-    job xor.token_slice make check-xor XOR_GDS_A=build/token_slice/final.gds XOR_GDS_B=$revb/spared.gds \
+    job xor.token_slice $mk check-xor XOR_GDS_A=build/token_slice/final.gds XOR_GDS_B=$revb/spared.gds \
         XOR_TOP=token_slice
     wait
 }
 slice_lane &
 slice_lane_pid=$!
 
-job build.mismi_sae make mismi_sae-gds
+job build.mismi_sae $mk mismi_sae-gds
 wait_for build.mismi_sae || { echo "release: the top did not build"; wait; exit 1; }
 
 # Revision A top
@@ -91,16 +95,16 @@ job scan_shift.mismi_sae env SCAN_SHIFT_SLICE_DB=build/token_slice/final.odb \
 # The top's database is revision A's, so only its GDS, its sign-off run
 # with revision B's slice and the flat timing through that slice are new.
 wait $slice_lane_pid
-job build.mismi_sae_revb make mismi_sae-revision-b-gds
+job build.mismi_sae_revb $mk mismi_sae-revision-b-gds
 wait_for build.mismi_sae_revb
 job signoff.mismi_sae_revb signoff run signoff/mismi_sae_revb.toml --release -j 5 --out build/signoff/mismi_sae_revb
-job xor.mismi_sae make check-xor XOR_GDS_A=build/mismi_sae/6_final.gds XOR_GDS_B=build/mismi_sae/6_final_revb.gds \
+job xor.mismi_sae $mk check-xor XOR_GDS_A=build/mismi_sae/6_final.gds XOR_GDS_B=build/mismi_sae/6_final_revb.gds \
     XOR_TOP=mismi_sae
 job flat_timing_revb env FLAT_BUILD=build/own_checks/flat_timing_revb FLAT_SLICE_NETLIST=$revb/spared.v \
     FLAT_SLICE_SPEF=$revb/spared.spef bash scripts/flat_timing.sh timing
 # The hand-off starts only after revision B's build, because every make that
 # reaches the slice's stamps rewrites them, so two such makes must not overlap
-job handoff bash -c "make handoff REVISION=a HANDOFF_THREADS=2 && make handoff REVISION=b HANDOFF_THREADS=2"
+job handoff bash -c "$mk handoff REVISION=a HANDOFF_THREADS=2 && $mk handoff REVISION=b HANDOFF_THREADS=2"
 
 wait_for signoff.token_slice signoff.mismi_sae
 job ir python3 scripts/check_ir.py build/signoff/token_slice/report.json build/signoff/mismi_sae/report.json

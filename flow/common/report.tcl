@@ -1,4 +1,18 @@
-# Timing reports shared by the slice and the top
+# Reports shared by the slice and the top
+
+# Congestion report files
+# The global router keeps a pointer to the name given with
+# -congestion_report_file, not a copy, and writes every later congestion
+# report of the session there, from incremental routes and antenna repair
+# too. A name made in the call itself is freed when the call returns, and a
+# later report then goes to whatever the freed memory holds: a file with a
+# garbage name in the working folder, or, where that is no path that can be
+# opened, an ODB-0269 error that ends the stage. Each name given to the
+# router is therefore held here for the whole session.
+proc congestion_report_file {path} {
+  lappend ::congestion_report_files $path
+  return [lindex $::congestion_report_files end]
+}
 
 # Hierarchical unit of an instance, from its flat name. Buffers that the
 # resizer adds at the top are left out of the units a path crosses.

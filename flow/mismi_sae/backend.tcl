@@ -139,7 +139,7 @@ proc write_skew_report {file} {
 # detailed router follows the guides it leaves. The router keeps only these
 # nets from then on, so this is a session's last global route.
 proc route_slice_trunk {summary} {
-  global min_routing_layer max_routing_layer
+  global build min_routing_layer max_routing_layer
   set block [ord::get_db_block]
   set trunk_nets {}
   foreach net [$block getNets] {
@@ -148,7 +148,7 @@ proc route_slice_trunk {summary} {
   if {![llength $trunk_nets]} { error "no slice clock trunk nets" }
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-$max_routing_layer
   set_nets_to_route $trunk_nets
-  global_route
+  global_route -congestion_report_file [congestion_report_file $build/reports/congestion_trunk.rpt]
   set lines {}
   foreach name $trunk_nets {
     set lengths {}

@@ -13,7 +13,7 @@ file delete $summary
 # (run top-spine-60).
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 pin_access
-global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+global_route -congestion_report_file [congestion_report_file $build/reports/congestion.rpt] -verbose
 estimate_parasitics -global_routing
 # The port budgets count from the register nearest the mean clock arrival,
 # chosen when the constraints are read. Read before any parasitics, they
@@ -75,7 +75,7 @@ report_top_timing $summary
 proc reroute_changes {report} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report
+  global_route -end_incremental -congestion_report_file [congestion_report_file $report]
   estimate_parasitics -global_routing
 }
 

@@ -9,7 +9,7 @@ file delete $summary
 
 # Routing
 pin_access
-global_route -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
+global_route -congestion_report_file [congestion_report_file $::env(REPORTS)/congestion.rpt] -verbose
 estimate_parasitics -global_routing
 report_lines {{after global routing}} $summary
 report_slice_timing $summary
@@ -19,7 +19,7 @@ report_slice_timing $summary
 proc reroute_changes {report} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report
+  global_route -end_incremental -congestion_report_file [congestion_report_file $report]
   estimate_parasitics -global_routing
 }
 
