@@ -23,7 +23,8 @@ token_slice: 29 passed` and `SIGNOFF PASS token_slice_revb: 30 passed`.
 
 The RTL at this commit is in no signed-off top. The last signed-off top
 is run `top-g` (commit `3051df2`, `SIGNOFF PASS mismi_sae: 29 passed`,
-`runs/mismi_sae_signoff.txt`), built from the RTL before commit
+`runs/mismi_sae_signoff.txt`; its recorded figures are in that
+file, not in `runs/signoff.csv`), built from the RTL before commit
 `c4299f7`, without the spine's reset mend (review rows L1 and L2). Run
 `top-k` is the top from the RTL at head, laid out to GDS for both
 revisions: no router marker, +17.9 ps setup at SS and +3.1 ps hold at FF at its final stage, and a sign-off run of only its `slack` and `electrical` checks passes (36 of 36 and 13 of 13 items), but neither revision's top has had a whole sign-off run on it. Release 1.0 is not declared, and the figures below
@@ -166,8 +167,8 @@ Revision B stays a patch in `eco/` that make applies to a copy.
   bounds at SS in flat timing (+127.7, +160.9 and +348.7 ps at FF); the
   SDC takes their hold out as that of an asynchronous input (`runs/mismi_sae_top_k_checks.txt`). Not run on it: the whole
   sign-off runs of both tops (`runs/signoff.csv` has no row for
-  `mismi_sae_revb`, so its release run needs a `--record` run before
-  it, and revision A's row holds `top-g`'s figures), the IR split (it
+  either top, so the record check of each top's release run fails until
+  a `--record` run on a top from the RTL at head writes them), the IR split (it
   reads the sign-off reports), flat timing of revision B's top and the
   hand-off views.
 - The sign-off command's timing leaves out paths through a register's
