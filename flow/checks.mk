@@ -65,6 +65,19 @@ check-cells-revision-b:
 check-cells-test:
 	bash scripts/test_check_cells.sh build/token_slice/10_place.odb
 
+# Congestion report names: each one the flow gives the global router is
+# held for the session (flow/common/report.tcl), since the router keeps a
+# pointer to it
+.PHONY: check-report-names check-report-names-test
+HELP_TARGETS += check-report-names check-report-names-test
+
+check-report-names:
+	python3 scripts/check_report_names.py flow eco
+
+# Passes only when the flow's scripts pass and every broken copy fails
+check-report-names-test:
+	bash scripts/test_check_report_names.sh
+
 # IR drop of each level from its sign-off report
 .PHONY: check-ir check-ir-test
 HELP_TARGETS += check-ir check-ir-test

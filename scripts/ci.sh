@@ -86,6 +86,10 @@ top_synthesis() {
     # IR split check on broken reports
     step check_ir.test bash scripts/test_check_ir.sh build/ci/check_ir_test
 
+    # Congestion report names held for the session, and the check's broken copies
+    step report_names make check-report-names
+    step report_names.test bash scripts/test_check_report_names.sh build/ci/check_report_names_test
+
     # Four-state reset check of the RTL, and its broken input
     step reset_x make check-reset
     step reset_x.test make check-reset-test
@@ -134,9 +138,9 @@ wait
 
 # Verdicts; a step that never ended or never started counts as failed
 expected=(mismi_sae.function mismi_sae.coverage token_slice.function token_slice.place mismi_sae.synth
-    mismi_sae.early model check_ir.test reset_x reset_x.test token_slice.early token_slice.floorplan
-    check_floorplan.test token_slice.cells check_cells.test scan_shift.slice scan_shift.slice.test
-    scan_trace.test flat_timing.test)
+    mismi_sae.early model check_ir.test report_names report_names.test reset_x reset_x.test token_slice.early
+    token_slice.floorplan check_floorplan.test token_slice.cells check_cells.test scan_shift.slice
+    scan_shift.slice.test scan_trace.test flat_timing.test)
 passed=0
 failed=0
 failures=()

@@ -83,7 +83,7 @@ It runs the model's tests, `signoff run --only lock,design,bench,mutants` and
 reset check, the slice's synthesis and flow through placement and its views,
 `signoff run --early` on the placed slice and on the synthesized top, the
 floorplan and cell mix checks on the placed slice, the scan shift of the
-placed slice, and the broken-input tests of the own checks. The top's
+placed slice, the congestion report names, and the broken-input tests of the own checks. The top's
 function runs take 7 cores while the slice's flow takes the other 8, and
 the steps that read the placed slice then share those. It ends with a line
 `ci: N passed, N failed`, in which a step that did not end counts as
@@ -108,7 +108,8 @@ rebuild repeats the committed runs.
 
 ## Own checks
 
-`make signoff` runs each of them on the final databases of both levels. CI
+`make signoff` runs each of them but the congestion report names, which reads
+scripts, not layouts, on the final databases of both levels. CI
 runs those that need no routed top, and every check's test on broken
 inputs.
 
@@ -121,6 +122,7 @@ inputs.
 | clock skew | `make check-clock-skew` | clock arrival at the registers on both sides of the slice ports, and the skew between the sides' means against the clock uncertainty |
 | cell mix | `make check-cells` (`check-cells-test`, `check-cells-revision-b`) | SLVT at most 25% of cells, free spares at least 2% of cell area and within 15 um of every row point, at each level |
 | IR split | `make check-ir` (`check-ir-test`) | static drop from each level's sign-off report, at most 0.8% in the slice and 1.2% at the top |
+| congestion report names | `make check-report-names` (`check-report-names-test`) | every name that the flow's scripts give the global router with `-congestion_report_file` is one that `congestion_report_file` in `flow/common/report.tcl` holds for the session, since the router keeps a pointer to the name, not a copy |
 | base-layer XOR | `make check-xor` (`check-xor-test`) | every layer below M1 of revision B's GDS equal to revision A's, at the slice and at the top |
 
 ## RTL freeze
