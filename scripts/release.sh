@@ -80,37 +80,52 @@ slice_lane_pid=$!
 job build.mismi_sae $mk mismi_sae-gds
 wait_for build.mismi_sae || { echo "release: the top did not build"; wait; exit 1; }
 
-# Revision A top
+# Tops
+# Once a top is built, its sign-off run, flat timing, clock skew and scan
+# shift each hold several GB. Run side by side with revision B's sign-off
+# run, its flat timing and the hand-off, they used all 47 GB and the
+# kernel killed revision A's sign-off run (run top-l), so the tops' jobs
+# run in rounds: each sign-off run with only light checks beside it, then
+# the own timing checks, then revision B's flat timing with the hand-off.
+# The slice lane's jobs ran in its subshell, which is waited for as a
+# whole before revision B's top GDS; only this shell's jobs are waited for
+# by name.
+
+# Round 1: revision A's sign-off run, its light checks and revision B's
+# top GDS (the top's database is revision A's, so only its GDS, its
+# sign-off run and the flat timing through revision B's slice are new)
 job signoff.mismi_sae signoff run signoff/mismi_sae.toml --release -j 5 --out build/signoff/mismi_sae
-job flat_timing bash scripts/flat_timing.sh timing
-job clock_skew bash scripts/flat_timing.sh skew
 job cells.mismi_sae env CHECK_DB=build/mismi_sae/6_final.odb openroad -exit -no_init -no_splash -threads 1 \
     scripts/check_cells.tcl
 job floorplan.mismi_sae env CHECK_DB=build/mismi_sae/3_place.odb CHECK_SETTINGS=flow/mismi_sae/settings.tcl \
     openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
-job scan_shift.mismi_sae env SCAN_SHIFT_SLICE_DB=build/token_slice/final.odb \
-    SCAN_SHIFT_TOP_DB=build/mismi_sae/6_final.odb bash scripts/scan_shift.sh check top
-
-# Revision B top
-# The top's database is revision A's, so only its GDS, its sign-off run
-# with revision B's slice and the flat timing through that slice are new.
 wait $slice_lane_pid
 job build.mismi_sae_revb $mk mismi_sae-revision-b-gds
 wait_for build.mismi_sae_revb
-job signoff.mismi_sae_revb signoff run signoff/mismi_sae_revb.toml --release -j 5 --out build/signoff/mismi_sae_revb
 job xor.mismi_sae $mk check-xor XOR_GDS_A=build/mismi_sae/6_final.gds XOR_GDS_B=build/mismi_sae/6_final_revb.gds \
     XOR_TOP=mismi_sae
-job flat_timing_revb env FLAT_BUILD=build/own_checks/flat_timing_revb FLAT_SLICE_NETLIST=$revb/spared.v \
-    FLAT_SLICE_SPEF=$revb/spared.spef bash scripts/flat_timing.sh timing
-# The hand-off starts only after revision B's build, because every make that
-# reaches the slice's stamps rewrites them, so two such makes must not overlap
-job handoff bash -c "$mk handoff REVISION=a HANDOFF_THREADS=2 && $mk handoff REVISION=b HANDOFF_THREADS=2"
-
-wait_for signoff.token_slice signoff.mismi_sae
+wait_for signoff.mismi_sae
 job ir python3 scripts/check_ir.py build/signoff/token_slice/report.json build/signoff/mismi_sae/report.json
-wait_for signoff.token_slice_revb signoff.mismi_sae_revb
+
+# Round 2: revision B's sign-off run
+job signoff.mismi_sae_revb signoff run signoff/mismi_sae_revb.toml --release -j 5 --out build/signoff/mismi_sae_revb
+wait_for signoff.mismi_sae_revb
 job ir_revb python3 scripts/check_ir.py build/signoff/token_slice_revb/report.json \
     build/signoff/mismi_sae_revb/report.json
+
+# Round 3: flat timing, clock skew and scan shift of revision A's top
+job flat_timing bash scripts/flat_timing.sh timing
+job clock_skew bash scripts/flat_timing.sh skew
+job scan_shift.mismi_sae env SCAN_SHIFT_SLICE_DB=build/token_slice/final.odb \
+    SCAN_SHIFT_TOP_DB=build/mismi_sae/6_final.odb bash scripts/scan_shift.sh check top
+wait_for flat_timing clock_skew scan_shift.mismi_sae
+
+# Round 4: flat timing through revision B's slice, and the hand-off. The
+# hand-off starts only after revision B's build, because every make that
+# reaches the slice's stamps rewrites them, so two such makes must not overlap.
+job flat_timing_revb env FLAT_BUILD=build/own_checks/flat_timing_revb FLAT_SLICE_NETLIST=$revb/spared.v \
+    FLAT_SLICE_SPEF=$revb/spared.spef bash scripts/flat_timing.sh timing
+job handoff bash -c "$mk handoff REVISION=a HANDOFF_THREADS=2 && $mk handoff REVISION=b HANDOFF_THREADS=2"
 wait
 
 # Table
