@@ -5,7 +5,13 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 what=${1:-timing}
-build=${FLAT_BUILD:-build/own_checks/flat_timing}
+# Each session writes the joined SPEF into this folder, so the two checks
+# keep folders of their own and can run side by side
+if [ "$what" = skew ]; then
+    build=${FLAT_BUILD:-build/own_checks/clock_skew}
+else
+    build=${FLAT_BUILD:-build/own_checks/flat_timing}
+fi
 export FLAT_REPORTS=$build
 export FLAT_THREADS=${FLAT_THREADS:-2}
 mkdir -p "$build"

@@ -27,7 +27,7 @@ is run `top-g` (commit `3051df2`, `SIGNOFF PASS mismi_sae: 29 passed`,
 file, not in `runs/signoff.csv`), built from the RTL before commit
 `c4299f7`, without the spine's reset mend (review rows L1 and L2). Run
 `top-k` is the top from the RTL at head, laid out to GDS for both
-revisions: no router marker, +17.9 ps setup at SS and +3.1 ps hold at FF at its final stage, and a sign-off run of only its `slack` and `electrical` checks passes (36 of 36 and 13 of 13 items), but neither revision's top has had a whole sign-off run on it. Release 1.0 is not declared, and the figures below
+revisions: no router marker, +17.9 ps setup at SS and +3.1 ps hold at FF at its final stage, and a sign-off run of only its `slack` and `electrical` checks passes (36 of 36 and 13 of 13 items). Run `top-l`, `make signoff` from an empty build folder, built the same RTL to GDS again (+5.7 ps setup, +1.5 ps hold at its final stage), but its tops' sign-off runs were killed for memory, so neither revision's top has had a whole sign-off run on it. Release 1.0 is not declared, and the figures below
 name the runs that made them. What stays open is listed at the end.
 
 ## Documents
@@ -87,7 +87,7 @@ placed slice, the congestion report names, and the broken-input tests of the own
 function runs take 7 cores while the slice's flow takes the other 8, and
 the steps that read the placed slice then share those. It ends with a line
 `ci: N passed, N failed`, in which a step that did not end counts as
-failed, and ended with 19 passed and 0 failed in about 1,000 s in a clean clone at commit `90d0370`, beside the top's global routing.
+failed, and ended with 21 passed and 0 failed in under 13 minutes in a clean clone at commit `275767d`, beside the top's global routing.
 
 The whole flow runs stage by stage, each stage with its own target and
 database under `build/`:
@@ -99,7 +99,7 @@ database under `build/`:
 | `make mismi_sae-gds` | the top from synthesis to GDS against the slice's views (4 threads, 8 for global routing and 14 for detailed routing and the ECO, which run alone on the machine), with an ECO on the routed database (`mismi_sae-eco`: threshold-voltage swaps for the slices' clock, setup and hold, then spare-cell repeaters for slew, load and the endpoints of `flow/mismi_sae/eco_hold.pins`, routed again, and setup and hold swaps once more on the rerouted top's own extraction); `TOP_VIEWS` and `TOP_BUILD` pick other views and another build folder, and `TOP_FINAL_VIEWS` the views that the ECO and later stages read |
 | `make token_slice-revision-b` | revision B on the routed slice (4 threads, `REVB_THREADS`), the changes of `REVB_CHANGES` (rounding, spared slots, or both) in order, with `revision-b-rtl`, `revision-b-bench` and `token_slice-revision-b-check` (`eco/README.rst`) |
 | `make handoff REVISION=a` (or `b`) | the hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, each read back by a check |
-| `make signoff` | `scripts/release.sh`: both levels to GDS, then `signoff run --release` on each level and every own check, side by side within 15 cores, with a table of jobs and stage times |
+| `make signoff` | `scripts/release.sh`: both levels to GDS, then `signoff run --release` on each level and every own check, the slices' jobs beside the top's build and the tops' jobs in four rounds within the machine's 15 cores and 47 GB, with a table of jobs and stage times |
 | `python3 model/gen_cases.py` | the bench cases from the reference model |
 
 Each stage rebuilds when the content of its inputs changes, not their dates.
@@ -150,29 +150,34 @@ Revision B stays a patch in `eco/` that make applies to a copy.
 
 `signoff/pending` holds no row. These items stay open:
 
-- The top from the RTL at head (run `top-k`, the final databases of
-  both revisions' tops and their GDS) has had no whole sign-off run, so
-  neither `SIGNOFF PASS mismi_sae` nor `SIGNOFF PASS mismi_sae_revb`
-  stands for this commit. What ran on it: a sign-off run of `slack` and
-  `electrical` only passes; cell mix (1,368 spares free, 2.33%; SLVT
-  13.3%), floorplan, scan shift (17 chains, 49,963 bits) and the
-  base-layer XOR of revision B's top against revision A's (17 layers,
-  64 abstract placements) pass; two own checks fail on it. Flat timing across the
-  levels meets setup (+2.8 ps at SS) and hold at SS (+6.3 ps), but reads
-  -5.2 ps hold at FF in both modes at 37 endpoints that slice outputs feed
-  (`merge/column_entry` and the reduce chain), where the slices' views
-  read optimistic; the clock-skew check fails at SS (slice launch to top
-  capture +13.1 ps against 8 ps; it passes at FF). Both need another ECO
-  round before a sign-off run is worth its hour. The paths from
-  `core_rst_n` through the blocking flops keep +13.4 ps (`o_valid`),
-  +28.8 ps (`q_ready`) and +289.1 ps (`f_ready`) against their max-delay
-  bounds at SS in flat timing (+127.7, +160.9 and +348.7 ps at FF); the
-  SDC takes their hold out as that of an asynchronous input (`runs/mismi_sae_top_k_checks.txt`). Not run on it: the whole
-  sign-off runs of both tops (`runs/signoff.csv` has no row for
-  either top, so the record check of each top's release run fails until
-  a `--record` run on a top from the RTL at head writes them), the IR split (it
-  reads the sign-off reports), flat timing of revision B's top and the
-  hand-off views.
+- `make signoff` does not pass at this commit. Its last run (`top-l`,
+  from an empty build folder, `runs/mismi_sae_top_l_release.txt`)
+  built both levels and both revisions to GDS: the slices' release runs
+  end `SIGNOFF PASS token_slice: 29 passed` and `SIGNOFF PASS
+  token_slice_revb: 30 passed`; the top's final stage reads +5.7 ps setup
+  at SS and +1.5 ps hold at FF with no router marker and no pin over a
+  slew or load limit; the tops' cell mix (1,366 spares free, 2.32%; SLVT
+  13.2%), floorplan, scan shift (17 chains, 49,963 bits) and base-layer
+  XOR pass; flat timing's functional SS session passes (setup +5.7 ps,
+  hold +6.8 ps; from `core_rst_n` through the blocking flops +20.8 ps to
+  `o_valid`, +33.9 ps to `q_ready`, +285.7 ps to `f_ready`) and clock
+  skew passes at FF. It then failed: the script stopped on a job name of
+  the slice lane, and its side-by-side jobs used all 47 GB, so the kernel
+  killed both tops' sign-off runs; clock skew at SS failed on a joined
+  SPEF that flat timing wrote into the same folder. The script now runs
+  the tops' jobs in rounds and clock skew keeps its own folder, but no
+  `make signoff` has run since, so neither `SIGNOFF PASS mismi_sae` nor
+  `SIGNOFF PASS mismi_sae_revb` stands for this commit. Not run to an end
+  on this layout: both tops' sign-off runs (`runs/signoff.csv` has no
+  row for either top, so each release run's record check fails until a
+  `--record` run on a top from the RTL at head writes them), clock skew
+  at SS, flat timing at FF and in the shift mode, flat timing of
+  revision B's top, the IR split and the hand-off views. On `top-k`, an
+  earlier layout from the same RTL, flat timing read -5.2 ps hold at FF
+  at 37 endpoints that slice outputs feed and clock skew failed at SS
+  (slice launch to top capture +13.1 ps against 8 ps)
+  (`runs/mismi_sae_top_k_checks.txt`); whether `top-l` misses the same
+  is not known until those sessions run.
 - The sign-off command's timing leaves out paths through a register's
   asynchronous set or clear arc: its timing scripts turn on recovery and
   removal checks but not those arcs, so its slack check does not time
@@ -180,13 +185,13 @@ Revision B stays a patch in `eco/` that make applies to a copy.
   `q_ready`, `f_ready` and `o_valid` (tool: no setting of the command
   adds them). The flow and the own flat timing check time and require
   them at SS and FF.
-- From an empty build folder this machine took 50 minutes for the slice
-  to its views, 1 h 42 min for revision B's slice on 4 threads beside the
-  top, and 4 h 25 min for the top to GDS (run `top-k`: global routing
-  4,827 s, detailed routing 5,263 s, ECO 3,661 s); each top's whole
-  sign-off run takes about an hour. A release from an empty build folder
-  (`make signoff`) therefore needs about seven hours, more than a
-  six-hour window.
+- From an empty build folder this machine took 2,291 s for the slice to
+  its views, 3,880 s for revision B's slice on 4 threads beside the top,
+  and 15,206 s for the top to GDS (run `top-l`: global routing 4,853 s,
+  detailed routing 4,820 s, ECO 3,852 s). The tops' four rounds of jobs
+  after that have not been timed; each top's whole sign-off run took
+  about an hour before. `make signoff` from an empty build folder
+  therefore needs about seven hours or more, beyond a six-hour window.
 - The final stage writes the pins over a slew or load limit to
   `final_electrical.txt` but does not stop on them; the sign-off's
   electrical check is the gate.
