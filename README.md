@@ -49,8 +49,8 @@ figure that involves an SRAM is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top +6.8 ps at sign-off, +6.5 ps in flat timing across the levels (`top-g`); top from the RTL at head +17.9 ps in its sign-off `slack` check, +2.8 ps in flat timing (`top-k`) | `slice-8-final`, `top-g`, `top-k` |
-| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top met at every corner at sign-off (+3.7 ps at FF), +11.8 ps (SS) and +1.9 ps (FF) in flat timing (`top-g`); top from the RTL at head +2.65 ps in its sign-off `slack` check, +6.3 ps (SS) and -5.2 ps at 37 endpoints (FF) in flat timing (`top-k`) | `slice-8-final`, `top-g`, `top-k` |
+| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top +6.8 ps at sign-off, +6.5 ps in flat timing across the levels (`top-g`); top from the RTL at head +17.9 ps in its sign-off `slack` check, +2.8 ps in flat timing (`top-k`); +5.7 ps at its final stage and in flat timing (`top-l`) | `slice-8-final`, `top-g`, `top-k`, `top-l` |
+| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top met at every corner at sign-off (+3.7 ps at FF), +11.8 ps (SS) and +1.9 ps (FF) in flat timing (`top-g`); top from the RTL at head +2.65 ps in its sign-off `slack` check, +6.3 ps (SS) and -5.2 ps at 37 endpoints (FF) in flat timing (`top-k`); +1.5 ps (FF) at its final stage, +6.8 ps (SS) and +0.6 ps (FF) in flat timing (`top-l`) | `slice-8-final`, `top-g`, `top-k`, `top-l` |
 | high pass | 512 cycles at 16 lanes, `cycles x lanes` at most 8,192 | 1,024 cycles at 8 lanes, 8,192 | bench `workload` |
 | lanes | 8 to 16 | 8, the nearer to 26,000 cells a slice | `lanes` |
 | cells a slice | about 26,000 (limit 52,000 x 1.5) | 28,131 at synthesis | `slice-8-final` |
@@ -157,27 +157,23 @@ Revision B stays a patch in `eco/` that make applies to a copy.
   token_slice_revb: 30 passed`; the top's final stage reads +5.7 ps setup
   at SS and +1.5 ps hold at FF with no router marker and no pin over a
   slew or load limit; the tops' cell mix (1,366 spares free, 2.32%; SLVT
-  13.2%), floorplan, scan shift (17 chains, 49,963 bits) and base-layer
-  XOR pass; flat timing's functional SS session passes (setup +5.7 ps,
-  hold +6.8 ps; from `core_rst_n` through the blocking flops +20.8 ps to
-  `o_valid`, +33.9 ps to `q_ready`, +285.7 ps to `f_ready`) and clock
-  skew passes at FF. It then failed: the script stopped on a job name of
-  the slice lane, and its side-by-side jobs used all 47 GB, so the kernel
-  killed both tops' sign-off runs; clock skew at SS failed on a joined
-  SPEF that flat timing wrote into the same folder. The script now runs
-  the tops' jobs in rounds and clock skew keeps its own folder, but no
-  `make signoff` has run since, so neither `SIGNOFF PASS mismi_sae` nor
-  `SIGNOFF PASS mismi_sae_revb` stands for this commit. Not run to an end
-  on this layout: both tops' sign-off runs (`runs/signoff.csv` has no
-  row for either top, so each release run's record check fails until a
-  `--record` run on a top from the RTL at head writes them), clock skew
-  at SS, flat timing at FF and in the shift mode, flat timing of
-  revision B's top, the IR split and the hand-off views. On `top-k`, an
-  earlier layout from the same RTL, flat timing read -5.2 ps hold at FF
-  at 37 endpoints that slice outputs feed and clock skew failed at SS
-  (slice launch to top capture +13.1 ps against 8 ps)
-  (`runs/mismi_sae_top_k_checks.txt`); whether `top-l` misses the same
-  is not known until those sessions run.
+  13.2%), floorplan, scan shift (17 chains, 49,963 bits), base-layer XOR
+  and hand-off views pass; flat timing passes in all four sessions at
+  each revision (revision A: setup +5.7 ps at SS, hold +0.6 ps at FF;
+  from `core_rst_n` through the blocking flops +20.8 ps to `o_valid`,
+  +33.9 ps to `q_ready`, +285.7 ps to `f_ready` at SS). One own check
+  misses: clock skew at SS, slice launch to top capture +11.6 ps against
+  8 ps (it passes at FF); the ECO's clock step moves the slices' clock
+  pins 8.7 ps earlier at SS, which adds as much to it. The run itself
+  failed: the script stopped on a job name of the slice lane, and its
+  side-by-side jobs used all 47 GB, so the kernel killed both tops'
+  sign-off runs. The script now runs the tops' jobs in rounds and clock
+  skew keeps its own folder, but no `make signoff` has run since, so
+  neither `SIGNOFF PASS mismi_sae` nor `SIGNOFF PASS mismi_sae_revb`
+  stands for this commit. Not run to an end on this layout: both tops'
+  sign-off runs (`runs/signoff.csv` has no row for either top, so each
+  release run's record check fails until a `--record` run on a top from
+  the RTL at head writes them) and the IR split, which reads them.
 - The sign-off command's timing leaves out paths through a register's
   asynchronous set or clear arc: its timing scripts turn on recovery and
   removal checks but not those arcs, so its slack check does not time
