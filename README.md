@@ -164,12 +164,10 @@ Revision B stays a patch in `eco/` that make applies to a copy.
   +33.9 ps to `q_ready`, +285.7 ps to `f_ready` at SS). One own check
   misses: clock skew at SS, slice launch to top capture +11.6 ps against
   8 ps (it passes at FF); the ECO's clock step moves the slices' clock
-  pins 8.7 ps earlier at SS, which adds as much to it. The run itself
-  failed: the script stopped on a job name of the slice lane, and its
-  side-by-side jobs used all 47 GB, so the kernel killed both tops'
-  sign-off runs. The script now runs the tops' jobs in rounds and clock
-  skew keeps its own folder, but no `make signoff` has run since, so
-  neither `SIGNOFF PASS mismi_sae` nor `SIGNOFF PASS mismi_sae_revb`
+  pins 8.7 ps earlier at SS, which adds as much to it. Both tops'
+  sign-off runs of that run were killed for lack of memory, and the
+  release script as it is now, which runs the tops' jobs in rounds, has
+  run only with its tools replaced by stubs, so neither `SIGNOFF PASS mismi_sae` nor `SIGNOFF PASS mismi_sae_revb`
   stands for this commit. Not run to an end on this layout: both tops'
   sign-off runs (`runs/signoff.csv` has no row for either top, so each
   release run's record check fails until a `--record` run on a top from
