@@ -158,7 +158,9 @@ Revision B stays a patch in `eco/` that make applies to a copy.
   at SS and +1.5 ps hold at FF with no router marker and no pin over a
   slew or load limit; the tops' cell mix (1,366 spares free, 2.32%; SLVT
   13.2%), floorplan, scan shift (17 chains, 49,963 bits), base-layer XOR
-  and hand-off views pass; flat timing passes in all four sessions at
+  and hand-off views pass; a sign-off run of only its `slack` and
+  `electrical` checks passes (36 of 36 and 13 of 13 items, setup
+  +5.7 ps, hold +1.5 ps); flat timing passes in all four sessions at
   each revision (revision A: setup +5.7 ps at SS, hold +0.6 ps at FF;
   from `core_rst_n` through the blocking flops +20.8 ps to `o_valid`,
   +33.9 ps to `q_ready`, +285.7 ps to `f_ready` at SS). One own check
