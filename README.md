@@ -179,7 +179,8 @@ Revision B stays a patch in `eco/` that make applies to a copy.
   removal checks but not those arcs, so its slack check does not time
   the paths from `core_rst_n` through the two blocking flops to
   `q_ready`, `f_ready` and `o_valid` (tool: no setting of the command
-  adds them). The flow and the own flat timing check time and require
+  adds them; its version 1.6d still turns on only recovery and removal
+  checks). The flow and the own flat timing check time and require
   them at SS and FF.
 - From an empty build folder this machine took 2,291 s for the slice to
   its views, 3,880 s for revision B's slice on 4 threads beside the top,
