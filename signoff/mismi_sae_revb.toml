@@ -96,6 +96,7 @@ scheme = "qualified"
 from = ["settings/request_data", "settings/status_core"]
 reason = "held while the request (or the acknowledge) is up, and taken only on the synchronized strobe"
 
-# Two runs carry "workload" in their names; power comes from the plain one
+# Power comes from the plain workload run with the revision B cases (the
+# bench's runs are named by their plusargs, cases included)
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=revision_b"
