@@ -15,6 +15,22 @@ mismi_sae,setup_slack_ns,0.005689
 mismi_sae,synth_cells,38957
 mismi_sae,timed_endpoints,51317
 mismi_sae,wire_length_um,877670
+mismi_sae_revb,bench_lanes,8
+mismi_sae_revb,bench_score_pass_cycles,1024
+mismi_sae_revb,cell_area_um2,8740.58
+mismi_sae_revb,core_area_um2,189513
+mismi_sae_revb,die_area_um2,197462
+mismi_sae_revb,excepted_endpoints,1012
+mismi_sae_revb,exceptions,19
+mismi_sae_revb,hold_slack_ns,0.001456
+mismi_sae_revb,max_delays_ns,15.9375
+mismi_sae_revb,period_ns,0.9375
+mismi_sae_revb,power_mw,462.814
+mismi_sae_revb,score_pass_lane_cycles,8192
+mismi_sae_revb,setup_slack_ns,0.005689
+mismi_sae_revb,synth_cells,38957
+mismi_sae_revb,timed_endpoints,51317
+mismi_sae_revb,wire_length_um,877670
 token_slice,bench_cycles,16075
 token_slice,cell_area_um2,4917.06
 token_slice,core_area_um2,17881.6
