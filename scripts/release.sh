@@ -82,24 +82,22 @@ wait_for build.mismi_sae || { echo "release: the top did not build"; wait; exit 
 
 # Tops
 # Once a top is built, its sign-off run, flat timing, clock skew and scan
-# shift each hold several GB. Run side by side with revision B's sign-off
-# run, its flat timing and the hand-off, they used all 47 GB and the
-# kernel killed revision A's sign-off run (run top-l), so the tops' jobs
-# run in rounds: each sign-off run with only light checks beside it, then
-# the own timing checks, then revision B's flat timing with the hand-off.
-# The slice lane's jobs ran in its subshell, which is waited for as a
-# whole before revision B's top GDS; only this shell's jobs are waited for
-# by name.
-
-# Round 1: revision A's sign-off run, its light checks and revision B's
-# top GDS (the top's database is revision A's, so only its GDS, its
-# sign-off run and the flat timing through revision B's slice are new)
-job signoff.mismi_sae signoff run signoff/mismi_sae.toml --release -j 5 --out build/signoff/mismi_sae
+# shift each hold several GB, and a top's sign-off run on 10 threads up to
+# 29 GB. The tops' jobs therefore run in rounds, after the slice lane:
+# each sign-off run with only light checks beside it, then the own timing
+# checks, then revision B's flat timing with the hand-off. The slice
+# lane's jobs ran in its subshell, which is waited for as a whole; only
+# this shell's jobs are waited for by name.
 job cells.mismi_sae env CHECK_DB=build/mismi_sae/6_final.odb openroad -exit -no_init -no_splash -threads 1 \
     scripts/check_cells.tcl
 job floorplan.mismi_sae env CHECK_DB=build/mismi_sae/3_place.odb CHECK_SETTINGS=flow/mismi_sae/settings.tcl \
     openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
 wait $slice_lane_pid
+
+# Round 1: revision A's sign-off run and revision B's top GDS (the top's
+# database is revision A's, so only its GDS, its sign-off run and the flat
+# timing through revision B's slice are new)
+job signoff.mismi_sae signoff run signoff/mismi_sae.toml --release -j 10 --out build/signoff/mismi_sae
 job build.mismi_sae_revb $mk mismi_sae-revision-b-gds
 wait_for build.mismi_sae_revb
 job xor.mismi_sae $mk check-xor XOR_GDS_A=build/mismi_sae/6_final.gds XOR_GDS_B=build/mismi_sae/6_final_revb.gds \
@@ -108,7 +106,7 @@ wait_for signoff.mismi_sae
 job ir python3 scripts/check_ir.py build/signoff/token_slice/report.json build/signoff/mismi_sae/report.json
 
 # Round 2: revision B's sign-off run
-job signoff.mismi_sae_revb signoff run signoff/mismi_sae_revb.toml --release -j 5 --out build/signoff/mismi_sae_revb
+job signoff.mismi_sae_revb signoff run signoff/mismi_sae_revb.toml --release -j 10 --out build/signoff/mismi_sae_revb
 wait_for signoff.mismi_sae_revb
 job ir_revb python3 scripts/check_ir.py build/signoff/token_slice_revb/report.json \
     build/signoff/mismi_sae_revb/report.json
