@@ -83,7 +83,7 @@ wait_for build.mismi_sae || { echo "release: the top did not build"; wait; exit 
 # Tops
 # Once a top is built, its sign-off run, flat timing, clock skew and scan
 # shift each hold several GB, and a top's sign-off run on 10 threads up to
-# 29 GB. The tops' jobs therefore run in rounds, after the slice lane:
+# about 32 GB. The tops' jobs therefore run in rounds, after the slice lane:
 # each sign-off run with only light checks beside it, then the own timing
 # checks, then revision B's flat timing with the hand-off. The slice
 # lane's jobs ran in its subshell, which is waited for as a whole; only

@@ -17,17 +17,16 @@ The picture is the final database of run `top-k` (slices grey, the
 spine's fillers grey over its cells, spare clusters red, port buffers
 blue).
 
-The slice and revision B's slice are signed off: rebuilt from an empty
-build folder (run `top-k`), their release runs end `SIGNOFF PASS
-token_slice: 29 passed` and `SIGNOFF PASS token_slice_revb: 30 passed`.
-
-The RTL at this commit is in no signed-off top. The last signed-off top
-is run `top-g` (commit `3051df2`, `SIGNOFF PASS mismi_sae: 29 passed`,
-`runs/mismi_sae_signoff.txt`; its recorded figures are in that
-file, not in `runs/signoff.csv`), built from the RTL before commit
-`c4299f7`, without the spine's reset mend (review rows L1 and L2). Run
-`top-k` is the top from the RTL at head, laid out to GDS for both
-revisions: no router marker, +17.9 ps setup at SS and +3.1 ps hold at FF at its final stage, and a sign-off run of only its `slack` and `electrical` checks passes (36 of 36 and 13 of 13 items). Run `top-l`, `make signoff` from an empty build folder, built the same RTL to GDS again (+5.7 ps setup, +1.5 ps hold at its final stage), but its tops' sign-off runs were killed for memory, so neither revision's top has had a whole sign-off run on it. Release 1.0 is not declared, and the figures below
+Both levels of both revisions are signed off on the RTL at this
+commit. Run `release-m` (`make signoff` on run `top-l`'s build folder,
+`runs/mismi_sae_release_m.txt`) ended `SIGNOFF PASS token_slice: 29
+passed`, `SIGNOFF PASS token_slice_revb: 30 passed`, `SIGNOFF PASS
+mismi_sae: 30 passed` and `SIGNOFF PASS mismi_sae_revb: 30 passed`;
+the tops' figures are in `runs/signoff.csv`. Run `top-l` built that
+folder from empty at commit `94f7bd9` (the RTL and the build flow's
+scripts are the same at this commit). One own check misses, so `make
+signoff` exits non-zero: clock skew at SS (see the open items). Release 1.0 is not
+declared, and the figures below
 name the runs that made them. What stays open is listed at the end.
 
 ## Documents
@@ -49,8 +48,8 @@ figure that involves an SRAM is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top +6.8 ps at sign-off, +6.5 ps in flat timing across the levels (`top-g`); top from the RTL at head +17.9 ps in its sign-off `slack` check, +2.8 ps in flat timing (`top-k`); +5.7 ps at its final stage and in flat timing (`top-l`) | `slice-8-final`, `top-g`, `top-k`, `top-l` |
-| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top met at every corner at sign-off (+3.7 ps at FF), +11.8 ps (SS) and +1.9 ps (FF) in flat timing (`top-g`); top from the RTL at head +2.65 ps in its sign-off `slack` check, +6.3 ps (SS) and -5.2 ps at 37 endpoints (FF) in flat timing (`top-k`); +1.5 ps (FF) at its final stage, +6.8 ps (SS) and +0.6 ps (FF) in flat timing (`top-l`) | `slice-8-final`, `top-g`, `top-k`, `top-l` |
+| core clock | 0.9375 ns at SS, 3% uncertainty, 5% derate | slice +2.9 ps at sign-off; top +6.8 ps at sign-off, +6.5 ps in flat timing across the levels (`top-g`); top from the RTL at head +17.9 ps in its sign-off `slack` check, +2.8 ps in flat timing (`top-k`); +5.7 ps at its final stage and in flat timing (`top-l`), +5.7 ps at sign-off for both revisions (`release-m`) | `slice-8-final`, `top-g`, `top-k`, `top-l`, `release-m` |
+| hold | met at SS and FF | slice +12.0 ps (SS) and +4.1 ps (FF) at sign-off; top met at every corner at sign-off (+3.7 ps at FF), +11.8 ps (SS) and +1.9 ps (FF) in flat timing (`top-g`); top from the RTL at head +2.65 ps in its sign-off `slack` check, +6.3 ps (SS) and -5.2 ps at 37 endpoints (FF) in flat timing (`top-k`); +1.5 ps (FF) at its final stage, +6.8 ps (SS) and +0.6 ps (FF) in flat timing (`top-l`), met at every corner at sign-off for both revisions, +1.5 ps at FF (`release-m`) | `slice-8-final`, `top-g`, `top-k`, `top-l`, `release-m` |
 | high pass | 512 cycles at 16 lanes, `cycles x lanes` at most 8,192 | 1,024 cycles at 8 lanes, 8,192 | bench `workload` |
 | lanes | 8 to 16 | 8, the nearer to 26,000 cells a slice | `lanes` |
 | cells a slice | about 26,000 (limit 52,000 x 1.5) | 28,131 at synthesis | `slice-8-final` |
@@ -58,13 +57,13 @@ figure that involves an SRAM is an estimate.
 | slice utilization | 56%, spares included | 56.2% placed, 60.3% after the tree and repairs (58.3% in the trial `slice-fix`, not taken) | `slice-8-final` |
 | channels between slices | at most 8 um | 7.98 um | `top-early` |
 | outline | near 2:1 | 598.968 x 329.67 um, 1.817:1 | `top-early` |
-| spares | 2% of cell area free after every ECO, one within 15 um of any row point | slice 816 free, 2.24%, worst point 14.3 um; top 1,362 free of 1,414 after its ECO (52 used), 2.35%, 14.1 um (`top-g`), 1,368 free (46 used), 2.33%, 14.1 um (`top-k`); revision B trial slice 792 free of 816, 2.18%, 14.3 um | `slice-8-final`, `top-g`, `free-spares` |
-| SLVT | at most 25% of cells | slice 18.3% routed; top 15.3% routed (`top-g`), 13.3% (`top-k`) | `slice-8-final`, `top-g`, `top-k` |
+| spares | 2% of cell area free after every ECO, one within 15 um of any row point | slice 816 free, 2.24%, worst point 14.3 um; top 1,362 free of 1,414 after its ECO (52 used), 2.35%, 14.1 um (`top-g`), 1,368 free (46 used), 2.33%, 14.1 um (`top-k`), 1,366 free, 2.32%, 14.1 um (`top-l`); revision B trial slice 792 free of 816, 2.18%, 14.3 um | `slice-8-final`, `top-g`, `top-k`, `top-l`, `free-spares` |
+| SLVT | at most 25% of cells | slice 18.3% routed; top 15.3% routed (`top-g`), 13.3% (`top-k`), 13.2% of 60,030 cells (`top-l`) | `slice-8-final`, `top-g`, `top-k`, `top-l` |
 | revision B stages | 300 ps slack (E4), 100 ps before it (E3) | 478.8 ps and 281.7 ps after both changes, routed and extracted on the slice of `slice-8-final`; the whole slice +0.1 ps at SS | `revb-rounding-spared` |
 | revision B changes | under 30 gates each | rounding 16 spare cells, spared slots 8, each alone or both | `revb-rounding`, `revb-spared` |
 | routing layers | slices M6, top M7 | slice routed to M6; top to M7 | `slice-8-final`, `top-e` |
-| static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top 0.886% at sign-off, with M7 straps every 2.7 um and 2.0 um M8 and M9 | `slice-8-final`, `top-g` |
-| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top: no router marker, drc (396 of 1,980 windows) and lvs pass | `slice-8-final`, `top-g` |
+| static IR drop | 0.8% slice, 1.2% top | slice 0.63%; top 0.886% at sign-off, with M7 straps every 2.7 um and 2.0 um M8 and M9 (`top-g`); slice 0.629% and top 0.938% at sign-off, a slice cell up to 1.566% of the supply against 2.0% for both levels (`release-m`) | `slice-8-final`, `top-g`, `release-m` |
+| DRC and LVS | no error beyond a stock block's | slice: drc and lvs pass, no router marker; top: no router marker, drc (396 of 1,980 windows) and lvs pass (`top-g`, and both revisions in `release-m`) | `slice-8-final`, `top-g`, `release-m` |
 | bench and mutants | 12 runs under 40 s, mutants 85% and 70% | top 12 runs in 16.5 s, draw 26 of 30 and 18 of 20; slice 11 runs in 1.1 s, draw 26 of 30 and 17 of 20 | `mutants-cases3`, `slice-bench` |
 | coverage | 90% of lines and branches | slice 99.7% and 99.4% by its own bench; top 98.8% and 98.0% | `slice-bench`, CI |
 
@@ -99,7 +98,7 @@ database under `build/`:
 | `make mismi_sae-gds` | the top from synthesis to GDS against the slice's views (4 threads, 8 for global routing and 14 for detailed routing and the ECO, which run alone on the machine), with an ECO on the routed database (`mismi_sae-eco`: threshold-voltage swaps for the slices' clock, setup and hold, then spare-cell repeaters for slew, load and the endpoints of `flow/mismi_sae/eco_hold.pins`, routed again, and setup and hold swaps once more on the rerouted top's own extraction); `TOP_VIEWS` and `TOP_BUILD` pick other views and another build folder, and `TOP_FINAL_VIEWS` the views that the ECO and later stages read |
 | `make token_slice-revision-b` | revision B on the routed slice (4 threads, `REVB_THREADS`), the changes of `REVB_CHANGES` (rounding, spared slots, or both) in order, with `revision-b-rtl`, `revision-b-bench` and `token_slice-revision-b-check` (`eco/README.rst`) |
 | `make handoff REVISION=a` (or `b`) | the hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, each read back by a check |
-| `make signoff` | `scripts/release.sh`: both levels to GDS, then `signoff run --release` on each level and every own check, the slices' jobs beside the top's build and the tops' jobs in four rounds within the machine's 15 cores and 47 GB, with a table of jobs and stage times |
+| `make signoff` | `scripts/release.sh`: both levels to GDS, then `signoff run --release` on each level and every own check, the slices' jobs beside the top's build and, once they have ended, the tops' jobs in four rounds within the machine's 15 cores and 47 GB, with a table of jobs and stage times |
 | `python3 model/gen_cases.py` | the bench cases from the reference model |
 
 Each stage rebuilds when the content of its inputs changes, not their dates.
@@ -144,36 +143,23 @@ Revision B stays a patch in `eco/` that make applies to a copy.
 | level | die (um) | core (um) | core area (um2) | instances | cell area (um2) | run |
 |---|---|---|---|---|---|---|
 | `token_slice` | 141.588 x 130.41 | 139.428 x 128.25 | 17,882 | 37,385 and 8 SRAMs | 4,917 | `slice-8-final` |
-| `mismi_sae` | 598.968 x 329.67 | 590.328 x 321.03 | 189,513 | 61,783 routed, taps included, and 8 slices | 8,627 | `top-e`, `top-g` |
+| `mismi_sae` | 598.968 x 329.67 | 590.328 x 321.03 | 189,513 | 61,783 routed, taps included, and 8 slices | 8,627 (`top-g`), 8,741 at sign-off (`release-m`) | `top-e`, `top-g`, `release-m` |
 
 ## Open
 
 `signoff/pending` holds no row. These items stay open:
 
-- `make signoff` does not pass at this commit. Its last run (`top-l`,
-  from an empty build folder, `runs/mismi_sae_top_l_release.txt`)
-  built both levels and both revisions to GDS: the slices' release runs
-  end `SIGNOFF PASS token_slice: 29 passed` and `SIGNOFF PASS
-  token_slice_revb: 30 passed`; the top's final stage reads +5.7 ps setup
-  at SS and +1.5 ps hold at FF with no router marker and no pin over a
-  slew or load limit; the tops' cell mix (1,366 spares free, 2.32%; SLVT
-  13.2%), floorplan, scan shift (17 chains, 49,963 bits), base-layer XOR
-  and hand-off views pass; a sign-off run of only its `slack` and
-  `electrical` checks passes (36 of 36 and 13 of 13 items, setup
-  +5.7 ps, hold +1.5 ps); flat timing passes in all four sessions at
-  each revision (revision A: setup +5.7 ps at SS, hold +0.6 ps at FF;
-  from `core_rst_n` through the blocking flops +20.8 ps to `o_valid`,
-  +33.9 ps to `q_ready`, +285.7 ps to `f_ready` at SS). One own check
-  misses: clock skew at SS, slice launch to top capture +11.6 ps against
-  8 ps (it passes at FF); the ECO's clock step moves the slices' clock
-  pins 8.7 ps earlier at SS, which adds as much to it. Both tops'
-  sign-off runs of that run were killed for lack of memory, and the
-  release script as it is now, which runs the tops' jobs in rounds, has
-  run only with its tools replaced by stubs, so neither `SIGNOFF PASS mismi_sae` nor `SIGNOFF PASS mismi_sae_revb`
-  stands for this commit. Not run to an end on this layout: both tops'
-  sign-off runs (`runs/signoff.csv` has no row for either top, so each
-  release run's record check fails until a `--record` run on a top from
-  the RTL at head writes them) and the IR split, which reads them.
+- `make signoff` exits non-zero at this commit on one own check, clock
+  skew at SS: slice launch to top capture +11.6 ps against 8 ps (top
+  launch to slice capture -15.3 ps passes, and both pass at FF, -6.4 and
+  -3.0 ps), run `release-m`. The ECO's clock step moves the slices'
+  clock pins 8.7 ps earlier at SS, which adds as much to it. The other
+  23 of its 24 jobs pass, the four release runs among them.
+- `make signoff` has not run through from an empty build folder in one
+  go with the script as it is now. Run `top-l` did so up to the tops'
+  GDS and the jobs after it, on the script before its fixes, and run
+  `release-m` ran the fixed script on that folder with every stage up to
+  date. No build stage has changed since `top-l`.
 - The sign-off command's timing leaves out paths through a register's
   asynchronous set or clear arc: its timing scripts turn on recovery and
   removal checks but not those arcs, so its slack check does not time
@@ -181,14 +167,18 @@ Revision B stays a patch in `eco/` that make applies to a copy.
   `q_ready`, `f_ready` and `o_valid` (tool: no setting of the command
   adds them; its version 1.6d still turns on only recovery and removal
   checks). The flow and the own flat timing check time and require
-  them at SS and FF.
+  them at SS and FF; in run `release-m` they meet with +20.8 ps
+  (`o_valid`), +33.9 ps (`q_ready`) and +285.7 ps (`f_ready`) at SS and
+  +139.7, +171.7 and +345.7 ps at FF (`build/own_checks/flat_timing`,
+  `func_ss.setup.rpt` and `func_ff.setup.rpt`).
 - From an empty build folder this machine took 2,291 s for the slice to
   its views, 3,880 s for revision B's slice on 4 threads beside the top,
   and 15,206 s for the top to GDS (run `top-l`: global routing 4,853 s,
-  detailed routing 4,820 s, ECO 3,852 s). The tops' four rounds of jobs
-  after that have not been timed; each top's whole sign-off run took
-  about an hour before. `make signoff` from an empty build folder
-  therefore needs about seven hours or more, beyond a six-hour window.
+  detailed routing 4,820 s, ECO 3,852 s). The tops' four rounds after
+  that took 8,277 s in run `release-m` (the sign-off runs 3,140 s and
+  3,309 s, flat timing 899 s and 929 s), so `make signoff` from an empty
+  build folder needs about 25,800 s (7.2 hours), beyond a six-hour
+  window.
 - The final stage writes the pins over a slew or load limit to
   `final_electrical.txt` but does not stop on them; the sign-off's
   electrical check is the gate.
