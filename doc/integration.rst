@@ -220,8 +220,7 @@ period) and a hold uncertainty of 8 ps on ``core_clk``, and 300 ps and 8 ps
 on ``ring_clk``, so the clock at each port is taken to carry no more jitter
 than that. Inside the block, the 462 registers at the link ports are
 clocked within 41.3 ps of the mean at SS, 38.1 ps at TT and 35.9 ps at FF,
-against the sign-off limit of 46.875 ps (the top's last sign-off run, on the
-databases of ``top-g``).
+against the sign-off limit of 46.875 ps (the sign-off run of ``top-g``).
 
 Port budgets
 ------------
@@ -320,7 +319,7 @@ with 0 ps as the minimum for hold.
 
 In the functional mode the outputs keep +49.3 ps of setup at SS against
 their budgets (``f_ready``) and +30.4 ps of hold at FF (``o_data``), in the
-top's last sign-off run.
+sign-off run of ``top-g``.
 
 Resets
 ------
@@ -491,17 +490,19 @@ Open
 These items of the MISMI-SAE README, Open, and of this document bear on
 integration:
 
-- The block has no abstract or timing model of its own, so the chip must
-  time each instance from its netlist and parasitics, or from the budgets
-  and insertion delays above.
-- Revision B is routed and extracted in the slice only (run
-  ``revb-wide-routed``). The changed slice has no GDS, LVS or sign-off run.
-- The block's last release run failed only its record of power (462.97 mW
-  against 438.13 mW, run ``slice-bench``). The sign-off run with
-  ``--record`` after it passed, and no release run has followed.
-- The slices' clock pins lie up to 65 ps apart at FF once routed, and the
-  clock step leaves 1.3 ps of room against its nearer limit, so the
-  block's clock tree has little room for change.
+- ``make handoff`` gives the block's LEF, netlist, SPEF, SDC and one
+  Liberty view a corner, written by the same command as the slice's
+  views. The README's Open items say why hold through a slice's outputs
+  reads optimistic in such views; time hold from the netlist and
+  parasitics, or from the budgets and insertion delays above.
+- Both revisions are signed off on the RTL of this release: run
+  ``release-m`` ended ``SIGNOFF PASS`` for the slice and the top of each
+  revision, with every record check passing.
+- The own clock-skew check misses at SS in run ``release-m``: the
+  slices' launch registers trail the top's capture registers by +11.6 ps
+  on the mean, against the 8 ps hold uncertainty (it passes at FF, and
+  the other direction passes at both). The block's clock tree has no
+  room for change there.
 - DRC ran on 396 of the die's 1,980 windows, and markers in 19 rules that
   stock blocks break too are not judged. The kit has no LVS deck, so LVS
   traced metal and vias to the cells' pins and extracted no device.

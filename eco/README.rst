@@ -5,7 +5,10 @@ Revision B is a metal-only respin of the routed slice with two changes, as
 the MISMI-SAE interface describes them under Exponent and under Importance
 and eviction. Either change can be built alone, since rounding waits for
 the customer's accuracy approval. Each has its own RTL patch and its own
-gate list for the routed slice.
+gate list for the routed slice. With both changes, the slice's GDS and
+views and the top with the changed slices are signed off: their release
+runs pass, equivalence, DRC and LVS included (run ``release-m`` in the
+runs' records).
 
 .. list-table::
    :header-rows: 1
@@ -400,8 +403,7 @@ and the final slice's netlist fails ``spared_budget`` and ``short_list``.
 Not done yet
 ~~~~~~~~~~~~
 
-- No GDS, views, DRC, LVS or sign-off run of a changed slice has been
-  made, and no equivalence check. The rounding flop keeps its spare name.
+- The rounding flop keeps its spare name.
 - The slice keeps only +0.1 ps of setup at SS with both changes. Its worst
   path predates revision B and runs beside the spare clusters of
   ``importance_unit``, so any later change there must be timed as closely.
